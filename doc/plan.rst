@@ -1,0 +1,357 @@
+Design plan of the precoded superframe combiner
+===============================================
+
+The combiner sits between the encoder die and the up-converter of a multibeam
+gateway modulator. Each of its eight beams receives one lane of mapped
+DVB-S2X symbols on the lane's recovered clock, moves it to the 1.1 GHz core
+clock and builds that beam's format-2 superframe. The top stores every beam's
+superframe symbols in an SRAM, releases all beams together at the start of a
+superframe, and broadcasts the aligned eight-symbol vector back to every beam.
+Each beam then computes its output as one row of the 8x8 complex precoding
+matrix. One precoded symbol per beam leaves every four core cycles (275 Mbaud).
+
+What can be seen at the ports and registers is in ``interface.rst``. This page
+explains how it is built.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - partition
+     - ``psc_beam``
+     - 8, one hardened block
+     - lane port register, elastic buffer, parser, assembler, scrambler,
+       precoder, beam registers
+   * - top
+     - ``psc_top``
+     - 1
+     - slot counter, APB bridge, SRAM write packing and deskew reads,
+       alignment controller, vector broadcast, output registers
+
+``psc_beam`` is instantiated with no parameter override. What differs between
+beams comes from the beam registers or from the static ``beam_index`` input,
+which the top ties to the instance number.
+
+Superframe
+----------
+
+A superframe has ``SF_BLOCKS`` blocks of 1,476 symbols (415 blocks, 612,540
+symbols, at reset). A block is 16 capacity units of 90 symbols followed by a
+36-symbol pilot field. For the symbol at position p of the superframe, with
+o = p mod 1476:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position
+     - Field
+     - Symbol
+     - Scrambler
+   * - p < 270
+     - SOSF
+     - Walsh-Hadamard chip of order 256, row ``WH_ROWS[7:0]``, column p mod 256
+     - reference
+   * - 270 <= p < 720
+     - SFFI
+     - Walsh-Hadamard chip of order 32, row 2 (the format), column (p-270) mod 32
+     - payload
+   * - o >= 1440
+     - pilot
+     - Walsh-Hadamard chip of order 32, row ``WH_ROWS[12:8]``, column (o-1440) mod 32
+     - reference
+   * - otherwise
+     - payload
+     - next symbol of the frame stream
+     - payload
+
+A Walsh-Hadamard chip of row r and column c is the parity of r AND c
+(Sylvester order). Chip 0 maps to (A, A) and chip 1 to (-A, -A), with
+A = 1448, which is 2048 divided by the square root of 2. The SOSF and pilot
+fields are 256 and 32 chips followed by a cyclic extension of 14 and 4, so any
+two beams' fields are orthogonal over their 256- and 32-symbol cores. The SFFI
+carries the format number as its Walsh-Hadamard row. Pilot fields are aligned
+to the superframe, not to the frames, and the last block ends with one.
+
+Frame stream
+~~~~~~~~~~~~
+
+The payload positions carry a continuous stream of PLFRAMEs. A frame that
+reaches a pilot field or the end of the superframe resumes after the pilot or
+after the next SOSF and SFFI, so a frame never changes the superframe's layout
+and SOSF comes every ``SF_BLOCKS`` x 1,476 symbols on every beam.
+
+At each frame boundary the assembler takes the next lane frame if its start
+word is at the head of the buffer, and otherwise sends a dummy PLFRAME. Frame
+lengths in symbols are those of DVB-S2 without pilots:
+
+.. list-table::
+   :header-rows: 1
+
+   * - MODCOD
+     - Modulation
+     - Normal
+     - Short
+   * - 1 to 11
+     - QPSK
+     - 32,490
+     - 8,190
+   * - 12 to 17
+     - 8PSK
+     - 21,690
+     - 5,490
+   * - 18 to 23
+     - 16APSK
+     - 16,290
+     - 4,140
+   * - 24 to 28
+     - 32APSK
+     - 13,050
+     - 3,330
+   * - any, with ``dummy``
+     - dummy
+     - 3,330
+     - 3,330
+
+MODCOD 0 without ``dummy`` and MODCOD 29 to 31 are invalid, and such a frame is
+dropped. Every length is a whole number of capacity units and of lane words.
+
+The assembler's dummy PLFRAME is 3,330 symbols: a 90-symbol PLHEADER, the SOF
+(0x18D2E82, 26 bits) and the dummy PLS code (0x719D83C953422DFA, 64 bits), both
+sent most significant bit first in pi/2-BPSK, followed by 3,240 symbols of
+(A, A). Header symbol i with bit b is (1-2b)(A, A) for even i and
+(1-2b)(-A, A) for odd i.
+
+Lane frames are taken a word at a time. If the buffer holds no word when the
+assembler needs the next pair of symbols inside a lane frame, it sends a pad
+word, two symbols of (0, 0), and takes the lane's words after that. The frame
+still ends at its MODCOD's length, and the parser then discards the frame's
+remaining words up to the next frame start, so the next frame is sent intact.
+A frame with any pad counts once in ``PAD_COUNT``. A lane in reset has no words.
+
+Parser
+~~~~~~
+
+The parser sits at the head of the elastic buffer in the core domain. It has
+three states.
+
+* Seek: words without ``sof`` are discarded, one a cycle. A ``sof`` word with an
+  invalid MODCOD is discarded too. A valid ``sof`` word waits at the head as a
+  ready frame. Before the first superframe of a start only a word with ``sof``
+  and ``sosf`` counts as a frame start.
+* Frame: the assembler takes the frame's words. When the frame's last word has
+  been taken the parser returns to seek, so extra words after a frame that is
+  too long are discarded there.
+* A ``sof`` word met inside a frame, that is, a frame start at the wrong
+  count, is discarded with the words after it up to the next frame start. The
+  assembler pads the frame that it is in.
+
+When the assembler ends a frame that still had words to come, the parser is
+put back to seek. Every discarded word counts in ``DROP_COUNT`` while the beam
+runs. A disabled or stopped beam discards every word.
+
+Scramblers
+~~~~~~~~~~
+
+Two DVB-S2 physical-layer scramblers restart at every superframe. The reference
+scrambler runs over the SOSF and pilot symbols with Gold code 0, the same on
+every beam, so the beams' reference fields stay orthogonal after scrambling.
+The payload scrambler runs over the SFFI and payload symbols, starting from the
+beam's own ``SCRAMBLE`` value. Each advances only on the symbols it scrambles.
+
+Each scrambler has the 18-bit m-sequence registers of DVB-S2: x with
+x(i+18) = x(i+7) + x(i) and y with y(i+18) = y(i+10) + y(i+7) + y(i+5) + y(i),
+modulo 2. At restart, x holds the start value (x(0) in bit 0) and y holds all
+ones. With z(i) = x(i) + y(i), the rotation index is R(i) = 2 z(i+131072) + z(i),
+and the symbol is multiplied by j to the power R. The terms at i+131072 are
+parities of the present x and y registers with fixed masks, which
+``scripts/gold_masks.py`` derives. A rotation negates a 12-bit value with
+saturation, so -2048 becomes 2047.
+
+Alignment
+---------
+
+Each beam's SRAM is a ring of 256 words. Symbol s of a buffered superframe,
+counted from its SOSF symbol as 0, goes to word (s/2) mod 256, in bits [31:0]
+for even s and [63:32] for odd s. A symbol is 32 bits: I in [11:0], Q in
+[23:12] and marker bits in [31:24], of which [24] marks the SOSF symbol. The
+rest are 0.
+
+The write of a pair falls in slot cycle 2 of the slot after its second symbol
+arrived. The deskew read falls in slot cycle 0 and reads the word that holds
+the next symbol, so each word is read twice and every symbol has a read of its
+own. The read register takes the symbol that the read was for in the next
+cycle.
+
+Once every enabled beam has written its SOSF word, all beams read symbol 0 on
+the same slot and one symbol a slot after that. A beam that leads by d symbols
+stays d symbols deeper. The limit of 504 symbols keeps the lead below the
+256-word ring with room for the pair being packed and the words being read.
+
+Precoder
+--------
+
+The precoder of beam k computes
+
+  y = sum over j of h(k, j) x(j)
+
+for the eight symbols x(j) of the vector, with the active coefficients
+h(k, j). I and Q of x and h are 12-bit two's complement values. Each complex
+product is formed exactly, as 25-bit I and Q, and the eight are summed exactly
+in a 28-bit accumulator. The result is rounded and saturated:
+
+  out = saturate16((acc + 1024) >> 11)
+
+where >> is an arithmetic shift and saturate16 clamps to -32,768 and 32,767.
+A coefficient of 2047 (almost 1) therefore passes a symbol through almost
+unchanged, and the sum of eight full-scale products can reach the limits.
+
+``MULTIPLIERS`` pipelined complex multipliers share the eight products of a
+symbol, so they take 4 cycles with two multipliers and 3 with three, inside
+the four-cycle slot.
+
+Pipeline
+--------
+
+Edges are counted from E0, at which the SRAMs sample the deskew read address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - E0
+     - SRAM read (address sampled)
+   * - E1
+     - top read registers, which form the 192-bit vector
+   * - E2
+     - partition vector register; a pending swap copies the coefficients here
+   * - E3 to E9
+     - operand select, two multiplier stages, accumulation
+   * - E10
+     - combine, round and saturate
+   * - E11
+     - partition output register
+   * - E12
+     - top output register, driving ``beam_symk``
+
+Twelve of the fourteen allowed cycles are used. The precoder is driven by a
+valid bit that travels with the vector, so its latency does not depend on the
+slot counter.
+
+The assembler computes its next symbol at each slot start, through a pipeline
+of its own, and hands it to the top with a valid bit once a slot.
+
+Partition ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``lane_rclk``, ``lane_rst_n``, ``lane_word``, ``lane_ready``
+     - 
+     - 
+     - The lane, as at the top.
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     - Core clock from the top's tree, and the raw core reset.
+   * - ``beam_index``
+     - in
+     - 3
+     - Static beam number.
+   * - ``slot_start``
+     - in
+     - 1
+     - High in slot cycle 0 of every slot.
+   * - ``asm_start``, ``asm_enable``
+     - in
+     - 1
+     - Start command pulse and this beam's bit of the latched enable mask.
+   * - ``asm_data``, ``asm_valid``
+     - out
+     - 32, 1
+     - Assembled symbol with markers, once a slot while running.
+   * - ``vec_data``, ``vec_mark``, ``vec_valid``
+     - in
+     - 192, 1, 1
+     - Aligned vector: beam j's symbol in [24j+23:24j] (I low), SOSF marker,
+       valid.
+   * - ``pre_sym``, ``pre_valid``
+     - out
+     - 32, 1
+     - Precoded symbol, I in [15:0], Q in [31:16].
+   * - ``reg_sel``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 1, 1, 8, 32
+     - Register access from the top, one cycle.
+   * - ``reg_rdata``, ``reg_error``
+     - out
+     - 32, 1
+     - Response in the next cycle.
+   * - ``coef_commit``, ``coef_armed``
+     - in, out
+     - 1
+     - Commit pulse and armed flag.
+   * - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 
+     - 1, 1, 1, 16, 16
+     - Test, as at the top.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in the SDC
+     - Domain
+   * - ``core_clk``
+     - 909 ps
+     - all core logic at both levels
+   * - ``lane_rclk0`` to ``lane_rclk7``
+     - 3199.6 ps (312.5 MHz + 100 ppm)
+     - lane port register, buffer write side
+   * - ``pclk``
+     - 10 ns
+     - APB side of the bridge
+   * - ``scan_clk``
+     - 10 ns
+     - every flip-flop in shift
+
+In shift mode (``test_mode`` 1) each functional clock is replaced by
+``scan_clk`` at a clock multiplexer, one per clock and level at the root of
+its tree. Clock gates are ASAP7 ICG cells with their test enable on
+``scan_en``. They gate the buffer entries and the coefficient banks, which are
+written rarely.
+
+ASAP7 has no scan flip-flop with an asynchronous reset, so every functional
+flip-flop has a synchronous reset from a reset synchronizer of its domain. The
+synchronizers are the only flip-flops with an asynchronous reset, and stay off
+the scan chains. The buffer's two sides are reset by the AND of the lane and
+core resets, synchronized into each side, and the lane side raises its link
+only after a flag from the core side, set once that side is out of reset, has
+come through a synchronizer. The APB bridge works the same way with the AND
+of ``presetn`` and ``core_rst_n``. Its request and acknowledge are toggles,
+each through a two-flop synchronizer, with the address and data held stable
+while the toggle crosses.
+
+The top and the partitions synchronize the core reset separately and may leave
+reset one cycle apart. Nothing depends on that cycle: a beam does nothing
+until the slot strobe and the start state reach it, and the precoder follows
+the vector's valid bit.
+
+The elastic buffer's pointers are five-bit Gray counts, one bus each way, so
+the block has sixteen Gray buses. Each is bounded by a 500 ps maximum delay
+from its launching flip-flop to its first synchronizer stage, with at most
+150 ps between its bits.
