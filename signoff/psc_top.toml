@@ -1,0 +1,38 @@
+include = "signoff/psc_top.limits.toml"
+design = "designs/psc_top.json"
+patience = 4
+
+[files]
+synth = "build/top_flow/results/asap7/psc_top/base/1_2_yosys.v"
+odb = "build/top_flow/results/asap7/psc_top/base/6_final.odb"
+gds = "build/top_flow/results/asap7/psc_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/psc_top.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/psc_top.sdc"]
+vars = { MODE = "shift" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "psc_beam"
+lef = "build/beam_flow/views/psc_beam.lef"
+gds = "build/beam_flow/results/asap7/psc_beam/base/6_final.gds"
+lib = { slow = "build/beam_flow/views/psc_beam_slow.lib", fast = "build/beam_flow/views/psc_beam_fast.lib" }
+
+# Scan chains are swapped and stitched by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are inserted after synthesis"
+
+[power]
+mode = "func"
