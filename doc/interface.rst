@@ -198,16 +198,18 @@ top starts a slot every four cycles and locks to ``uc_sync``. ``uc_sync`` is
 registered at the port. A strobe sampled at rising edge S asks for a slot to
 begin in the cycle after edge S+1, that is, with the read edge E0 at S+2.
 
-* A strobe that falls on the last cycle of the slot that is running is in
-  phase, and nothing changes.
-* A strobe that would shorten the slot is out of phase. The slot is never
-  shortened. It is stretched instead, so that the next slot begins four cycles
-  later than the strobe asked for, which is where the following strobe of a
-  steady train will fall. This adds one to three idle cycles.
-* A strobe in an idle cycle of a stretched slot ends the slot there.
+* A strobe sampled in slot cycle 3 is in phase, and nothing changes.
+* A strobe sampled in slot cycle 0, 1 or 2 would shorten the slot, so it is
+  out of phase. The slot is never shortened. It is stretched instead, so that
+  the next slot begins four cycles later than the strobe asked for, which is
+  where the following strobe of a steady train will fall. This adds one to
+  three idle cycles (slot cycles 4 to 6).
+* A strobe sampled in an idle cycle ends the slot there.
 * With no strobe the counter runs on at four cycles a slot.
 
-Every out-of-phase strobe sets the sticky bit ``STATUS.sync_error``. Stretching
+Every out-of-phase strobe sets the sticky bit ``STATUS.sync_error``. The slot
+counter starts at an arbitrary phase to ``uc_sync`` after reset, so the first
+strobe usually sets it, and software clears it once the strobe runs. Stretching
 delays only the next deskew read and the assemblers' next symbol. Symbols
 already read continue at constant latency.
 
@@ -290,7 +292,7 @@ Top registers
    * - 0x00C
      - ``STATUS``
      - RO, W1C
-     - 0
+     - 0x0000FF02
      - [0] ``released``, [1] ``waiting``, [2] ``skew_error`` (W1C),
        [3] ``sync_error`` (W1C), [4] ``armed`` (any beam), [15:8] ``active``
        (the enable mask of the last start), [23:16] ``buffered`` (beam has
@@ -313,7 +315,8 @@ Top registers
      - ``CYCLE`` in the cycle of the last release's first read (ends at E0).
 
 Writing ``STATUS`` clears the sticky bits that are 1 in the written data and
-never errs.
+never errs. Where a sticky event and its clear fall in the same cycle, the
+event wins.
 
 Beam registers
 ~~~~~~~~~~~~~~
@@ -421,8 +424,8 @@ The alignment controller holds every read until each enabled beam has written
 the SRAM word that holds its SOSF symbol, and then starts reading all of them
 on the same slot (``STATUS.released``). A beam that arrived up to 400 symbols
 early simply stays that much deeper in its SRAM. If an enabled beam has
-buffered 504 symbols from its SOSF on while another enabled beam has not yet
-written its SOSF word, the controller sets ``skew_error``, abandons the SRAM
+written 252 words (504 symbols) from its SOSF on while another enabled beam
+has not yet written its SOSF word, the controller sets ``skew_error``, abandons the SRAM
 contents and re-arms: every enabled beam is buffered again from its
 assembler's next SOSF, one superframe later. The assemblers keep running.
 

@@ -336,7 +336,9 @@ its tree. Clock gates are ASAP7 ICG cells with their test enable on
 written rarely.
 
 ASAP7 has no scan flip-flop with an asynchronous reset, so every functional
-flip-flop has a synchronous reset from a reset synchronizer of its domain. The
+flip-flop that needs a reset has a synchronous one from a reset synchronizer
+of its domain. Data registers that are always written before they are read
+have none. The
 synchronizers are the only flip-flops with an asynchronous reset, and stay off
 the scan chains. The buffer's two sides are reset by the AND of the lane and
 core resets, synchronized into each side, and the lane side raises its link
