@@ -343,8 +343,9 @@ Beam registers
      - ``SCRAMBLE``
      - RW
      - 1
-     - [17:0] state of the payload Gold code's x register at the first payload
-       symbol of each superframe (1 is code 0).
+     - [17:0] state of the payload Gold code's x register at the first symbol
+       it scrambles in each superframe, the first SFFI symbol (1 is code 0).
+       Taken at the start of each superframe.
    * - 0x0C
      - ``SF_BLOCKS``
      - RW
@@ -388,7 +389,8 @@ Beam registers
      - identity
      - Active coefficient, used by the precoder.
 
-RW0 counters are cleared by any write. ``identity`` is 2047 in I for j = k and 0
+RW0 counters are cleared by any write, and a clear wins over an event in the
+same cycle. ``WH_ROWS`` takes effect on the next symbol. ``identity`` is 2047 in I for j = k and 0
 otherwise, so that an unprogrammed beam passes its own symbol through.
 
 Coefficient swap

@@ -207,13 +207,17 @@ in a 28-bit accumulator. The result is rounded and saturated:
 
   out = saturate16((acc + 1024) >> 11)
 
-where >> is an arithmetic shift and saturate16 clamps to -32,768 and 32,767.
-A coefficient of 2047 (almost 1) therefore passes a symbol through almost
-unchanged, and the sum of eight full-scale products can reach the limits.
+where >> is an arithmetic shift and saturate16 clamps to 32,767. A
+coefficient of 2047 (almost 1) therefore passes a symbol through almost
+unchanged. The output keeps the input's scale with four bits of headroom, so
+only one sum needs the clamp: eight products of -2048 by -2048 in Q, which
+round to 32,768. The most negative sum rounds to -32,752, so the lower limit
+is never reached.
 
 ``MULTIPLIERS`` pipelined complex multipliers share the eight products of a
 symbol, so they take 4 cycles with two multipliers and 3 with three, inside
-the four-cycle slot.
+the four-cycle slot. The partition uses three, which brings it nearest to its
+planned size (see 'Sizes').
 
 Pipeline
 --------
