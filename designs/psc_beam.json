@@ -63,11 +63,21 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 30,
     "instance": "dut.u_beam0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=acceptance",
+      "+test=skid",
+      "+test=lanefault",
+      "+test=resets_lane",
+      "+test=resets_core",
+      "+test=skew",
+      "+test=coef",
+      "+test=sync",
+      "+test=registers"
+    ],
+    "timescale": "1ps/1fs"
   },
   "spec": "doc/plan.rst",
   "model": "model/psc_model_pkg.sv",

@@ -142,10 +142,20 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 30,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=acceptance",
+      "+test=skid",
+      "+test=lanefault",
+      "+test=resets_lane",
+      "+test=resets_core",
+      "+test=skew",
+      "+test=coef",
+      "+test=sync",
+      "+test=registers"
+    ],
+    "timescale": "1ps/1fs"
   },
   "spec": "doc/interface.rst",
   "model": "model/psc_model_pkg.sv",

@@ -198,14 +198,16 @@ top starts a slot every four cycles and locks to ``uc_sync``. ``uc_sync`` is
 registered at the port. A strobe sampled at rising edge S asks for a slot to
 begin in the cycle after edge S+1, that is, with the read edge E0 at S+2.
 
-* A strobe sampled in slot cycle 3 is in phase, and nothing changes.
+* A strobe sampled in slot cycle 3 or later ends the slot in that cycle. In a
+  steady train this is the in-phase case, and nothing changes.
 * A strobe sampled in slot cycle 0, 1 or 2 would shorten the slot, so it is
   out of phase. The slot is never shortened. It is stretched instead, so that
   the next slot begins four cycles later than the strobe asked for, which is
   where the following strobe of a steady train will fall. This adds one to
-  three idle cycles (slot cycles 4 to 6).
-* A strobe sampled in an idle cycle ends the slot there.
-* With no strobe the counter runs on at four cycles a slot.
+  three idle cycles (slot cycles 4 to 6). A second such strobe in the same
+  slot replaces the first one's stretch.
+* With no strobe the counter runs on at four cycles a slot, or to the end of
+  its stretch.
 
 Every out-of-phase strobe sets the sticky bit ``STATUS.sync_error``. The slot
 counter starts at an arbitrary phase to ``uc_sync`` after reset, so the first
