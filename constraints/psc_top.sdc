@@ -1,0 +1,154 @@
+# psc_top constraints (ps, fF) for the modes func, shift and flow
+
+# Mode selection
+# Sign-off reads func and shift. The layout flow reads flow, in which test_mode
+# and scan_en are left free, so that shift paths are timed and hold-repaired
+# together with the functional ones.
+if {[info exists ::MODE]} {
+  set mode $::MODE
+} elseif {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+} else {
+  set mode flow
+}
+if {$mode ni {func shift flow}} {
+  error "psc_top.sdc: unknown mode $mode"
+}
+set lanes {0 1 2 3 4 5 6 7}
+
+# Clocks
+# The functional clocks exist in func, scan_clk in shift, and all of them in
+# flow.
+if {$mode ne "shift"} {
+  create_clock -name core_clk -period 909 [get_ports core_clk]
+  set_clock_uncertainty -setup 27.3 [get_clocks core_clk]
+  set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+  foreach k $lanes {
+    create_clock -name lane_rclk$k -period 3199.6 [get_ports lane_rclk$k]
+    set_clock_uncertainty -setup 96 [get_clocks lane_rclk$k]
+    set_clock_uncertainty -hold 8 [get_clocks lane_rclk$k]
+  }
+
+  create_clock -name pclk -period 10000 [get_ports pclk]
+  set_clock_uncertainty -setup 300 [get_clocks pclk]
+  set_clock_uncertainty -hold 8 [get_clocks pclk]
+}
+
+if {$mode ne "func"} {
+  create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+  set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+  set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+}
+
+# Test control
+# In func the root multiplexers select the functional clocks, no flop selects
+# its scan input, and the tester holds the scan side low. In shift scan_clk
+# drives every flop, the functional clocks are held low, and scan_en stays
+# free so that shift and capture paths are both timed.
+if {$mode eq "func"} {
+  # test_mode is 0 in functional operation
+  set_case_analysis 0 [get_ports test_mode]
+  # scan_en is 0 in functional operation
+  set_case_analysis 0 [get_ports scan_en]
+  # scan_clk is held low in functional operation
+  set_case_analysis 0 [get_ports scan_clk]
+  # scan inputs are held low in functional operation
+  set_case_analysis 0 [get_ports scan_in*]
+}
+if {$mode eq "shift"} {
+  # test_mode is 1 in shift and capture
+  set_case_analysis 1 [get_ports test_mode]
+  # The functional clocks are held low in test
+  set_case_analysis 0 [get_ports {core_clk pclk lane_rclk*}]
+}
+
+# In flow mode scan_clk and the top's functional clocks meet only at the root
+# clock multiplexers, which pass one of them at a time.
+if {$mode eq "flow"} {
+  set_clock_groups -logically_exclusive \
+    -group [get_clocks scan_clk] \
+    -group [get_clocks {core_clk pclk}]
+}
+
+# Derates
+# The SRAM has only a typical view, so it takes the wider derate.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+
+# Port electrical environment
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets, counted from the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+
+set lane_inputs [get_ports lane_word*]
+set lane_outputs [get_ports lane_ready*]
+set core_inputs [get_ports uc_sync]
+set core_outputs [get_ports beam_sym*]
+set apb_inputs [get_ports {psel penable pwrite paddr* pwdata*}]
+set apb_outputs [get_ports {prdata* pready pslverr}]
+set scan_inputs [get_ports {scan_in* scan_en}]
+set scan_outputs [get_ports scan_out*]
+
+if {$mode ne "shift"} {
+  foreach k $lanes {
+    set outside [at_mean_arrival lane_rclk$k]
+    set_input_delay {*}$outside -max 1440 [get_ports lane_word$k*]
+    set_input_delay {*}$outside -min 0 [get_ports lane_word$k*]
+    set_output_delay {*}$outside -max 1440 [get_ports lane_ready$k]
+    set_output_delay {*}$outside -min 0 [get_ports lane_ready$k]
+  }
+
+  set outside [at_mean_arrival core_clk]
+  set_input_delay {*}$outside -max 591 $core_inputs
+  set_input_delay {*}$outside -min 0 $core_inputs
+  set_output_delay {*}$outside -max 591 $core_outputs
+  set_output_delay {*}$outside -min 0 $core_outputs
+
+  set outside [at_mean_arrival pclk]
+  set_input_delay {*}$outside -max 5000 $apb_inputs
+  set_input_delay {*}$outside -min 0 $apb_inputs
+  set_output_delay {*}$outside -max 5000 $apb_outputs
+  set_output_delay {*}$outside -min 0 $apb_outputs
+}
+
+# In shift the registers behind every data port run on scan_clk, so every
+# data port gets half of its period, as the scan ports do.
+if {$mode ne "func"} {
+  set outside [at_mean_arrival scan_clk]
+  if {$mode eq "shift"} {
+    set shift_inputs [concat $lane_inputs $core_inputs $apb_inputs $scan_inputs]
+    set shift_outputs [concat $lane_outputs $core_outputs $apb_outputs $scan_outputs]
+  } else {
+    set shift_inputs $scan_inputs
+    set shift_outputs $scan_outputs
+  }
+  set_input_delay {*}$outside -max 5000 $shift_inputs
+  set_input_delay {*}$outside -min 0 $shift_inputs
+  set_output_delay {*}$outside -max 5000 $shift_outputs
+  set_output_delay {*}$outside -min 0 $shift_outputs
+}
+
+# Asynchronous resets
+# Each reset port is synchronized where it is used, inside the top or the
+# partition, so its path only needs a bound on the wire and buffers to the
+# synchronizers. Hold is meaningless against an asynchronous assertion.
+set resets [get_ports {core_rst_n presetn lane_rst_n*}]
+set_max_delay 909 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
+# APB bridge
+# The request and acknowledge toggles cross between pclk and core_clk through
+# two-flop synchronizers, and the address, data and response they qualify are
+# held stable until the toggle has been seen. One core_clk period keeps every
+# bit of a transfer ahead of the toggle that qualifies it.
+if {$mode ne "shift"} {
+  set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
+  set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pclk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]
+}

@@ -1,0 +1,67 @@
+# OpenROAD-flow-scripts configuration of the top, psc_top
+
+PROJECT_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW := $(PROJECT_HOME)/flow/psc_top
+
+include $(PROJECT_HOME)/flow/common/asap7.mk
+
+export DESIGN_NAME = psc_top
+export DESIGN_NICKNAME = psc_top
+
+# Partition abstract and SRAM views
+export BEAM_VIEWS ?= $(PROJECT_HOME)/build/beam_flow/views
+export BEAM_GDS ?= $(PROJECT_HOME)/build/beam_flow/results/asap7/psc_beam/base/6_final.gds
+SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+export ADDITIONAL_LEFS = $(BEAM_VIEWS)/psc_beam.lef $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(BEAM_VIEWS)/psc_beam_slow.lib $(SRAM_LIB)
+export ADDITIONAL_GDS = $(BEAM_GDS)
+
+# Corners
+# The SRAM has a typical view only, so it is read at both corners.
+export SLOW_LIB_FILES += $(BEAM_VIEWS)/psc_beam_slow.lib $(SRAM_LIB)
+export FAST_LIB_FILES += $(BEAM_VIEWS)/psc_beam_fast.lib $(SRAM_LIB)
+
+# Constraints
+# The flow reads the flow mode of the SDC. TIMING_SDC keeps its path for the
+# hook after the clock tree, where SDC_FILE is no longer set.
+export SDC_FILE = $(PROJECT_HOME)/constraints/psc_top.sdc
+export TIMING_SDC = $(SDC_FILE)
+export MODE = flow
+
+# Synthesis
+# psc_beam is not read as RTL: the slang front end takes it from the
+# partition's Liberty as a black box.
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_HOME)/rtl/top/*.sv)) \
+  $(sort $(wildcard $(PROJECT_HOME)/rtl/common/*.sv))
+export ABC_CLOCK_PERIOD_IN_PS = 909
+
+# Floorplan
+export TOP_UTILIZATION = 52
+export DIE_ASPECT_RATIO = 1.2
+export PARTITION_CHANNEL_MIN = 3
+export PARTITION_CHANNEL_MAX = 12
+export LANE_STRIP_WIDTH = 3.24
+export MACRO_KEEPOUT = 0.54
+export MACRO_PLACE_HALO = $(MACRO_KEEPOUT) $(MACRO_KEEPOUT)
+export MACRO_ROWS_HALO_X = $(MACRO_KEEPOUT)
+export MACRO_ROWS_HALO_Y = $(MACRO_KEEPOUT)
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/die.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_HOME)/scripts/scan_swap.tcl
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
+export PLACE_DENSITY = 0.62
+export HOLD_SLACK_MARGIN = 15
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
+
+# Routing
+export MAX_ROUTING_LAYER = M7

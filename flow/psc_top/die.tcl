@@ -1,0 +1,70 @@
+# Die and core of psc_top, sized from the synthesized netlist
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width 0.054
+set row_height 0.27
+set core_margin 0.54
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+# Own cells, partitions and SRAMs
+set cell_area 0.0
+set partitions {}
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    if {[string match fakeram* [$master getName]]} {
+      lappend srams $inst
+    } else {
+      lappend partitions $inst
+    }
+  } else {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+if {[llength $partitions] == 0 || [llength $srams] == 0} {
+  error "die.tcl: expected partitions and SRAMs, found [llength $partitions] and [llength $srams]"
+}
+
+set partition_master [[lindex $partitions 0] getMaster]
+set partition_width [expr {[$partition_master getWidth] / double($dbu)}]
+set partition_height [expr {[$partition_master getHeight] / double($dbu)}]
+set sram_master [[lindex $srams 0] getMaster]
+set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
+set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
+set partition_count [llength $partitions]
+set macro_area [expr {$partition_count * $partition_width * $partition_height \
+  + [llength $srams] * $sram_width * $sram_height}]
+
+# Height from utilization and from the partition stack
+# The own area is what the partitions and SRAMs leave of the die, so the die
+# area is the own cells at the target utilization plus the macros.
+set utilization [expr {$::env(TOP_UTILIZATION) / 100.0}]
+set aspect $::env(DIE_ASPECT_RATIO)
+set die_area [expr {$cell_area / $utilization + $macro_area}]
+set height_from_area [expr {sqrt($die_area / $aspect)}]
+set height_from_stack [expr {$partition_count * $partition_height \
+  + ($partition_count - 1) * [snap_up $::env(PARTITION_CHANNEL_MIN) $row_height] \
+  + 2 * ($core_margin + $::env(MACRO_KEEPOUT))}]
+
+set die_height [snap_up [expr {max($height_from_area, $height_from_stack)}] $row_height]
+set die_width [snap_up [expr {$aspect * $die_height}] $site_width]
+
+set ::env(DIE_AREA) "0 0 $die_width $die_height"
+set ::env(CORE_AREA) [list $core_margin $core_margin \
+  [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+
+# Band across the partitions' east edges
+set band_width [expr {$die_width - $core_margin - $::env(LANE_STRIP_WIDTH) - $partition_width - $core_margin}]
+set own_area [expr {$die_width * $die_height - $macro_area}]
+
+puts [format "die: own cells %.1f um2, macros %.1f um2 (%d partitions %.2f x %.2f, %d SRAMs)" \
+  $cell_area $macro_area $partition_count $partition_width $partition_height [llength $srams]]
+puts [format "die: height %.2f um from area, %.2f um from the partition stack" \
+  $height_from_area $height_from_stack]
+puts [format "die: %.3f x %.3f um, band %.2f um wide, own area %.1f um2, utilization %.1f%%" \
+  $die_width $die_height $band_width $own_area [expr {100.0 * $cell_area / $own_area}]]

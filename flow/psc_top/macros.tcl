@@ -1,0 +1,115 @@
+# Partition stack and SRAM columns of psc_top
+
+set block [ord::get_db_block]
+set site_width 0.054
+set row_height 0.27
+set keepout $::env(MACRO_KEEPOUT)
+
+proc to_um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+proc snap_down {value origin step} {
+  return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
+}
+
+# Beam number from an instance name such as u_beam5 or u_deskew_buffer5.u_sram.u_ram
+proc beam_of {inst} {
+  set numbers [regexp -all -inline {\d+} [$inst getName]]
+  if {[llength $numbers] != 1} {
+    error "macros.tcl: no single beam number in [$inst getName]"
+  }
+  return [lindex $numbers 0]
+}
+
+proc by_beam {insts} {
+  set found [dict create]
+  foreach inst $insts {
+    dict set found [beam_of $inst] $inst
+  }
+  if {[lsort -integer [dict keys $found]] ne {0 1 2 3 4 5 6 7}} {
+    error "macros.tcl: beams [dict keys $found] found, 0 to 7 expected"
+  }
+  return $found
+}
+
+proc place_fixed {inst x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient R0
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus LOCKED
+}
+
+proc macros_of {master} {
+  set found {}
+  foreach cell [get_cells -filter "ref_name == $master"] {
+    lappend found [sta::sta_to_db_inst $cell]
+  }
+  return $found
+}
+
+set partitions [by_beam [macros_of psc_beam]]
+set srams [by_beam [macros_of fakeram_256x64]]
+
+set core [$block getCoreArea]
+set core_left [to_um [$core xMin]]
+set core_bottom [to_um [$core yMin]]
+set core_right [to_um [$core xMax]]
+set core_top [to_um [$core yMax]]
+
+set partition_master [[dict get $partitions 0] getMaster]
+set partition_width [to_um [$partition_master getWidth]]
+set partition_height [to_um [$partition_master getHeight]]
+set sram_master [[dict get $srams 0] getMaster]
+set sram_width [to_um [$sram_master getWidth]]
+set sram_height [to_um [$sram_master getHeight]]
+
+# Partition stack
+# Beam 0 is at the north. Height left over by the stack first widens the
+# channels up to their limit and is then shared between the north and south
+# ends.
+set spare [expr {$core_top - $core_bottom - 8 * $partition_height - 2 * $keepout}]
+set channel [snap_down [expr {min($::env(PARTITION_CHANNEL_MAX), $spare / 7.0)}] 0 $row_height]
+set channel [expr {max($channel, [snap_up $::env(PARTITION_CHANNEL_MIN) $row_height])}]
+set end_gap [snap_down [expr {($spare - 7 * $channel) / 2.0 + $keepout}] 0 $row_height]
+set partition_left [snap_down [expr {$core_left + $::env(LANE_STRIP_WIDTH)}] $core_left $site_width]
+
+for {set k 0} {$k < 8} {incr k} {
+  set y [expr {$core_top - $end_gap - ($k + 1) * $partition_height - $k * $channel}]
+  set y [snap_down $y $core_bottom $row_height]
+  place_fixed [dict get $partitions $k] $partition_left $y
+}
+puts [format "macros: partitions at x %.3f, channels %.2f um, ends %.2f um" $partition_left $channel $end_gap]
+
+# Band
+# West to east: the first logic column, the first SRAM column, the second
+# logic column, the second SRAM column and the output strip. The width left
+# by the SRAMs goes 45, 30 and 25 percent to the three logic areas, because
+# the first column holds everything that talks to the partitions.
+set band_left [expr {$partition_left + $partition_width}]
+set logic_width [expr {$core_right - $band_left - 2 * $sram_width}]
+set column_left(0) [snap_down [expr {$band_left + 0.45 * $logic_width}] $core_left $site_width]
+set column_left(1) [snap_down [expr {$column_left(0) + $sram_width + 0.30 * $logic_width}] $core_left $site_width]
+puts [format "macros: band %.2f um, logic columns %.2f, %.2f and %.2f um" \
+  [expr {$core_right - $band_left}] \
+  [expr {$column_left(0) - $band_left}] \
+  [expr {$column_left(1) - $column_left(0) - $sram_width}] \
+  [expr {$core_right - $column_left(1) - $sram_width}]]
+
+# SRAM columns
+# Beam k's SRAM stands in column k mod 2, centred on the stripes of beams
+# 2r and 2r + 1, so that it faces its own partition. R0 puts the pins on the
+# west edge, toward the column's logic.
+for {set k 0} {$k < 8} {incr k} {
+  set pair [expr {$k / 2}]
+  set upper [dict get $partitions [expr {2 * $pair}]]
+  set lower [dict get $partitions [expr {2 * $pair + 1}]]
+  set centre [expr {([to_um [[$upper getBBox] yMax]] + [to_um [[$lower getBBox] yMin]]) / 2.0}]
+  set y [snap_down [expr {$centre - $sram_height / 2.0}] $core_bottom $row_height]
+  place_fixed [dict get $srams $k] $column_left([expr {$k % 2}]) $y
+}
+

@@ -1,0 +1,36 @@
+# Power grid of psc_top
+# Rails on M1 and M2, straps on M5 and M6 over the top's own area, and M7
+# straps across the whole die that join the partitions' M6 supply pins.
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+set keepout $::env(MACRO_KEEPOUT)
+
+# Top grid
+define_pdn_grid -name top -voltage_domains CORE -pins M7
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0 \
+  -extend_to_boundary
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# The default via array between M6 and M7 breaks the V6 spacing rule.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+
+# Partitions: their M6 supply pins meet the M7 straps
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells psc_beam \
+  -halo [list $keepout $keepout $keepout $keepout] -grid_over_boundary
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+
+# SRAMs: M5 straps over the macro pick up its M4 supply pins
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 \
+  -halo [list $keepout $keepout $keepout $keepout] -grid_over_boundary
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

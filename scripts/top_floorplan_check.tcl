@@ -1,0 +1,270 @@
+# Floorplan targets of the placed top and its flow settings
+# Usage: [TOP_ODB=FILE.odb] [TOP_CONFIG=FILE.mk] openroad -exit -no_init scripts/top_floorplan_check.tcl
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+set odb_file [expr {[info exists ::env(TOP_ODB)] ? $::env(TOP_ODB) \
+  : "$root/build/top_flow/results/asap7/psc_top/base/3_place.odb"}]
+set config_file [expr {[info exists ::env(TOP_CONFIG)] ? $::env(TOP_CONFIG) \
+  : "$root/flow/psc_top/config.mk"}]
+
+set failures 0
+proc result {ok name text} {
+  puts [format "%-5s %-22s %s" [expr {$ok ? "ok" : "FAIL"}] $name $text]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Flow settings
+set settings [dict create]
+set stream [open $config_file]
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $stream
+
+proc setting {name} {
+  if {![dict exists $::settings $name]} {
+    result 0 settings "$name is not set in $::config_file"
+    return ""
+  }
+  return [dict get $::settings $name]
+}
+
+# Targets of the specification
+# The utilization is measured on the placed cells, port and repair buffers
+# included, so it is held to the target within a few points.
+set utilization_target 52.0
+set utilization_tolerance 4.0
+set aspect_target 1.2
+set channel_target 12.0
+set keepout_target 0.5
+
+set keepout [setting MACRO_KEEPOUT]
+set channel_limit [setting PARTITION_CHANNEL_MAX]
+result [expr {[setting TOP_UTILIZATION] == $utilization_target && [setting DIE_ASPECT_RATIO] == $aspect_target}] \
+  settings "flow sizes the die for [setting TOP_UTILIZATION]% and [setting DIE_ASPECT_RATIO] to 1"
+
+read_db $odb_file
+set block [ord::get_db_block]
+puts "checking $odb_file"
+
+# Routing layers
+result [expr {[setting MAX_ROUTING_LAYER] eq "M7"}] routing_layers \
+  "flow routes signals up to [setting MAX_ROUTING_LAYER], M7 expected"
+set high_layers {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
+        lappend high_layers [[$shape getTechLayer] getName]
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
+        lappend high_layers [[$shape getTechLayer] getName]
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > 7} {
+        lappend high_layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+}
+result [expr {[llength $high_layers] == 0}] routing_layers \
+  "[llength $high_layers] wires, straps or pins above M7"
+
+# Instances by kind
+set partitions [dict create]
+set srams [dict create]
+set cell_area 0.0
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set numbers [regexp -all -inline {\d+} [$inst getName]]
+  if {[$master getName] eq "psc_beam"} {
+    dict set partitions $numbers $inst
+  } elseif {[string match fakeram* [$master getName]]} {
+    dict set srams $numbers $inst
+  } elseif {![$master isBlock] && ![$master isEndCap] && [$master getType] ne "CORE_WELLTAP" \
+      && ![$master isFiller]} {
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    lappend cells $inst
+  }
+}
+result [expr {[lsort -integer [dict keys $partitions]] eq {0 1 2 3 4 5 6 7}}] partitions \
+  "beams [lsort -integer [dict keys $partitions]]"
+result [expr {[lsort -integer [dict keys $srams]] eq {0 1 2 3 4 5 6 7}}] srams \
+  "beams [lsort -integer [dict keys $srams]]"
+
+# Die and utilization of the top's own area
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set macro_area 0.0
+foreach inst [concat [dict values $partitions] [dict values $srams]] {
+  set box [$inst getBBox]
+  set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
+}
+set aspect [expr {$die_width / $die_height}]
+result [expr {abs($aspect - $aspect_target) < 0.01}] die \
+  [format "%.3f x %.3f um, aspect %.3f (target %.1f)" $die_width $die_height $aspect $aspect_target]
+set own_area [expr {$die_width * $die_height - $macro_area}]
+set utilization [expr {100.0 * $cell_area / $own_area}]
+result [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] utilization \
+  [format "%.1f%% of the own area (%.0f of %.0f um2), target %.0f%% within %.0f points" \
+  $utilization $cell_area $own_area $utilization_target $utilization_tolerance]
+
+# Partition stack and channels
+# Beam 0 is at the north and every channel is at most the limit.
+set channel_ok [expr {$channel_limit <= $channel_target}]
+set widest 0.0
+for {set k 1} {$k < 8} {incr k} {
+  set upper [[dict get $partitions [expr {$k - 1}]] getBBox]
+  set lower [[dict get $partitions $k] getBBox]
+  set gap [um [expr {[$upper yMin] - [$lower yMax]}]]
+  set widest [expr {max($widest, $gap)}]
+  if {$gap <= 0 || $gap > $channel_target || [$upper xMin] != [$lower xMin]} {
+    set channel_ok 0
+  }
+}
+result $channel_ok channels [format "widest %.2f um, limit %.0f um, beam 0 north, west edges aligned" \
+  $widest $channel_target]
+
+# Macro orientation and pin edges
+# SRAMs stand at R0 with every signal pin on their west edge. Partitions
+# face the lane pins with their lane pins on their west edge.
+proc west_pins {inst pattern} {
+  set box [$inst getBBox]
+  set off 0
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ni {SIGNAL CLOCK} || ![string match $pattern [$mterm getName]]} {
+      continue
+    }
+    if {[$iterm getBBox] eq "NULL" || [[$iterm getBBox] xMin] != [$box xMin]} {
+      incr off
+    }
+  }
+  return $off
+}
+set orientation_ok 1
+set sram_columns {}
+dict for {beam inst} $srams {
+  if {[$inst getOrient] ne "R0" || [west_pins $inst *] > 0} {
+    set orientation_ok 0
+  }
+  lappend sram_columns [um [[$inst getBBox] xMin]]
+}
+set sram_columns [lsort -unique -real $sram_columns]
+dict for {beam inst} $partitions {
+  if {[west_pins $inst lane_*] > 0} {
+    set orientation_ok 0
+  }
+}
+set band_left [um [[[dict get $partitions 0] getBBox] xMax]]
+set columns_ok [expr {[llength $sram_columns] == 2 && [lindex $sram_columns 0] > $band_left}]
+result $orientation_ok macro_orientation "SRAMs at R0 with pins on the west edge, partitions' lane pins west"
+result $columns_ok sram_columns "columns at x [join [lmap x $sram_columns {format %.2f $x}] {, }], partitions end at [format %.2f $band_left]"
+
+# Keep-outs
+# No standard cell comes nearer to a macro than the keep-out.
+set reach [expr {round($keepout_target * [$block getDbUnitsPerMicron])}]
+set intruders 0
+foreach inst [concat [dict values $partitions] [dict values $srams]] {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  foreach cell $cells {
+    set cell_box [$cell getBBox]
+    if {[$cell_box xMax] > $x0 && [$cell_box xMin] < $x1 && [$cell_box yMax] > $y0 && [$cell_box yMin] < $y1} {
+      incr intruders
+    }
+  }
+}
+result [expr {$keepout >= $keepout_target && $intruders == 0}] keepouts \
+  "$intruders cells within $keepout_target um of a macro (flow keep-out $keepout um)"
+
+# Pin sides
+proc pin_centre {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    return {}
+  }
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+  return {}
+}
+
+proc edge_of {name} {
+  set centre [pin_centre $name]
+  if {$centre eq ""} {
+    return unplaced
+  }
+  lassign $centre x y
+  if {$x <= 0.5} {
+    return west
+  } elseif {$x >= $::die_width - 0.5} {
+    return east
+  } elseif {$y >= $::die_height - 0.5} {
+    return north
+  } elseif {$y <= 0.5} {
+    return south
+  }
+  return inside
+}
+
+proc beside {name inst} {
+  lassign [pin_centre $name] x y
+  set box [$inst getBBox]
+  return [expr {$y >= [um [$box yMin]] && $y <= [um [$box yMax]]}]
+}
+
+set misplaced {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set edge [edge_of $name]
+  if {[regexp {^lane_(rclk|rst_n|word|ready)(\d)} $name -> kind beam]} {
+    set ok [expr {$edge eq "west" && [beside $name [dict get $partitions $beam]]}]
+  } elseif {[regexp {^beam_sym(\d)} $name -> beam]} {
+    set ok [expr {$edge eq "east" && [beside $name [dict get $partitions $beam]]}]
+  } elseif {$name in {core_clk core_rst_n uc_sync}} {
+    lassign [pin_centre $name] x y
+    set ok [expr {$edge eq "east" && abs($y - $die_height / 2.0) <= 5.0}]
+  } else {
+    lassign [pin_centre $name] x y
+    set ok [expr {$edge eq "north" && $x >= $band_left}]
+  }
+  if {!$ok} {
+    lappend misplaced "$name ($edge)"
+  }
+}
+result [expr {[llength $misplaced] == 0}] pin_sides \
+  "[llength $misplaced] misplaced[expr {[llength $misplaced] ? ": [join [lrange $misplaced 0 4] {, }]" : ""}]"
+
+if {$failures} {
+  puts "TOP FLOORPLAN FAIL ($failures)"
+  exit 1
+}
+puts "TOP FLOORPLAN PASS"
