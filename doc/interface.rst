@@ -126,7 +126,8 @@ Ports
      - ``scan_clk``
      - north
      - Scan chains: [127:0] are the partitions' (beam k owns [16k+15:16k]),
-       [135:128] the top's. ``scan_out`` is 0 until the chains are stitched.
+       [135:128] the top's. In functional operation ``scan_out`` follows the
+       last flip-flop of each chain and has no defined value.
 
 The lane, core and APB clocks are asynchronous to each other.
 

@@ -65,12 +65,20 @@ module psc_apb_bridge (
 
   // Any psel starts an access, so that one whose setup phase fell in the
   // last cycle of a reset is still answered. The response then lasts one
-  // access-phase cycle, or ends early if the master drops psel.
+  // access-phase cycle, or ends early if the master drops psel. While either
+  // reset holds the bridge, the core reset included, every access phase is
+  // answered with an error, and the state is defined even when presetn never
+  // came.
   always_ff @(posedge pclk) begin
     if (!apb_srst_n) begin
       busy <= 1'b0;
       pready <= 1'b0;
       pslverr <= 1'b0;
+      prdata <= 32'd0;
+    end else if (!apb_bridge_srst_n) begin
+      busy <= 1'b0;
+      pready <= psel && penable;
+      pslverr <= psel && penable;
       prdata <= 32'd0;
     end else if (pready) begin
       if (penable || !psel) begin
