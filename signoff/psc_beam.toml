@@ -22,3 +22,46 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted after synthesis"
+
+# Port budgets at the partition's boundary, derived in doc/plan.rst
+[[timing.port]]
+name = ["lane_word*"]
+modes = ["func"]
+input_ns = [0.0, 1.49]
+against = "mean"
+
+[[timing.port]]
+name = ["lane_ready"]
+modes = ["func"]
+output_ns = [0.0, 1.49]
+against = "mean"
+
+[[timing.port]]
+name = ["beam_index*", "slot_start", "asm_start", "asm_enable", "vec_data*", "vec_mark", "vec_valid", "reg_sel", "reg_write", "reg_addr*", "reg_wdata*", "coef_commit"]
+modes = ["func"]
+input_ns = [0.0, 0.364]
+against = "mean"
+
+[[timing.port]]
+name = ["asm_data*", "asm_valid", "reg_rdata*", "reg_error", "coef_armed", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.364]
+against = "mean"
+
+[[timing.port]]
+name = ["pre_sym*", "pre_valid"]
+modes = ["func"]
+output_ns = [0.0, 0.455]
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+against = "mean"
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0

@@ -2,6 +2,10 @@ include = "signoff/psc_top.limits.toml"
 design = "designs/psc_top.json"
 patience = 4
 
+[vars]
+beam_views = "build/beam_flow/views"
+beam_results = "build/beam_flow/results/asap7/psc_beam/base"
+
 [files]
 synth = "build/top_flow/results/asap7/psc_top/base/1_2_yosys.v"
 odb = "build/top_flow/results/asap7/psc_top/base/6_final.odb"
@@ -23,9 +27,9 @@ model = ["rtl/sim/fakeram_256x64.sv"]
 
 [[macro]]
 name = "psc_beam"
-lef = "build/beam_flow/views/psc_beam.lef"
-gds = "build/beam_flow/results/asap7/psc_beam/base/6_final.gds"
-lib = { slow = "build/beam_flow/views/psc_beam_slow.lib", fast = "build/beam_flow/views/psc_beam_fast.lib" }
+lef = "$beam_views/psc_beam.lef"
+gds = "$beam_results/6_final.gds"
+lib = { slow = "$beam_views/psc_beam_slow.lib", typical = "$beam_views/psc_beam_typical.lib", fast = "$beam_views/psc_beam_fast.lib" }
 
 # Scan chains are swapped and stitched by the flow after synthesis
 [[inserted]]

@@ -1,0 +1,63 @@
+# polydeuces-psc: benches, flows, checks and hand-off views
+#
+# make ci       what CI runs on every landing
+# make place    both levels through placement (partition, its abstract, top)
+# make signoff  every level from a clean checkout, with sign-off and own checks
+
+SHELL := /bin/bash
+CI_OUT := build/ci
+
+.PHONY: ci lock bench bench-top bench-beam mutants beam-place beam-abstract \
+        top-synth top-floorplan top-place place early-beam early-top \
+        fourstate scan-shift images
+
+# Sign-off groups that need only the sources
+lock:
+	signoff lock
+
+bench-top:
+	signoff run signoff/psc_top.toml --only lock,design,bench --out $(CI_OUT)/top_bench
+
+bench-beam:
+	signoff run signoff/psc_beam.toml --only lock,design,bench --out $(CI_OUT)/beam_bench
+
+bench: bench-top bench-beam
+
+mutants:
+	signoff run signoff/psc_top.toml --only mutants --out $(CI_OUT)/top_mutants
+
+# Partition
+beam-place:
+	$(MAKE) -C flow/psc_beam place
+
+beam-abstract:
+	$(MAKE) -C flow/psc_beam abstract
+
+early-beam:
+	signoff run signoff/psc_beam.toml --early build/beam_flow/results/asap7/psc_beam/base/3_place.odb --out $(CI_OUT)/beam_early
+
+# Top
+top-synth:
+	$(MAKE) -C flow/psc_top synth
+
+top-floorplan:
+	$(MAKE) -C flow/psc_top floorplan
+
+top-place:
+	$(MAKE) -C flow/psc_top place
+
+early-top:
+	signoff run signoff/psc_top.toml --early build/top_flow/results/asap7/psc_top/base/1_synth.v --out $(CI_OUT)/top_early
+
+place: beam-place beam-abstract top-place
+
+# Own checks
+fourstate:
+	scripts/fourstate_check.sh
+
+scan-shift:
+	scripts/scan_shift_check.sh build/beam_flow/results/asap7/psc_beam/base/3_place.odb
+
+# Every landing
+ci:
+	scripts/ci.sh
