@@ -116,6 +116,25 @@ if {$mode ne "shift"} {
   set_output_delay {*}$outside -min 0 $apb_outputs
 }
 
+# Scan outputs in functional operation
+# Each partition's scan outputs follow the last flop of a chain on core_clk or
+# on its own lane clock. Nothing samples them in func, so they get no outside
+# budget, only the bound of a full cycle of each clock that can launch them.
+if {$mode eq "func"} {
+  foreach k $lanes {
+    set beam_scan_outputs [get_ports [format {scan_out[%d]} [expr {16 * $k}]]]
+    for {set bit 1} {$bit < 16} {incr bit} {
+      set beam_scan_outputs [concat $beam_scan_outputs [get_ports [format {scan_out[%d]} [expr {16 * $k + $bit}]]]]
+    }
+    set outside [at_mean_arrival core_clk]
+    set_output_delay {*}$outside -max 0 -add_delay $beam_scan_outputs
+    set_output_delay {*}$outside -min 0 -add_delay $beam_scan_outputs
+    set outside [at_mean_arrival lane_rclk$k]
+    set_output_delay {*}$outside -max 0 -add_delay $beam_scan_outputs
+    set_output_delay {*}$outside -min 0 -add_delay $beam_scan_outputs
+  }
+}
+
 # In shift the registers behind every data port run on scan_clk, so every
 # data port gets half of its period, as the scan ports do.
 if {$mode ne "func"} {

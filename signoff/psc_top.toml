@@ -31,6 +31,21 @@ lef = "$beam_views/psc_beam.lef"
 gds = "$beam_results/6_final.gds"
 lib = { slow = "$beam_views/psc_beam_slow.lib", typical = "$beam_views/psc_beam_typical.lib", fast = "$beam_views/psc_beam_fast.lib" }
 
+# Scan outputs are not sampled in functional operation, and in shift every
+# data port faces registers on scan_clk
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.0]
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+against = "mean"
+
 # Scan chains are swapped and stitched by the flow after synthesis
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

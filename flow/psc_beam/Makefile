@@ -1,0 +1,67 @@
+# Beam partition flow: OpenROAD-flow-scripts stages, checks and the partition's views
+
+PROJECT_ROOT := $(realpath $(CURDIR)/../..)
+FLOW_HOME ?= /opt/orfs/flow
+WORK_HOME ?= $(PROJECT_ROOT)/build/beam_flow
+CPUS ?= 0-5
+
+include $(PROJECT_ROOT)/flow/common/asap7.mk
+
+RESULTS = $(WORK_HOME)/results/asap7/psc_beam/base
+OBJECTS = $(WORK_HOME)/objects/asap7/psc_beam/base
+LOGS = $(WORK_HOME)/logs/asap7/psc_beam/base
+VIEWS = $(WORK_HOME)/views
+
+ORFS = taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=6 \
+  DONT_USE_CELLS="$(ASAP7_DONT_USE)"
+
+# OpenROAD sessions of our own with the flow's variables, so that their exit
+# status counts (the flow's run target pipes it through tee)
+FLOW_ENV = $(ORFS) vars >/dev/null && cd $(FLOW_HOME) && . $(OBJECTS)/vars.sh &&
+OPENROAD = taskset -c $(CPUS) openroad -no_init -no_splash -exit -threads 6
+
+.PHONY: synth floorplan place cts route finish abstract check ci_checks image ci
+
+# Stages; ORFS keeps each stage's database and restarts from the first one
+# that is missing, so after a change: make clean_place place
+synth floorplan place cts route finish:
+	$(ORFS) $@
+
+clean_synth clean_floorplan clean_place clean_cts clean_route clean_finish clean_all:
+	$(ORFS) $@
+
+# Timing views and LEF of the placed partition, one corner a session
+abstract: $(VIEWS)/psc_beam.lef $(VIEWS)/psc_beam_slow.lib $(VIEWS)/psc_beam_fast.lib
+
+$(VIEWS)/psc_beam_%.lib: $(RESULTS)/3_place.odb $(CURDIR)/abstract.tcl $(PROJECT_ROOT)/constraints/psc_beam.sdc
+	mkdir -p $(VIEWS) $(LOGS)
+	$(FLOW_ENV) ABSTRACT_DB=$(RESULTS)/3_place.odb ABSTRACT_CORNER=$* ABSTRACT_DIR=$(VIEWS) \
+	  $(OPENROAD) -log $(LOGS)/abstract_$*.log $(CURDIR)/abstract.tcl
+
+$(VIEWS)/psc_beam.lef: $(VIEWS)/psc_beam_slow.lib
+
+# Floorplan and scan targets on the placed partition
+check:
+	mkdir -p $(LOGS)
+	$(FLOW_ENV) CHECK_DB=$(RESULTS)/3_place.odb CHECK_PATCH=$(CHECK_PATCH) \
+	  $(OPENROAD) -log $(LOGS)/floorplan_check.log $(PROJECT_ROOT)/scripts/floorplan_check.tcl
+
+# Constraint, placement and supply checks in one mode (flow, func or shift)
+CHECK_MODE ?= func
+ci_checks:
+	mkdir -p $(LOGS)
+	$(FLOW_ENV) CHECK_DB=$(RESULTS)/3_place.odb CHECK_MODE=$(CHECK_MODE) \
+	  $(OPENROAD) -log $(LOGS)/ci_checks_$(CHECK_MODE).log $(PROJECT_ROOT)/scripts/beam_ci_checks.tcl
+
+# Picture of the placed partition
+image:
+	mkdir -p $(LOGS)
+	$(FLOW_ENV) IMAGE_DB=$(RESULTS)/3_place.odb IMAGE_BOXES=$(OBJECTS)/3_place.boxes \
+	  $(OPENROAD) -log $(LOGS)/image.log $(PROJECT_ROOT)/scripts/beam_image.tcl
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r $(PROJECT_ROOT)/scripts/beam_image.py \
+	  -rd boxes=$(OBJECTS)/3_place.boxes -rd out=$(WORK_HOME)/psc_beam_placed.png
+
+# The partition through global placement, with the flow's own checks
+ci:
+	$(PROJECT_ROOT)/scripts/beam_ci.sh

@@ -1,0 +1,45 @@
+# Beam partition psc_beam
+
+PROJECT_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BEAM_FLOW := $(PROJECT_ROOT)/flow/psc_beam
+
+include $(PROJECT_ROOT)/flow/common/asap7.mk
+
+export DESIGN_NAME = psc_beam
+export DESIGN_NICKNAME = psc_beam
+
+# Synthesis
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/beam/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/psc_beam.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 909
+
+# Floorplan
+# The die is a horizontal stripe of a fixed height whose width follows from the
+# synthesized cell area at the starting utilization.
+export STRIPE_HEIGHT = 25
+export STRIPE_UTILIZATION = 58
+export PRE_FLOORPLAN_TCL = $(BEAM_FLOW)/floorplan.tcl
+export FOOTPRINT_TCL = $(BEAM_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/scripts/scan_swap.tcl
+export PDN_TCL = $(BEAM_FLOW)/pdn.tcl
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.68
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/scripts/scan_stitch.tcl
+export SCAN_CHAIN_LENGTH = 300
+export SCAN_DOMAINS = lane_rclk core_clk
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/post_place.tcl
+
+# Clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+export TIMING_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Reports
+# Figures come from the project's own checks; the flow's per-stage metrics cost
+# about half a minute a stage.
+export SKIP_REPORT_METRICS = 1

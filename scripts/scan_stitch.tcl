@@ -1,0 +1,217 @@
+# Scan chains stitched by location after global placement
+#
+# Each clock domain gets its own chains of at most SCAN_CHAIN_LENGTH flops, and
+# the scan ports are shared out so that chain lengths come out even. A domain's
+# flops are cut into chains by x position, and each chain runs through its
+# stretch column by column. No chain ends on a flop that captures from another
+# domain (a synchronizer's first stage), because scan_out would then be one
+# more reader of a metastable node. SDFH has only QN, so every stage inverts.
+
+set block [ord::get_db_block]
+set limit $::env(SCAN_CHAIN_LENGTH)
+set domains [expr {[info exists ::env(SCAN_DOMAINS)] ? $::env(SCAN_DOMAINS) : "lane_rclk core_clk"}]
+set column_width 5.0
+set dbu [$block getDbUnitsPerMicron]
+
+proc is_scan_flop {inst} {
+  return [string match SDF* [[$inst getMaster] getName]]
+}
+
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc is_tie {inst} {
+  return [string match TIE* [[$inst getMaster] getName]]
+}
+
+# Scan flops of each domain
+set chain_flops 0
+foreach domain $domains {
+  set flops($domain) {}
+  foreach cell [all_registers -clock [get_clocks $domain] -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![is_scan_flop $inst]} continue
+    if {[info exists owner([$inst getName])]} {
+      error "scan_stitch: [$inst getName] is clocked by $owner([$inst getName]) and $domain"
+    }
+    set owner([$inst getName]) $domain
+    lappend flops($domain) $inst
+  }
+  incr chain_flops [llength $flops($domain)]
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    incr scan_flops
+    if {![info exists owner([$inst getName])]} {
+      error "scan_stitch: [$inst getName] is in none of the domains $domains"
+    }
+  }
+}
+
+# Flops that capture from another domain
+foreach domain $domains {
+  set others [lsearch -all -inline -not -exact $domains $domain]
+  if {![llength $others]} continue
+  set launch [all_registers -clock [get_clocks $others] -output_pins]
+  foreach pin [get_fanout -flat -endpoints_only -from $launch] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst ne "NULL" && [info exists owner([$inst getName])] && $owner([$inst getName]) eq $domain} {
+      set capture([$inst getName]) 1
+    }
+  }
+}
+
+# Scan ports
+set scan_in {}
+set scan_out {}
+for {set i 0} {[$block findBTerm "scan_in\[$i\]"] ne "NULL"} {incr i} {
+  lappend scan_in [$block findBTerm "scan_in\[$i\]"]
+  lappend scan_out [$block findBTerm "scan_out\[$i\]"]
+}
+set ports [llength $scan_in]
+
+# Chains per domain: the fewest that keep to the limit, then the spare ports
+# to whichever domain has the longest chains
+set used 0
+foreach domain $domains {
+  set chains($domain) [expr {max(1, int(ceil([llength $flops($domain)] / double($limit))))}]
+  incr used $chains($domain)
+}
+if {$used > $ports} {
+  error "scan_stitch: $chain_flops flops need $used chains of at most $limit, and there are $ports scan ports"
+}
+for {} {$used < $ports} {incr used} {
+  set longest [lindex $domains 0]
+  foreach domain $domains {
+    if {[llength $flops($domain)] / double($chains($domain)) > [llength $flops($longest)] / double($chains($longest))} {
+      set longest $domain
+    }
+  }
+  incr chains($longest)
+}
+
+# Order the flops of one chain in columns, alternately north and south
+proc column_order {insts column_width dbu} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set column [expr {int($x / ($column_width * $dbu))}]
+    set key [expr {$column % 2 ? -$y : $y}]
+    lappend keyed [list $column $key $inst]
+  }
+  set sorted [lsort -integer -index 1 $keyed]
+  set sorted [lsort -integer -index 0 $sorted]
+  return [lmap entry $sorted {lindex $entry 2}]
+}
+
+# The net that a scan input port drives into the core, past its port buffer
+proc input_net {bterm} {
+  set block [ord::get_db_block]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [$bterm getName]]
+    $bterm connect $net
+  }
+  set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+  if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+    set buffer [[lindex $loads 0] getInst]
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [$iterm getNet]
+      }
+    }
+  }
+  return $net
+}
+
+# Point a scan output port, or its port buffer, at the chain's last QN
+proc drive_output {bterm net} {
+  set port_net [$bterm getNet]
+  set driver ""
+  if {$port_net ne "NULL"} {
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+  }
+  if {$driver ne "" && [is_buffer $driver]} {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+  } else {
+    if {$port_net ne "NULL"} {
+      $bterm disconnect
+    }
+    $bterm connect $net
+  }
+}
+
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+set port_index 0
+foreach domain $domains {
+  set by_x {}
+  foreach inst $flops($domain) {
+    lappend by_x [list [lindex [$inst getLocation] 0] $inst]
+  }
+  set by_x [lmap entry [lsort -integer -index 0 $by_x] {lindex $entry 1}]
+  set count [llength $by_x]
+
+  for {set chain 0} {$chain < $chains($domain)} {incr chain} {
+    set first [expr {$chain * $count / $chains($domain)}]
+    set last [expr {($chain + 1) * $count / $chains($domain) - 1}]
+    set order [column_order [lrange $by_x $first $last] $column_width $dbu]
+
+    # Move the last flop that captures from no other domain to the end
+    for {set tail [expr {[llength $order] - 1}]} {$tail >= 0} {incr tail -1} {
+      if {![info exists capture([[lindex $order $tail] getName])]} break
+    }
+    if {$tail < 0} {
+      error "scan_stitch: every flop of a $domain chain captures from another domain"
+    }
+    set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
+
+    set net [input_net [lindex $scan_in $port_index]]
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $net
+      set net [[$inst findITerm QN] getNet]
+    }
+    drive_output [lindex $scan_out $port_index] $net
+
+    puts $report "chain $port_index $domain [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
+    incr port_index
+  }
+}
+close $report
+
+# Tie cells that drove the unstitched scan outputs
+foreach inst [$block getInsts] {
+  if {![is_tie $inst]} continue
+  set loaded 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      set loaded 1
+    }
+  }
+  if {!$loaded} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        $iterm disconnect
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+}
+
+puts "scan_stitch: $scan_flops flops on $ports chains (limit $limit)"
