@@ -43,6 +43,7 @@ layout_lane() {
   step beam_place env BEAM_CI_WORK="$beam_work" scripts/beam_ci.sh
   step beam_scan_shift scripts/scan_shift_check.sh psc_beam --db "$beam_db"
   step beam_early signoff run signoff/psc_beam.toml --early "$beam_db" --out "$out/beam_early"
+  step beam_cts make -C flow/psc_beam cts WORK_HOME="$root/$beam_work"
   step beam_abstract make -C flow/psc_beam abstract WORK_HOME="$root/$beam_work"
   step top_place make -C flow/psc_top place WORK_HOME="$root/$top_work" BEAM_VIEWS="$root/$beam_work/views"
   step top_floorplan env TOP_ODB="$top_db" openroad -exit -no_init scripts/top_floorplan_check.tcl

@@ -31,12 +31,12 @@ synth floorplan place cts route finish:
 clean_synth clean_floorplan clean_place clean_cts clean_route clean_finish clean_all:
 	$(ORFS) $@
 
-# Timing views and LEF of the placed partition, one corner a session
-abstract: $(VIEWS)/psc_beam.lef $(VIEWS)/psc_beam_slow.lib $(VIEWS)/psc_beam_fast.lib
+# Timing views and LEF of the partition after its clock tree, one corner a session
+abstract: $(VIEWS)/psc_beam.lef $(VIEWS)/psc_beam_slow.lib $(VIEWS)/psc_beam_typical.lib $(VIEWS)/psc_beam_fast.lib
 
-$(VIEWS)/psc_beam_%.lib: $(RESULTS)/3_place.odb $(CURDIR)/abstract.tcl $(PROJECT_ROOT)/constraints/psc_beam.sdc
+$(VIEWS)/psc_beam_%.lib: $(RESULTS)/4_cts.odb $(CURDIR)/abstract.tcl $(PROJECT_ROOT)/constraints/psc_beam.sdc
 	mkdir -p $(VIEWS) $(LOGS)
-	$(FLOW_ENV) ABSTRACT_DB=$(RESULTS)/3_place.odb ABSTRACT_CORNER=$* ABSTRACT_DIR=$(VIEWS) \
+	$(FLOW_ENV) ABSTRACT_DB=$(RESULTS)/4_cts.odb ABSTRACT_CORNER=$* ABSTRACT_DIR=$(VIEWS) \
 	  $(OPENROAD) -log $(LOGS)/abstract_$*.log $(CURDIR)/abstract.tcl
 
 $(VIEWS)/psc_beam.lef: $(VIEWS)/psc_beam_slow.lib

@@ -18,7 +18,10 @@ read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-# The top adds its own insertion delay up to the partition's clock pins.
+# The view is written from the clock tree database, so its clock pins carry
+# the partition's own insertion delay, which the top balances against. The top
+# adds its own insertion delay up to the partition's clock pins.
+set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name psc_beam_$view_corner -cell_name psc_beam \
