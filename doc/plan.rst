@@ -361,3 +361,83 @@ The elastic buffer's pointers are five-bit Gray counts, one bus each way, so
 the block has sixteen Gray buses. Each is bounded by a 500 ps maximum delay
 from its launching flip-flop to its first synchronizer stage, with at most
 150 ps between its bits.
+
+Sizes
+-----
+
+The first synthesis sets the sizes. The partition's Yosys count was 11,957
+cells with two complex multipliers and 14,494 with three, so ``MULTIPLIERS``
+is 3, the value nearest the planned 24,000. The flow's synthesis at the slow
+corner, with LVT, RVT and SLVT cells and no adder map, gives 16,000 cells and
+2,420 um2. The partition is about a third under its planned size because its
+logic is smaller than the estimate: the elastic buffer is 16 words of 57 bits,
+and each pipelined 12x12 complex multiplier adds about 2,500 cells (the
+difference between the two counts). Nothing is added to reach the plan.
+
+The top synthesizes to 7,944 cells (1,773 flip-flops), about half of the
+planned 14,000, for the same reason: it holds only control, the SRAM
+interfaces and the 256 output registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Derivation
+   * - Partition core
+     - 4,173 um2
+     - 2,420 um2 of synthesized cells at 58%
+   * - Partition stripe
+     - 176.256 x 25.110 um
+     - 93 rows of 0.27 um with margins, width from the core area
+   * - Die height
+     - 225.72 um
+     - 8 x 25.11 um stripes, 7 channels of 3.24 um (12 rows), margins and
+       keep-outs of 1.08 um at each end
+   * - Die width
+     - 270.864 um
+     - 1.2 x the height
+   * - East band
+     - 90.29 um
+     - die width less the stripe, the 3.24 um lane strip and the margins
+   * - SRAM columns
+     - 2 x 16.72 um
+     - four 16.72 x 42 um macros each, at R0, pins facing west
+
+The partition stack sets the die, because sizing from area at 52% would give
+a height of only 189.5 um, too short for eight stripes. The band is therefore
+wider than its contents need, and the top's own cells fill about 7% of the
+own area rather than 52%. Shorter, wider stripes (about 22.7 x 194 um) would
+narrow the band to about 50 um, the width of the two SRAM columns, their
+logic columns and the output strip, and give a die of about 249 x 207 um. The
+partition's east edge then needs its 400 pins on three layers rather than
+two, which is the next floorplan step.
+
+Floorplan
+---------
+
+Data flows west to east. Each lane enters its partition's west edge from the
+west pins, which are in lane order, with ``lane_ready`` beside its lane. Inside
+the stripe the front end takes the western part and the precoder the eastern
+part. Every core-side pin of the partition is on its east edge, in the order
+vector by beam, assembled symbols, precoded symbol, register port, control
+and scan, on M4 and M6.
+
+The band on the east holds, from west to east: a logic column against the
+partitions' east edges with all partition-facing logic (vector drivers,
+``asm`` receivers, the register port), the first SRAM column (beams 0, 2, 4
+and 6), a second logic column, the second SRAM column (beams 1, 3, 5 and 7)
+and the output strip with the 256 output registers beside the east pins,
+which are in beam order with ``core_clk``, ``core_rst_n`` and ``uc_sync`` at the
+centre. APB and test pins stand on the north edge above the band.
+
+The partition's grid has M1 rails and M5 and M6 straps, with its supply pins
+on M6. The top adds M7 straps across the die, joining the partitions' M6 pins
+and the straps over the SRAMs, whose supply pins are on M4. The static drop is
+shared as 1% in the partition and 2% in the top.
+
+The partitions' clock pins take the top's ``core_clk`` tree, balanced against
+the partition's own insertion delay as its Liberty view gives it (172 to
+241 ps at the slow corner). SRAM clock pins are taken off before the tree is
+built and hung on the register tree afterwards, so that the SRAMs are not
+clocked ahead of their read registers.
