@@ -117,21 +117,23 @@ if {$mode ne "shift"} {
 }
 
 # Scan outputs in functional operation
-# Each partition's scan outputs follow the last flop of a chain on core_clk or
-# on its own lane clock. Nothing samples them in func, so they get no outside
-# budget, only the bound of a full cycle of each clock that can launch them.
+# Each partition's scan output follows the last flop of a chain on core_clk or
+# on its own lane clock, found through the partition's timing view. Nothing
+# samples them in func, so they get no outside budget, only the bound of a
+# full cycle of the clock that launches them.
 if {$mode eq "func"} {
   foreach k $lanes {
-    set beam_scan_outputs [get_ports [format {scan_out[%d]} [expr {16 * $k}]]]
-    for {set bit 1} {$bit < 16} {incr bit} {
-      set beam_scan_outputs [concat $beam_scan_outputs [get_ports [format {scan_out[%d]} [expr {16 * $k + $bit}]]]]
+    for {set bit 0} {$bit < 16} {incr bit} {
+      set port [get_ports [format {scan_out[%d]} [expr {16 * $k + $bit}]]]
+      set source [get_full_name [get_fanin -to $port -flat -startpoints_only]]
+      if {[string match */lane_rclk $source]} {
+        set outside [at_mean_arrival lane_rclk$k]
+      } else {
+        set outside [at_mean_arrival core_clk]
+      }
+      set_output_delay {*}$outside -max 0 $port
+      set_output_delay {*}$outside -min 0 $port
     }
-    set outside [at_mean_arrival core_clk]
-    set_output_delay {*}$outside -max 0 -add_delay $beam_scan_outputs
-    set_output_delay {*}$outside -min 0 -add_delay $beam_scan_outputs
-    set outside [at_mean_arrival lane_rclk$k]
-    set_output_delay {*}$outside -max 0 -add_delay $beam_scan_outputs
-    set_output_delay {*}$outside -min 0 -add_delay $beam_scan_outputs
   }
 }
 
