@@ -40,3 +40,13 @@ estimates.
      - not routed
      - 1,072 synthesized
      - ``top_place_1.rst``
+   * - top-place-2
+     - psc_top
+     - placement
+     - -0.2
+     - -0.2
+     - 25.2
+     - not routed
+     - not routed
+     - 1,329
+     - ``top_place_2.rst``

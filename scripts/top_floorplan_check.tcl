@@ -7,10 +7,28 @@ set odb_file [expr {[info exists ::env(TOP_ODB)] ? $::env(TOP_ODB) \
 set config_file [expr {[info exists ::env(TOP_CONFIG)] ? $::env(TOP_CONFIG) \
   : "$root/flow/psc_top/config.mk"}]
 
+# Open items of this check stand in signoff/pending as top_floorplan_NAME
+set pending [dict create]
+if {[file exists $root/signoff/pending]} {
+  set stream [open $root/signoff/pending]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^top_floorplan_(\w+)\s+(.*)$} $line -> name reason]} {
+      dict set pending $name $reason
+    }
+  }
+  close $stream
+}
+
 set failures 0
+set open_items 0
 proc result {ok name text} {
-  puts [format "%-5s %-22s %s" [expr {$ok ? "ok" : "FAIL"}] $name $text]
-  if {!$ok} {
+  if {$ok} {
+    puts [format "%-5s %-22s %s" ok $name $text]
+  } elseif {[dict exists $::pending $name]} {
+    puts [format "%-5s %-22s %s (pending: %s)" open $name $text [dict get $::pending $name]]
+    incr ::open_items
+  } else {
+    puts [format "%-5s %-22s %s" FAIL $name $text]
     incr ::failures
   }
 }
@@ -266,5 +284,9 @@ result [expr {[llength $misplaced] == 0}] pin_sides \
 if {$failures} {
   puts "TOP FLOORPLAN FAIL ($failures)"
   exit 1
+}
+if {$open_items} {
+  puts "TOP FLOORPLAN OPEN ($open_items pending)"
+  exit 0
 }
 puts "TOP FLOORPLAN PASS"

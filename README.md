@@ -13,7 +13,7 @@ deskew read.
 
 ![Placed top: eight partitions, two SRAM columns in the east band](doc/images/psc_top_placed.png)
 
-The picture is the placed top of run top-place-1, drawn by
+The picture is the placed top of run top-place-2, drawn by
 `scripts/top_image.tcl`; `doc/images/psc_beam_placed.png` is the placed
 partition of run beam-place-1, drawn by `scripts/beam_image.tcl`. Both are
 generated files.
@@ -30,12 +30,12 @@ on the partition's abstract and is an estimate.
 | Deskew read to east port | 14 cycles at most | 12 on every symbol of every run | testbench, all runs |
 | First SOSF, lanes 400 symbols apart at +-100 ppm | 100,000 cycles at most | 1,693 | testbench `acceptance` |
 | Partition size | 24,000 cells planned | 16,000 after synthesis (`MULTIPLIERS` = 3) | beam-place-1 |
-| Top size | 14,000 cells planned | 7,944 after synthesis | top-place-1 |
+| Top size | 14,000 cells planned | 8,079 after synthesis | top-place-2 |
 | Partition setup WNS at placement, slow corner, func | -45 ps or better | -1.2 ps | beam-place-1 |
-| Top setup WNS at placement, slow corner, func | -45 ps or better | -1,896 ps on the first abstract (see open items) | top-place-1 |
+| Top setup WNS at placement, slow corner, func | -45 ps or better | -0.2 ps (hold +25.2 ps), an estimate on the partition's views | top-place-2 |
 | Partition utilization | 58% at the start | 58.0% synthesized, 64.1% placed | beam-place-1 |
-| Top utilization of its own area | 52% at the start | 5.3% synthesized, 7.0% placed | top-place-1 |
-| Channels between partitions | 12 um at most | 3.24 um | top-place-1 |
+| Top utilization of its own area | 52% at the start | 5.3% synthesized, 6.6% placed (pending) | top-place-2 |
+| Channels between partitions | 12 um at most | 3.24 um | top-place-2 |
 | SLVT share | 32% of cells at most | 11.8% (partition) | beam-place-1 |
 | Scan chains | 300 flops at most, one clock domain each | partition: 16 chains of 194 to 199, shift simulated; top's own chains not stitched | beam-place-1 |
 | Line and branch coverage | 90% | passes | `signoff --only coverage` |
@@ -58,10 +58,7 @@ Closed:
   scan targets, each shown failing on a bad input under `tests/cases/`.
 
 Open:
-- The top's placed timing waits for a partition abstract written with ideal
-  clocks (top-place-1). The first abstract carried 2.0 to 3.7 ns of
-  unbuffered clock network delay.
-- The top's own area is 7% used against 52%. The die is set by the partition
+- The top's own area is 6.6% used against 52% (pending). The die is set by the partition
   stack at 1.2 to 1, and the band must hold two SRAM columns, so the top's
   logic, about half its planned size, cannot fill it. Shorter, wider
   partitions would narrow the band from 90 um toward 50 um.
