@@ -119,8 +119,8 @@ if {$mode ne "shift"} {
 # Scan outputs in functional operation
 # Each partition's scan output follows the last flop of a chain on core_clk or
 # on its own lane clock, found through the partition's timing view. Nothing
-# samples them in func, so they get no outside budget, only the bound of a
-# full cycle of the clock that launches them.
+# samples them in func, so they get only 100 ps outside, for the pad, in the
+# cycle of the clock that launches them.
 if {$mode eq "func"} {
   foreach k $lanes {
     for {set bit 0} {$bit < 16} {incr bit} {
@@ -131,7 +131,7 @@ if {$mode eq "func"} {
       } else {
         set outside [at_mean_arrival core_clk]
       }
-      set_output_delay {*}$outside -max 0 $port
+      set_output_delay {*}$outside -max 100 $port
       set_output_delay {*}$outside -min 0 $port
     }
   }

@@ -11,9 +11,10 @@ mkdir -p "$out"
 rm -f "$out"/*.result
 start=$(date +%s)
 
-beam_work=build/beam_flow/ci
+# Flow folders are absolute, because the flow runs from its own folder
+beam_work=$root/build/beam_flow/ci
 beam_db=$beam_work/results/asap7/psc_beam/base/3_place.odb
-top_work=build/top_flow/ci
+top_work=$root/build/top_flow/ci
 top_db=$top_work/results/asap7/psc_top/base/3_place.odb
 
 step() {
@@ -43,11 +44,11 @@ layout_lane() {
   step beam_place env BEAM_CI_WORK="$beam_work" scripts/beam_ci.sh
   step beam_scan_shift scripts/scan_shift_check.sh psc_beam --db "$beam_db"
   step beam_early signoff run signoff/psc_beam.toml --early "$beam_db" --out "$out/beam_early"
-  step beam_cts make -C flow/psc_beam cts WORK_HOME="$root/$beam_work"
-  step beam_abstract make -C flow/psc_beam abstract WORK_HOME="$root/$beam_work"
-  step top_place make -C flow/psc_top place WORK_HOME="$root/$top_work" BEAM_VIEWS="$root/$beam_work/views"
+  step beam_cts make -C flow/psc_beam cts WORK_HOME="$beam_work"
+  step beam_abstract make -C flow/psc_beam abstract WORK_HOME="$beam_work"
+  step top_place make -C flow/psc_top place WORK_HOME="$top_work" BEAM_VIEWS="$beam_work/views"
   step top_floorplan env TOP_ODB="$top_db" openroad -exit -no_init scripts/top_floorplan_check.tcl
-  step top_early signoff run signoff/psc_top.toml --early "$top_db" --out "$out/top_early" -D beam_views="$beam_work/views"
+  step top_early signoff run signoff/psc_top.toml --early "$top_db" --out "$out/top_early" -D beam_views="build/beam_flow/ci/views"
 }
 
 function_lane > "$out/function_lane.txt" 2>&1 &

@@ -36,15 +36,13 @@ lib = { slow = "$beam_views/psc_beam_slow.lib", typical = "$beam_views/psc_beam_
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.0]
-against = "mean"
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
-against = "mean"
 
 # Scan chains are swapped and stitched by the flow after synthesis
 [[inserted]]
