@@ -30,6 +30,16 @@ estimates.
      - not routed
      - 2,676
      - ``beam_place_1.rst``
+   * - beam-cts-1
+     - psc_beam
+     - global route
+     - 2.5
+     - 0.0
+     - 9.9 (shift -5.1)
+     - 0
+     - not routed
+     - 2,676 placed, before hold buffers
+     - ``beam_cts_1.rst``
    * - top-place-1
      - psc_top
      - placement
