@@ -1,13 +1,13 @@
 # polydeuces-psc: benches, flows, checks and hand-off views
 #
 # make ci       what CI runs on every landing
-# make place    both levels through placement (partition, its abstract, top)
+# make place    partition through its clock tree, its views, top through placement
 # make signoff  every level from a clean checkout, with sign-off and own checks
 
 SHELL := /bin/bash
 CI_OUT := build/ci
 
-.PHONY: ci lock bench bench-top bench-beam mutants beam-place beam-abstract \
+.PHONY: ci lock bench bench-top bench-beam mutants beam-place beam-cts beam-abstract \
         top-synth top-floorplan top-place place early-beam early-top \
         fourstate scan-shift images
 
@@ -30,6 +30,9 @@ mutants:
 beam-place:
 	$(MAKE) -C flow/psc_beam place
 
+beam-cts:
+	$(MAKE) -C flow/psc_beam cts
+
 beam-abstract:
 	$(MAKE) -C flow/psc_beam abstract
 
@@ -49,14 +52,14 @@ top-place:
 early-top:
 	signoff run signoff/psc_top.toml --early build/top_flow/results/asap7/psc_top/base/1_synth.v --out $(CI_OUT)/top_early
 
-place: beam-place beam-abstract top-place
+place: beam-place beam-cts beam-abstract top-place
 
 # Own checks
 fourstate:
 	scripts/fourstate_check.sh
 
 scan-shift:
-	scripts/scan_shift_check.sh build/beam_flow/results/asap7/psc_beam/base/3_place.odb
+	scripts/scan_shift_check.sh psc_beam --db build/beam_flow/results/asap7/psc_beam/base/3_place.odb
 
 # Every landing
 ci:
