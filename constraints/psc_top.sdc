@@ -135,6 +135,24 @@ if {$mode eq "func"} {
       set_output_delay {*}$outside -min 0 $port
     }
   }
+
+  # The top's own chains are on core_clk or pclk
+  set pclk_registers {}
+  foreach cell [all_registers -clock pclk -cells] {
+    lappend pclk_registers [get_full_name $cell]
+  }
+  for {set bit 128} {$bit < 136} {incr bit} {
+    set port [get_ports [format {scan_out[%d]} $bit]]
+    set clock core_clk
+    foreach cell [get_fanin -to $port -flat -only_cells -startpoints_only] {
+      if {[get_full_name $cell] in $pclk_registers} {
+        set clock pclk
+      }
+    }
+    set outside [at_mean_arrival $clock]
+    set_output_delay {*}$outside -max 100 $port
+    set_output_delay {*}$outside -min 0 $port
+  }
 }
 
 # In shift the registers behind every data port run on scan_clk, so every

@@ -60,3 +60,13 @@ estimates.
      - not routed
      - 1,329
      - ``top_place_2.rst``
+   * - top-place-3
+     - psc_top
+     - placement, own chains stitched
+     - -6.5
+     - -114.9
+     - 32.6
+     - not routed
+     - not routed
+     - not read
+     - ``top_place_3.rst``

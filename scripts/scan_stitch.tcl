@@ -65,13 +65,26 @@ foreach domain $domains {
 }
 
 # Scan ports
+# A level whose lower scan ports belong to its partitions stitches its own
+# flops onto the range SCAN_PORT_FIRST to SCAN_PORT_LAST only.
+set port_first [expr {[info exists ::env(SCAN_PORT_FIRST)] ? $::env(SCAN_PORT_FIRST) : 0}]
+set port_last [expr {[info exists ::env(SCAN_PORT_LAST)] ? $::env(SCAN_PORT_LAST) : ""}]
 set scan_in {}
 set scan_out {}
-for {set i 0} {[$block findBTerm "scan_in\[$i\]"] ne "NULL"} {incr i} {
-  lappend scan_in [$block findBTerm "scan_in\[$i\]"]
-  lappend scan_out [$block findBTerm "scan_out\[$i\]"]
+for {set i $port_first} {$port_last eq "" || $i <= $port_last} {incr i} {
+  set in_bterm [$block findBTerm "scan_in\[$i\]"]
+  set out_bterm [$block findBTerm "scan_out\[$i\]"]
+  if {$in_bterm eq "NULL" || $out_bterm eq "NULL"} {
+    if {$port_last eq ""} break
+    error "scan_stitch: no scan_in\[$i\] or scan_out\[$i\] in the range $port_first to $port_last"
+  }
+  lappend scan_in $in_bterm
+  lappend scan_out $out_bterm
 }
 set ports [llength $scan_in]
+if {!$ports} {
+  error "scan_stitch: no scan ports from scan_in\[$port_first\]"
+}
 
 # Chains per domain: the fewest that keep to the limit, then the spare ports
 # to whichever domain has the longest chains
@@ -127,6 +140,27 @@ proc input_net {bterm} {
   return $net
 }
 
+# Buffer beside a flop that drives a scan connection from its QN net, so that
+# the connection's wire does not load the flop's functional paths
+proc scan_buffer {net inst} {
+  set block [ord::get_db_block]
+  regsub {^SDF[HL]x[0-9]+_} [[$inst getMaster] getName] {BUFx2_} master_name
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "scan_stitch: no $master_name for the scan buffer of [$inst getName]"
+  }
+  for {set n [incr ::scan_buffers]} {[$block findInst scan_buffer$n] ne "NULL"} {set n [incr ::scan_buffers]} {}
+  set buffer [odb::dbInst_create $block $master scan_buffer$n]
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  set out [odb::dbNet_create $block scan_buffer${n}_out]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  return $out
+}
+set ::scan_buffers 0
+set ::hop_limit [expr {[info exists ::env(SCAN_HOP_BUFFER_UM)] ? $::env(SCAN_HOP_BUFFER_UM) * $dbu : ""}]
+
 # Point a scan output port, or its port buffer, at the chain's last QN
 proc drive_output {bterm net} {
   set port_net [$bterm getNet]
@@ -145,6 +179,18 @@ proc drive_output {bterm net} {
         $iterm connect $net
       }
     }
+  } elseif {$::hop_limit ne ""} {
+    # A port tied off in the RTL has no port buffer: give it one beside the
+    # last flop, which would otherwise drive the port's load and wire.
+    if {$port_net ne "NULL"} {
+      $bterm disconnect
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set last [$iterm getInst]
+      }
+    }
+    $bterm connect [scan_buffer $net $last]
   } else {
     if {$port_net ne "NULL"} {
       $bterm disconnect
@@ -178,15 +224,24 @@ foreach domain $domains {
     set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
 
     set net [input_net [lindex $scan_in $port_index]]
+    set previous ""
     foreach inst $order {
+      if {$previous ne "" && $::hop_limit ne ""} {
+        lassign [$previous getLocation] x0 y0
+        lassign [$inst getLocation] x1 y1
+        if {abs($x1 - $x0) + abs($y1 - $y0) > $::hop_limit} {
+          set net [scan_buffer $net $previous]
+        }
+      }
       set si [$inst findITerm SI]
       $si disconnect
       $si connect $net
       set net [[$inst findITerm QN] getNet]
+      set previous $inst
     }
     drive_output [lindex $scan_out $port_index] $net
 
-    puts $report "chain $port_index $domain [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
+    puts $report "chain [expr {$port_first + $port_index}] $domain [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
     incr port_index
   }
 }
@@ -214,4 +269,4 @@ foreach inst [$block getInsts] {
   }
 }
 
-puts "scan_stitch: $scan_flops flops on $ports chains (limit $limit)"
+puts "scan_stitch: $scan_flops flops on $ports chains (limit $limit), $::scan_buffers scan buffers"

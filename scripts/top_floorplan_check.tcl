@@ -281,6 +281,178 @@ foreach bterm [$block getBTerms] {
 result [expr {[llength $misplaced] == 0}] pin_sides \
   "[llength $misplaced] misplaced[expr {[llength $misplaced] ? ": [join [lrange $misplaced 0 4] {, }]" : ""}]"
 
+# Own scan chains
+# The top's flops sit on scan_in and scan_out [135:128], the partitions' chains
+# on the ports below. A flop's domain is the clock port that reaches its clock
+# pin in func, so the root multiplexers are followed through their functional
+# input (A1).
+set chain_limit 300
+set port_first [setting SCAN_PORT_FIRST]
+set port_last [setting SCAN_PORT_LAST]
+result [expr {$port_first == 128 && $port_last == 135 && [setting SCAN_CHAIN_LENGTH] <= $chain_limit \
+  && [string match *scan_stitch.tcl [setting POST_GLOBAL_PLACE_TCL]]}] scan_settings \
+  "flow stitches scan ports $port_first to $port_last, at most [setting SCAN_CHAIN_LENGTH] flops a chain"
+
+proc is_scan_flop {inst} {
+  return [string match SDF* [[$inst getMaster] getName]]
+}
+
+proc is_flop {inst} {
+  return [regexp {^(SDF|DFF|ASYNC_DFF)} [[$inst getMaster] getName]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc clock_root {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 50} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return none
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return none
+    }
+    set cell [$driver getInst]
+    set master_name [[$cell getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      set iterm [$cell findITerm CLK]
+    } elseif {[string match AO22* $master_name]} {
+      set iterm [$cell findITerm A1]
+    } else {
+      set inputs [lmap pin [$cell getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+      if {[llength $inputs] != 1} {
+        return none
+      }
+      set iterm [lindex $inputs 0]
+    }
+  }
+  return none
+}
+
+# Clock roots of the flops in the D cone of a flop, a few gates deep
+proc launch_roots {inst} {
+  set roots {}
+  set frontier [list [[$inst findITerm D] getNet]]
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL" || [info exists seen([$net getName])]} continue
+      set seen([$net getName]) 1
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} continue
+      set cell [$driver getInst]
+      if {[[$cell getMaster] isBlock]} continue
+      if {[is_flop $cell]} {
+        lappend roots [clock_root $cell]
+        continue
+      }
+      foreach pin [$cell getITerms] {
+        if {[$pin isInputSignal]} {
+          lappend next [$pin getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [lsort -unique $roots]
+}
+
+# Scan successors of a net, through buffers and inverters
+proc successors {net {depth 0}} {
+  set found {}
+  if {$net eq "NULL" || $depth > 20} {
+    return $found
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend found [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI" && [is_scan_flop $inst]} {
+      lappend found [list flop $inst]
+    } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal]} {
+          lappend found {*}[successors [$out getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set on_chain 0
+for {set i $port_first} {$i <= $port_last} {incr i} {
+  set problems {}
+  set length 0
+  set chain_domains {}
+  set last ""
+  set in_bterm [$block findBTerm "scan_in\[$i\]"]
+  set next [expr {$in_bterm eq "NULL" ? {} : [successors [$in_bterm getNet]]}]
+  while {1} {
+    if {[llength $next] != 1} {
+      lappend problems "[llength $next] successors after [expr {$last eq "" ? "scan_in\[$i\]" : [$last getName]}]"
+      break
+    }
+    lassign [lindex $next 0] kind item
+    if {$kind eq "port"} {
+      if {$item ne "scan_out\[$i\]"} {
+        lappend problems "ends on $item"
+      }
+      break
+    }
+    if {[info exists visited([$item getName])]} {
+      lappend problems "[$item getName] is on two chains or a loop"
+      break
+    }
+    set visited([$item getName]) 1
+    incr length
+    set last $item
+    set root [clock_root $item]
+    if {$root ni $chain_domains} {
+      lappend chain_domains $root
+    }
+    set next [successors [[$item findITerm QN] getNet]]
+  }
+  incr on_chain $length
+  if {$length > $chain_limit} {
+    lappend problems "$length flops, limit $chain_limit"
+  }
+  if {[llength $chain_domains] != 1 || [lindex $chain_domains 0] ni {core_clk pclk}} {
+    lappend problems "domains $chain_domains"
+  }
+  if {$last ne "" && [llength [lsearch -all -inline -not -exact [launch_roots $last] [lindex $chain_domains 0]]]} {
+    lappend problems "ends on [$last getName], which captures from another domain"
+  }
+  result [expr {![llength $problems]}] "scan_chain$i" \
+    "$length flops in [join $chain_domains +][expr {[llength $problems] ? ": [join $problems {; }]" : ""}]"
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    incr scan_flops
+  }
+}
+result [expr {$on_chain == $scan_flops}] scan_coverage "$on_chain of $scan_flops scan flops on the top's chains"
+
 if {$failures} {
   puts "TOP FLOORPLAN FAIL ($failures)"
   exit 1

@@ -58,6 +58,19 @@ export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
 export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 15
 
+# Own scan chains
+# scan_in and scan_out [127:0] belong to the partitions, so the top's own
+# flops are stitched onto [135:128] only.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_HOME)/scripts/scan_stitch.tcl
+export SCAN_CHAIN_LENGTH = 300
+export SCAN_DOMAINS = core_clk pclk
+export SCAN_PORT_FIRST = 128
+export SCAN_PORT_LAST = 135
+
+# The output registers have only the port budget to spare, so a scan hop of
+# more than 4 um and every scan output port get a buffer beside the driving flop.
+export SCAN_HOP_BUFFER_UM = 4
+
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl

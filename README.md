@@ -32,12 +32,12 @@ on the partition's abstract and is an estimate.
 | Partition size | 24,000 cells planned | 16,000 after synthesis (`MULTIPLIERS` = 3) | beam-place-1 |
 | Top size | 14,000 cells planned | 8,079 after synthesis | top-place-2 |
 | Partition setup WNS at placement, slow corner, func | -45 ps or better | -1.2 ps | beam-place-1 |
-| Top setup WNS at placement, slow corner, func | -45 ps or better | -0.2 ps (hold +25.2 ps), an estimate on the partition's views | top-place-2 |
+| Top setup WNS at placement, slow corner, func | -45 ps or better | -0.2 ps before the top's scan stitch (top-place-2), -6.5 ps with it (hold +32.6 ps), estimates on the partition's views | top-place-3 |
 | Partition utilization | 58% at the start | 58.0% synthesized, 64.1% placed | beam-place-1 |
 | Top utilization of its own area | 52% at the start | 5.3% synthesized, 6.6% placed (pending) | top-place-2 |
 | Channels between partitions | 12 um at most | 3.24 um | top-place-2 |
 | SLVT share | 32% of cells at most | 11.8% (partition) | beam-place-1 |
-| Scan chains | 300 flops at most, one clock domain each | partition: 16 chains of 194 to 199, shift simulated; top's own chains not stitched | beam-place-1 |
+| Scan chains | 300 flops at most, one clock domain each | partition: 16 chains of 194 to 199; top: 7 core_clk chains of 241 or 242 and one pclk chain of 84; all 136 shift-simulated | beam-place-1, top-place-3 |
 | Line and branch coverage | 90% | passes | `signoff --only coverage` |
 | Mutants | 26 of 30 and 14 of 20 caught | passes, with 4 survivors listed | `signoff --only mutants` |
 | Clock insertion and skew, Gray bounds on the routed top, IR drop, DRC, LVS, sign-off | as specified | not run yet | |
@@ -52,8 +52,9 @@ Closed:
   design and bench at both levels, and coverage and mutants at the top.
 - Constraints of both levels by clock and interface in `func` and `shift`.
 - Both levels through placement at full size on a designed floorplan, with
-  scan swapped and stitched in the partition, and the partition's early
-  sign-off run passing.
+  scan swapped and stitched at both levels, and both levels' early sign-off
+  runs passing. The partition has also been through its clock tree and
+  global route without overflow (beam-cts-1).
 - Own checks: four-state reset simulation, scan shift simulation, floorplan and
   scan targets, each shown failing on a bad input under `tests/cases/`.
 
@@ -62,7 +63,6 @@ Open:
   stack at 1.2 to 1, and the band must hold two SRAM columns, so the top's
   logic, about half its planned size, cannot fill it. Shorter, wider
   partitions would narrow the band from 90 um toward 50 um.
-- The top's own scan chains are not stitched yet.
 - Clock trees, routing, GDS, hand-off views, flat timing, the Gray bus report
   from the routed top, IR drop, DRC, LVS and a whole sign-off run.
 - Four surviving mutants are being answered with better tests.
