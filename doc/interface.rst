@@ -419,7 +419,11 @@ Start, enable and alignment
 A write to ``START`` latches ``CTRL.enable`` into ``STATUS.active`` and restarts
 the whole block. Every beam's assembler stops, its buffered lane words are
 discarded up to the next SOSF word, the SRAM contents are abandoned and the
-outputs return to 0. An enabled beam's assembler then waits for a lane word with
+outputs return to 0. A deskew read already issued when the start takes effect
+is dropped, so nothing but 0 appears on the outputs until symbol 0 of the
+next release. Note that a lane's SOSF word that is still in the buffer (it
+waits at the head while the header fields go out) counts as the next SOSF
+word, so a start early in a superframe can restart that beam at once. An enabled beam's assembler then waits for a lane word with
 ``sof`` and ``sosf`` and starts a superframe with it. A disabled beam's lane
 words are all discarded, its vector entry is 0 and its output stays 0.
 Changing ``CTRL.enable`` has no effect until the next start, so a beam can
@@ -469,6 +473,9 @@ No port accepts a transfer while the logic behind it is in reset.
 * ``lane_ready`` is low from the assertion of either ``lane_rst_nk`` or
   ``core_rst_n`` until both sides of the buffer are out of reset and have seen
   each other (the lane link is up). Words that arrive before that are dropped.
+  Each side leaves reset on the second edge of its clock after the last of
+  the two resets rises, and sees the other side through two flip-flops, so
+  ``lane_ready`` rises no earlier than the fifth ``lane_rclkk`` edge.
 * While the core is in reset, and until the bridge's APB side has seen the core
   side out of reset, every APB access completes at once with ``pslverr``. This
   lasts at most 4 ``pclk`` cycles after ``core_rst_n`` or ``presetn`` rises.
