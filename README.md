@@ -20,8 +20,9 @@ generated files.
 
 ## Targets and results
 
-Figures come from the runs named, on commit `1e975e3` unless the run record
-says otherwise. The partition's figures are its own. The top's timing rests
+Figures come from the runs named, with the design and flow of commit
+`1329348`; the testbench figures were measured again after the tests added
+for the mutants. The partition's figures are its own. The top's timing rests
 on the partition's abstract and is an estimate.
 
 | Target | Specification | Measured | Run |
@@ -39,7 +40,7 @@ on the partition's abstract and is an estimate.
 | SLVT share | 32% of cells at most | 11.8% (partition) | beam-place-1 |
 | Scan chains | 300 flops at most, one clock domain each | partition: 16 chains of 194 to 199; top: 7 core_clk chains of 241 or 242 and one pclk chain of 84; all 136 shift-simulated | beam-place-1, top-place-3 |
 | Line and branch coverage | 90% | passes | `signoff --only coverage` |
-| Mutants | 26 of 30 and 14 of 20 caught | passes, with 4 survivors listed | `signoff --only mutants` |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20, two survivors listed below | `signoff --only mutants` |
 | Clock insertion and skew, Gray bounds on the routed top, IR drop, DRC, LVS, sign-off | as specified | not run yet | |
 
 ## Closed and open
@@ -63,9 +64,17 @@ Open:
   stack at 1.2 to 1, and the band must hold two SRAM columns, so the top's
   logic, about half its planned size, cannot fill it. Shorter, wider
   partitions would narrow the band from 90 um toward 50 um.
-- Clock trees, routing, GDS, hand-off views, flat timing, the Gray bus report
-  from the routed top, IR drop, DRC, LVS and a whole sign-off run.
-- Four surviving mutants are being answered with better tests.
+- The top's clock tree, detailed routing of both levels, GDS, hand-off views,
+  flat timing, the Gray bus report from the routed top, clock insertion and
+  skew, IR drop, DRC, LVS and a whole sign-off run.
+- Two surviving mutants stay listed. One moves every beam's SRAM write from
+  slot cycle 2 to slot cycle 1 after a stretched slot, which no port shows.
+  The other sticks bit 5 of the superframe block counter, reached only by
+  superframes of 32 blocks or more: a run that reaches it catches it, but
+  takes about 14 s of the 40 s bench budget, so it is not in the bench.
+- The shift-mode hold of the partition after its clock tree misses by 5.1 ps
+  on two scan inputs behind clock gates (beam-cts-1).
+- CI takes about 26 minutes against an aim of 20.
 
 The design is not signed off.
 
