@@ -74,7 +74,7 @@ Open:
   takes about 14 s of the 40 s bench budget, so it is not in the bench.
 - The shift-mode hold of the partition after its clock tree misses by 5.1 ps
   on two scan inputs behind clock gates (beam-cts-1).
-- CI takes about 26 minutes against an aim of 20.
+- CI takes about 29 minutes against an aim of 20.
 
 The design is not signed off.
 
