@@ -99,26 +99,45 @@ set apb_outputs [get_ports {prdata* pready pslverr}]
 set scan_inputs [get_ports {scan_in* scan_en}]
 set scan_outputs [get_ports scan_out*]
 
+# In shift the registers behind every data port run on scan_clk, so every
+# data port gets half of its period, as the scan ports do. The flow mode
+# gives the functional ports these budgets too, so that the repair also
+# mends their hold against scan_clk: with the scan ports alone, the APB
+# inputs missed shift hold by up to 10.2 ps at sign-off (top-route-1).
+# These come first and the functional budgets are added to them in flow
+# mode, since sign-off's helper refuses to replace an input delay that has a
+# reference pin when the SDC is read again after the tree is built.
+if {$mode ne "func"} {
+  set outside [at_mean_arrival scan_clk]
+  set shift_inputs [concat $lane_inputs $core_inputs $apb_inputs $scan_inputs]
+  set shift_outputs [concat $lane_outputs $core_outputs $apb_outputs $scan_outputs]
+  set_input_delay {*}$outside -max 5000 $shift_inputs
+  set_input_delay {*}$outside -min 0 $shift_inputs
+  set_output_delay {*}$outside -max 5000 $shift_outputs
+  set_output_delay {*}$outside -min 0 $shift_outputs
+}
+set add [expr {$mode eq "flow" ? "-add_delay" : ""}]
+
 if {$mode ne "shift"} {
   foreach k $lanes {
     set outside [at_mean_arrival lane_rclk$k]
-    set_input_delay {*}$outside -max 1440 [get_ports lane_word$k*]
-    set_input_delay {*}$outside -min 0 [get_ports lane_word$k*]
-    set_output_delay {*}$outside -max 1440 [get_ports lane_ready$k]
-    set_output_delay {*}$outside -min 0 [get_ports lane_ready$k]
+    set_input_delay {*}$outside -max 1440 {*}$add [get_ports lane_word$k*]
+    set_input_delay {*}$outside -min 0 {*}$add [get_ports lane_word$k*]
+    set_output_delay {*}$outside -max 1440 {*}$add [get_ports lane_ready$k]
+    set_output_delay {*}$outside -min 0 {*}$add [get_ports lane_ready$k]
   }
 
   set outside [at_mean_arrival core_clk]
-  set_input_delay {*}$outside -max 591 $core_inputs
-  set_input_delay {*}$outside -min 0 $core_inputs
-  set_output_delay {*}$outside -max 591 $core_outputs
-  set_output_delay {*}$outside -min 0 $core_outputs
+  set_input_delay {*}$outside -max 591 {*}$add $core_inputs
+  set_input_delay {*}$outside -min 0 {*}$add $core_inputs
+  set_output_delay {*}$outside -max 591 {*}$add $core_outputs
+  set_output_delay {*}$outside -min 0 {*}$add $core_outputs
 
   set outside [at_mean_arrival pclk]
-  set_input_delay {*}$outside -max 5000 $apb_inputs
-  set_input_delay {*}$outside -min 0 $apb_inputs
-  set_output_delay {*}$outside -max 5000 $apb_outputs
-  set_output_delay {*}$outside -min 0 $apb_outputs
+  set_input_delay {*}$outside -max 5000 {*}$add $apb_inputs
+  set_input_delay {*}$outside -min 0 {*}$add $apb_inputs
+  set_output_delay {*}$outside -max 5000 {*}$add $apb_outputs
+  set_output_delay {*}$outside -min 0 {*}$add $apb_outputs
 }
 
 # Scan outputs in functional operation
@@ -167,23 +186,6 @@ if {$mode eq "func"} {
     set_output_delay {*}$outside -max 100 $port
     set_output_delay {*}$outside -min 0 $port
   }
-}
-
-# In shift the registers behind every data port run on scan_clk, so every
-# data port gets half of its period, as the scan ports do.
-if {$mode ne "func"} {
-  set outside [at_mean_arrival scan_clk]
-  if {$mode eq "shift"} {
-    set shift_inputs [concat $lane_inputs $core_inputs $apb_inputs $scan_inputs]
-    set shift_outputs [concat $lane_outputs $core_outputs $apb_outputs $scan_outputs]
-  } else {
-    set shift_inputs $scan_inputs
-    set shift_outputs $scan_outputs
-  }
-  set_input_delay {*}$outside -max 5000 $shift_inputs
-  set_input_delay {*}$outside -min 0 $shift_inputs
-  set_output_delay {*}$outside -max 5000 $shift_outputs
-  set_output_delay {*}$outside -min 0 $shift_outputs
 }
 
 # Asynchronous resets

@@ -490,17 +490,35 @@ every SRAM is kept free of cells for the wires into its pins, and the core
 grid keeps 2 um clear of the SRAMs.
 
 The partition's grid has M1 and M2 rails and M5 and M6 straps, with its
-supply pins on M6. The top adds M7 straps across the die, joining the partitions' M6 pins
+supply pins on M6. The top adds M7 straps at a 5.4 um pitch across the die, joining the partitions' M6 pins
 and the straps over the SRAMs, whose supply pins are on M4. The static drop is
 shared as 1% in the partition and 2% in the top.
 
-The partitions' clock pins take the top's ``core_clk`` tree, balanced against
-the partition's own insertion delay as its Liberty view gives it (172 to
-241 ps at the slow corner). SRAM clock pins are taken off before the tree is
-built, so that the tree builder does not put them on the partitions' macro
-tree, and each is then hung on the register tree's leaf whose buffer stands
-nearest the pin. The SRAM is then clocked about when the registers that drive
-its inputs are, which keeps its 50 ps input hold to a few buffers a pin.
+The partitions' clock pins take the top's ``core_clk`` tree. SRAM clock pins
+are taken off before the tree is built, so that the tree builder does not put
+them on the partitions' macro tree, and each is then hung on the register
+tree's leaf whose buffer stands nearest the pin. The SRAM is then clocked
+about when the registers that drive its inputs are, which keeps its 50 ps
+input hold to a few buffers a pin.
+
+The tree builder alone left the top's registers 95 ps apart and the
+partitions' registers up to 134 ps after the earliest of them, flat across
+both levels (flat-1). A balance step after the tree
+(``flow/psc_top/clock_balance.tcl``) therefore works on slow-corner latencies
+with placement parasitics:
+
+- every partition clock pin (``core_clk`` and ``scan_clk``) gets a buffer of
+  its own beside it, so that the tree's long nets no longer carry four
+  partition pins each;
+- a copy's registers are counted at its pin's arrival plus the midpoint of
+  the partition's own latency in its slow view (min and max clock tree path);
+- one ``core_clk`` target, 15 ps below the latest leaf or copy, is set for
+  the top's register-tree leaves and the copies, and every earlier leaf and
+  copy gets delay buffers in front of it, one a round, until it is within
+  half a buffer of the target;
+- each copy's ``scan_clk`` pin is brought up to the top's registers' mean
+  ``scan_clk`` arrival in the same way, so that in shift the partitions'
+  registers and the top's stand together, as flat timing sees them.
 
 In shift, ``scan_clk`` reaches the ``pclk`` registers through the ``pclk``
 multiplexer and a short tree, and the core registers through the core tree,

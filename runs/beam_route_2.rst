@@ -66,3 +66,17 @@ The hold margin at the fast corner, 5.4 ps, is what flat timing of the top
 reads inside every partition copy. The scan shift simulation on the routed
 netlist passed all 16 chains (194 to 199 flops each, 3,126 scan flops). The
 views for the top were written from this database.
+
+Sign-off again with the top's denser grid
+-----------------------------------------
+
+The top's M7 straps went from a 10.8 um to a 5.4 um pitch (top-route-2), so
+the partition's feed points, where those straps cross its M6 supply pins,
+doubled (``make ir-sources``, ``signoff/psc_beam.sources.toml``). The
+partition's layout is unchanged. The whole ``signoff run
+signoff/psc_beam.toml --record`` on the same database ended::
+
+    SIGNOFF PASS psc_beam: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+with the same timing figures and a static drop of 0.47% (3.3 mV) in place
+of 0.50%.

@@ -57,7 +57,16 @@ export POST_FLOORPLAN_TCL = $(PROJECT_HOME)/scripts/scan_swap.tcl
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
 export PLACE_DENSITY = 0.62
+
+# Repair margins
+# top-route-1 repaired to 0 ps of setup and to the Liberty slew limit, and
+# sign-off read -4.8 ps of setup and 83 slew pins over 320 ps on the routed
+# long band nets, which the placement estimate had inside the limit. The
+# margins are the partition's (beam-route-2), which signed off with them.
 export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 15
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Own scan chains
 # scan_in and scan_out [127:0] belong to the partitions, so the top's own

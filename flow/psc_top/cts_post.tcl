@@ -1,4 +1,4 @@
-# After the clock tree: SRAM clocks, pclk root delay, port budgets and timing repair
+# After the clock tree: SRAM clocks, clock balance, pclk root delay, port budgets and timing repair
 
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -49,6 +49,10 @@ dict for {name original} $::sram_clock_net {
   puts [format "cts_post: %s clock on %s, %.1f um from its buffer (was %s)" \
     $name [$leaf_net getName] [expr {$nearest_distance / double($dbu)}] $original]
 }
+
+# Leaves of the register tree, and the partitions' clock pins against the
+# top's registers
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # pclk root delay
 # In shift and capture scan_clk reaches the pclk registers through the pclk
