@@ -80,7 +80,7 @@ handoff:
 images:
 	klayout -zz -rd gds=build/beam_flow/results/asap7/psc_beam/base/6_final.gds \
 	  -rd out=doc/images/psc_beam_routed.png -rd width=1600 -r scripts/gds_image.py
-	klayout -zz -rd gds=build/top_flow/results/asap7/psc_top/base/6_final.gds \
+	klayout -zz -rd gds=build/top_flow/results/asap7/psc_top/eco/6_final.gds \
 	  -rd out=doc/images/psc_top_routed.png -rd width=1200 -r scripts/gds_image.py
 
 # Both levels to GDS, sign-off and the own checks; hours, outside CI

@@ -131,3 +131,53 @@ estimates.
      - not applicable
      - not applicable
      - ``flat_1.rst``
+   * - top-route-2, base
+     - psc_top
+     - GDS, whole sign-off run (FAIL: shift hold, slew)
+     - 32.4
+     - 0.0
+     - -4.1 (shift)
+     - 0
+     - 0
+     - 1,677
+     - ``top_route_2.rst``
+   * - flat-2
+     - both, flat
+     - top-route-2 base variant
+     - -23.9
+     - not read
+     - -14.9 (fast, shift)
+     - not applicable
+     - not applicable
+     - not applicable
+     - ``top_route_2.rst``
+   * - top-route-2, eco1
+     - psc_top
+     - first ECO round, whole sign-off run (FAIL: hold)
+     - 16.9
+     - 0.0
+     - -4.5 (slow)
+     - 0
+     - 0
+     - 1,692
+     - ``top_route_2.rst``
+   * - top-route-2, eco
+     - psc_top
+     - second ECO round, SIGNOFF PASS
+     - 17.0
+     - 0.0
+     - 8.0
+     - 0
+     - 0
+     - 1,695
+     - ``top_route_2.rst``
+   * - flat-3
+     - both, flat
+     - top-route-2 eco variant
+     - -2.9
+     - not read
+     - 3.8 (fast, shift)
+     - not applicable
+     - not applicable
+     - not applicable
+     - ``flat_3.rst``

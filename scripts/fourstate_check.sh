@@ -86,10 +86,12 @@ case $mode in
     ;;
   netlist)
     beam_results=$root/build/beam_flow/results/asap7/psc_beam/base
-    top_results=$root/build/top_flow/results/asap7/psc_top/base
+    top_results=$root/build/top_flow/results/asap7/psc_top
     for stage in 6_final 1_2_yosys; do
       [[ -z $beam_netlist && -f $beam_results/$stage.v ]] && beam_netlist=$beam_results/$stage.v
-      [[ -z $top_netlist && -f $top_results/$stage.v ]] && top_netlist=$top_results/$stage.v
+      for variant in eco base; do
+        [[ -z $top_netlist && -f $top_results/$variant/$stage.v ]] && top_netlist=$top_results/$variant/$stage.v
+      done
     done
     [[ -f $beam_netlist ]] || fail "no psc_beam netlist"
     [[ -f $top_netlist ]] || fail "no psc_top netlist"

@@ -44,6 +44,10 @@ if [[ $level == psc_beam ]]; then
   results=$root/build/beam_flow/results/asap7/psc_beam/base
 else
   results=$root/build/top_flow/results/asap7/psc_top/base
+  # The ECO variant's database is the top's final one
+  if [[ -z $db && -f $root/build/top_flow/results/asap7/psc_top/eco/6_final.odb ]]; then
+    db=$root/build/top_flow/results/asap7/psc_top/eco/6_final.odb
+  fi
 fi
 if [[ -z $db ]]; then
   for stage in 6_final 5_route 4_cts 3_place 3_3_place_gp; do

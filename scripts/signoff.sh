@@ -12,7 +12,7 @@ rm -f "$out"/*.result
 start=$(date +%s)
 
 beam_results=build/beam_flow/results/asap7/psc_beam/base
-top_results=build/top_flow/results/asap7/psc_top/base
+top_results=build/top_flow/results/asap7/psc_top/eco
 
 step() {
   local name=$1
@@ -35,6 +35,7 @@ step beam_scan_shift scripts/scan_shift_check.sh psc_beam --db "$beam_results/6_
 
 # Top
 step top_layout make -C flow/psc_top finish
+step top_eco make -C flow/psc_top eco
 step top_signoff signoff run signoff/psc_top.toml
 step top_scan_shift scripts/scan_shift_check.sh psc_top --db "$top_results/6_final.odb"
 

@@ -8,8 +8,9 @@ beam_results = "build/beam_flow/results/asap7/psc_beam/base"
 
 [files]
 synth = "build/top_flow/results/asap7/psc_top/base/1_2_yosys.v"
-odb = "build/top_flow/results/asap7/psc_top/base/6_final.odb"
-gds = "build/top_flow/results/asap7/psc_top/base/6_final.gds"
+# The routed top after its ECO (flow variant eco, flow/psc_top/eco.tcl)
+odb = "build/top_flow/results/asap7/psc_top/eco/6_final.odb"
+gds = "build/top_flow/results/asap7/psc_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"

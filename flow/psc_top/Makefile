@@ -16,7 +16,7 @@ ORFS = taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=5 \
   DONT_USE_CELLS="$(ASAP7_DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route final finish handoff check image
+.PHONY: synth floorplan place cts grt route final finish eco eco-round handoff check image
 
 # OpenROAD sessions of our own with the flow's variables
 FLOW_ENV = $(ORFS) vars >/dev/null && cd $(FLOW_HOME) && . $(OBJECTS)/vars.sh &&
@@ -25,18 +25,38 @@ SESSION = taskset -c $(CPUS) openroad -no_init -no_splash -exit -threads 5
 synth floorplan place cts grt route final finish:
 	$(ORFS) $@
 
+# ECO on the routed top in two rounds, base to eco1 and eco1 to eco: each
+# repairs against the extracted parasitics of the variant it reads, reroutes
+# what changed, then runs the flow's own fill, final report and GDS steps.
+# The eco variant's results are the top's final ones.
+ECO_RESULTS = $(WORK_HOME)/results/asap7/psc_top/eco
+VARIANTS = $(WORK_HOME)/results/asap7/psc_top
+VARIANT_LOGS = $(WORK_HOME)/logs/asap7/psc_top
+
+eco:
+	$(MAKE) eco-round ECO_FROM=base ECO_TO=eco1
+	$(MAKE) eco-round ECO_FROM=eco1 ECO_TO=eco
+
+eco-round:
+	mkdir -p $(VARIANTS)/$(ECO_TO) $(VARIANT_LOGS)/$(ECO_TO)
+	$(FLOW_ENV) RESULTS_DIR=$(VARIANTS)/$(ECO_FROM) ECO_FROM=$(VARIANTS)/$(ECO_FROM) \
+	  ECO_OUT=$(VARIANTS)/$(ECO_TO) ECO_REPORT=$(VARIANT_LOGS)/$(ECO_TO)/eco.rpt \
+	  $(SESSION) -log $(VARIANT_LOGS)/$(ECO_TO)/eco.log $(CURDIR)/eco.tcl
+	test -s $(VARIANTS)/$(ECO_TO)/5_route.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_TO) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
 # Hand-off views: GDS, LEF, Liberty, netlist, SPEF and the SDC of both modes
 HANDOFF = $(PROJECT_ROOT)/build/handoff/psc_top
 
 handoff:
 	mkdir -p $(HANDOFF) $(LOGS)
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)/
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(HANDOFF)/
 	for corner in slow typical fast; do \
-	  $(FLOW_ENV) VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF) \
+	  $(FLOW_ENV) VIEW_DB=$(ECO_RESULTS)/6_final.odb VIEW_SPEF=$(ECO_RESULTS)/6_final.spef VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF) \
 	    $(SESSION) -log $(LOGS)/handoff_$$corner.log $(PROJECT_ROOT)/flow/common/views.tcl || exit 1; \
 	done
 	for mode in func shift; do \
-	  $(FLOW_ENV) VIEW_DB=$(RESULTS)/6_final.odb VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_DIR=$(HANDOFF) \
+	  $(FLOW_ENV) VIEW_DB=$(ECO_RESULTS)/6_final.odb VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_DIR=$(HANDOFF) \
 	    $(SESSION) -log $(LOGS)/handoff_$$mode.log $(PROJECT_ROOT)/flow/common/views.tcl || exit 1; \
 	done
 

@@ -15,7 +15,8 @@ deskew read.
 
 ![Routed top psc_top with the eight partitions and SRAMs, M1 to M7](doc/images/psc_top_routed.png)
 
-The pictures are the routed GDS of runs beam-route-2 and top-route-1, drawn by
+The pictures are the routed GDS of runs beam-route-2 and top-route-2 (its
+`eco` variant, the one signed off), drawn by
 `scripts/gds_image.py` (`make images`). The placed pictures of runs
 beam-place-1 and top-place-2 are in `doc/images/`. All four are generated
 files.
@@ -31,9 +32,12 @@ report, a review finding or a failing test.
 
 ## Targets and results
 
-Figures come from the runs named, with the design and flow of commit
-`a4c6141`, and flat-1 with `scripts/flat_timing.tcl` as this README's commit has it. Figures of the top that rest on the partition's abstract, and
-every figure that involves the SRAM, whose view is typical only, are
+Figures come from the runs named. beam-route-2 ran with the design and flow
+of commit `a4c6141` (its sign-off was run again on this README's commit with
+the top's denser grid, which changed only the drop); top-route-2, flat-3 and
+the own checks on them ran with the design, flow and scripts of this
+README's commit. Figures of the top that rest on the partition's abstract,
+and every figure that involves the SRAM, whose view is typical only, are
 estimates.
 
 | Target | Specification | Measured | Run |
@@ -42,27 +46,27 @@ estimates.
 | Deskew read to east port | 14 cycles at most | 12 on every symbol of every run | sign-off bench |
 | First SOSF, lanes 400 symbols apart at +-100 ppm | 100,000 cycles at most | 1,693 | sign-off bench |
 | Partition sign-off | SIGNOFF PASS | PASS, func and shift at both corners | beam-route-2 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; ir, slack, clocks and electrical miss and stand in `signoff/pending` | top-route-1 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, func and shift at three corners (estimate: partition and SRAM views) | top-route-2 (`eco` variant) |
 | Partition setup / hold, func | 0 ps or better | slow +5.6 / +7.4 ps, fast +206.2 / +5.4 ps | beam-route-2 |
 | Partition setup / hold, shift | 0 ps or better | slow +311.4 / +7.4 ps, fast +403.1 / +5.4 ps | beam-route-2 |
-| Top setup / hold, func | 0 ps or better | slow -4.8 / +36.0 ps, fast +107.5 / -0.015 ps (estimate: SRAM typical view) | top-route-1 |
-| Top setup / hold, shift | 0 ps or better | slow +693.4 / -1.3 ps, fast +805.0 / -10.2 ps | top-route-1 |
-| Flat setup / hold, func | 0 ps or better | slow -37.7 / +7.0 ps, fast +107.5 / -0.0 ps | flat-1 |
-| Flat setup / hold, shift | 0 ps or better | slow +445.9 / -83.3 ps, fast +679.3 / -61.2 ps | flat-1 |
-| `core_clk` insertion / skew, flat, slow | 595 / 100 ps at most | 572.7 ps / 134.2 ps (skew missed) | flat-1 |
-| Lane clock insertion / skew, flat, slow | 595 / 80 ps at most | 272.3 to 272.9 ps / 38.5 ps | flat-1 |
-| Gray buses, flat, slow | 500 ps, 150 ps spread | all 16 pass: 237.3 ps worst, 19.4 ps widest spread (`runs/gray_buses_slow.rpt`) | flat-1 |
-| Static drop | 1% partition, 2% top | 0.50% partition, 2.29% (missed) top | beam-route-2, top-route-1 |
-| DRC markers beyond a stock block's | none | partition 0, top 0 | beam-route-2, top-route-1 |
+| Top setup / hold, func | 0 ps or better | slow +17.0 / +9.5 ps, fast +140.8 / +8.0 ps (estimate) | top-route-2 |
+| Top setup / hold, shift | 0 ps or better | slow +720.2 / +9.5 ps, fast +805.3 / +8.0 ps (estimate) | top-route-2 |
+| Flat setup / hold, func | 0 ps or better | slow -2.9 / +7.4 ps (setup missed on 2 endpoints), fast +134.4 / +5.4 ps | flat-3 |
+| Flat setup / hold, shift | 0 ps or better | slow +447.4 / +7.4 ps, fast +663.1 / +3.8 ps | flat-3 |
+| `core_clk` insertion / skew, flat, slow | 595 / 100 ps at most | 581.6 ps / 88.3 ps | flat-3 |
+| Lane clock insertion / skew, flat, slow | 595 / 80 ps at most | 272.3 to 272.9 ps / 38.5 ps | flat-3 |
+| Gray buses, flat, slow | 500 ps, 150 ps spread | all 16 pass: 237.3 ps worst, 19.4 ps widest spread (`runs/gray_buses_slow.rpt`) | flat-3 |
+| Static drop | 1% partition, 2% top | 0.47% partition, 1.57% top (feed points under an assumed chip M8 grid) | beam-route-2 sign-off on the new feed points, top-route-2 |
+| DRC markers beyond a stock block's | none | partition 0, top 0 | beam-route-2, top-route-2 |
 | Partition utilization | 58% at the start | 58.0% synthesized, 73.5% routed | beam-route-2 |
-| Top utilization of its own area | 52% at the start | 9.8% routed (pending) | top-route-1 |
-| Channels between partitions | 12 um at most | 3.11 to 3.31 um | top-route-1 |
-| SLVT share | 32% of cells at most | partition 10.8%, top 5.0% | beam-route-2, top-route-1 |
-| Scan chains | 300 flops at most, one clock domain each | partition: 16 chains of 194 to 199; top: 8 own chains; all shift-simulated on the routed netlists | beam-route-2, top-route-1 |
+| Top utilization of its own area | 52% at the start | 9.3% routed (pending) | top-route-2 |
+| Channels between partitions | 12 um at most | 3.11 to 3.31 um | top-route-2 |
+| SLVT share | 32% of cells at most | partition 10.8%, top 5.3% | beam-route-2, top-route-2 |
+| Scan chains | 300 flops at most, one clock domain each | partition: 16 chains of 194 to 199; top: 8 own chains; all shift-simulated on the routed netlists | beam-route-2, top-route-2 |
 | Line and branch coverage | 90% | 100% and 100% (bench through the top) | beam-route-2 sign-off |
 | Mutants | 26 of 30 and 14 of 20 caught | passes at both levels, survivors listed below | sign-off runs |
 | Partition size | 24,000 cells planned | 16,000 synthesized, 19,835 placed | beam-route-2 |
-| Top size | 14,000 cells planned | 8,063 synthesized, 15,062 placed (5,501 of them hold buffers) | top-route-1 |
+| Top size | 14,000 cells planned | 8,063 synthesized, 13,790 placed (3,931 of them hold buffers, 273 clock balance buffers) | top-route-2 |
 
 ## Closed and open
 
@@ -76,7 +80,17 @@ Closed:
 - The partition routed to GDS and signed off (SIGNOFF PASS, beam-route-2),
   with its views written from the routed database one corner a session and
   its hand-off views (`make handoff`).
-- The top routed to GDS on the partition's routed views, with its clock tree, no routing violation, DRC and LVS passing, and a whole sign-off run in both modes at both corners (top-route-1); its hand-off views (`make handoff`).
+- The top routed to GDS on the partition's routed views and signed off
+  (SIGNOFF PASS, top-route-2, `eco` variant): a clock balance step after the
+  tree (`flow/psc_top/clock_balance.tcl`), the partition's repair margins,
+  `scan_clk` budgets on every port in the flow mode, M7 straps at 5.4 um,
+  and a scripted two-round ECO on the routed database
+  (`flow/psc_top/eco.tcl`, `make -C flow/psc_top eco`); its hand-off views
+  (`make handoff`). The top's figures rest on the partition's and the SRAM's
+  views and are estimates.
+- Flat timing across the hierarchy (flat-3): hold met in both modes at both
+  corners, `core_clk` insertion 581.6 ps and skew 88.3 ps, the lane clocks
+  and all sixteen Gray buses within their targets.
 - Own checks, each shown failing on a bad input under `tests/cases/`:
   four-state reset simulation, scan shift simulation, floorplan and scan
   targets, SLVT share, utilization and channels (`scripts/layout_figures.tcl`),
@@ -85,16 +99,14 @@ Closed:
 - RTL freeze, with the die outline above.
 
 Open:
-- The top is not signed off (top-route-1, all four in `signoff/pending`):
-  setup -4.8 ps and hold -10.2 ps at worst, the hold on APB inputs in shift,
-  which the flow mode does not time against `scan_clk`; `core_clk` port skew
-  60.6 ps against 45.45 ps at the output strip; slew over 320 ps on 83 pins;
-  static drop 2.29% against 2% under an assumed chip grid.
-- Flat timing (flat-1) misses setup by 37.7 ps on the register write path into
-  `u_beam5`, hold by up to 83.3 ps on the same APB inputs in shift, and
-  `core_clk` skew by 34 ps (134.2 ps): the top's registers are clocked up to
-  134 ps ahead of the partitions' latest ones. The lane clocks and all sixteen Gray
-  buses meet their targets.
+- Flat setup misses by 2.9 ps at the slow corner in `func` on two endpoints
+  (flat-3, pending as `flat_timing_setup`): the register bus from the APB
+  bridge into `u_beam7`, whose 500 ps edges at the partition pins the
+  partition's view does not model (it gives each input one setup value,
+  taken with a sharp edge), and the `uc_sync` port, whose budget flat counts
+  from a mean arrival that includes the partitions' registers. A variant
+  with buffers at 101 partition input pins read -2.7 ps flat and was not
+  kept.
 - The die outline is to join the locked limits at RTL freeze; the limits
   files here are copies of the locked ones and are not edited.
 - The top's own area is used far below 52% (pending). The die is set by the
@@ -110,7 +122,8 @@ Open:
 - Clock-path slew is not limited by the SDC, so no own check of it is run;
   sign-off's own clock slew figure is in the run records.
 
-The partition is signed off. The design as a whole is not signed off.
+Both levels are signed off, each by its own `signoff run`. Flat timing of
+the whole design still misses setup by 2.9 ps on two endpoints.
 
 ## Use
 
@@ -132,9 +145,11 @@ abstract and top through placement), `make fourstate`, `make scan-shift`,
 supply feed points from the top's grid) and `make handoff` (GDS, LEF,
 Liberty per corner, netlist, SPEF and the SDC of both modes, for each level,
 in `build/handoff/`). `make signoff` rebuilds both levels from a clean
-checkout to GDS, runs `signoff` on each and then the own checks (scan shift,
-flat timing, layout figures, four-state simulation) and the hand-off views;
-by the times of beam-route-2, top-route-1 and their sign-off runs it takes about two hours, and it is not part of CI. Builds go to `build/`.
+checkout to GDS, the top through its two ECO rounds, runs `signoff` on each
+and then the own checks (scan shift, flat timing, layout figures, four-state
+simulation) and the hand-off views; by the times of beam-route-2,
+top-route-2 and their sign-off runs it takes about two and a half hours, and
+it is not part of CI. Builds go to `build/`.
 
 ## Layout of the repository
 
