@@ -33,10 +33,10 @@ report, a review finding or a failing test.
 ## Targets and results
 
 Figures come from the runs named. beam-route-2 ran with the design and flow
-of commit `a4c6141` (its sign-off was run again on this README's commit with
-the top's denser grid, which changed only the drop); top-route-2, flat-3 and
-the own checks on them ran with the design, flow and scripts of this
-README's commit. Figures of the top that rest on the partition's abstract,
+of commit `a4c6141` (its sign-off was run again with the top's denser grid,
+which changed only the drop); top-route-2, flat-3 and the own checks on them
+ran with the design, flow and scripts of commit `2180d34`, which later
+commits change only in documents. Figures of the top that rest on the partition's abstract,
 and every figure that involves the SRAM, whose view is typical only, are
 estimates.
 
@@ -136,8 +136,8 @@ OpenROAD-flow-scripts (`/opt/orfs/flow`), Yosys, Verilator, Icarus Verilog,
 KLayout and Python 3. `signoff` is the project's sign-off; only SIGNOFF PASS
 counts as signed off.
 
-It runs in about 16 minutes on this machine (959 s in the last trial from a
-clean clone).
+It runs in about 17 minutes on this machine (1,023 s in the last trial from
+a clean clone, of commit 2180d34: 13 passed, 0 failed).
 
 Other targets: `make bench`, `make mutants`, `make place` (partition,
 abstract and top through placement), `make fourstate`, `make scan-shift`,
