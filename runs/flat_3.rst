@@ -1,9 +1,9 @@
-flat-3: flat timing of the signed-off top
-==========================================
+flat-3: flat timing of the top after its second ECO round
+==========================================================
 
 ``scripts/flat_timing.sh`` on the sign-off netlists and SPEFs of
-beam-route-2 and of top-route-2's ``eco`` variant, the run that signed off
-(``SIGNOFF PASS psc_top``). flat-2, on top-route-2's base variant, is in
+beam-route-2 and of top-route-2's second-round variant (written as ``eco``,
+now ``eco2``), which signed off (``SIGNOFF PASS psc_top``). flat-2, on top-route-2's base variant, is in
 ``runs/top_route_2.rst``.
 
 .. list-table::
@@ -75,5 +75,7 @@ The two setup misses:
   budget counts from the mean arrival of every register, partitions
   included, which stands later than the top's own mean.
 
-Both stand in ``signoff/pending`` as ``flat_timing_setup``. The flat hold
-and ``core_clk`` skew rows of flat-1 no longer fail and were removed.
+The flat hold and ``core_clk`` skew rows of flat-1 no longer failed and
+were removed from ``signoff/pending``. The third ECO round split the long
+nets into the partitions; flat-4 (``runs/flat_4.rst``) is the flat timing
+of that final variant.

@@ -161,7 +161,7 @@ estimates.
      - 0
      - 1,692
      - ``top_route_2.rst``
-   * - top-route-2, eco
+   * - top-route-2, eco2
      - psc_top
      - second ECO round, SIGNOFF PASS
      - 17.0
@@ -173,7 +173,7 @@ estimates.
      - ``top_route_2.rst``
    * - flat-3
      - both, flat
-     - top-route-2 eco variant
+     - top-route-2 eco2 variant
      - -2.9
      - not read
      - 3.8 (fast, shift)
@@ -181,3 +181,23 @@ estimates.
      - not applicable
      - not applicable
      - ``flat_3.rst``
+   * - top-route-2, eco
+     - psc_top
+     - third ECO round (long nets into the partitions split), SIGNOFF PASS
+     - 16.7
+     - 0.0
+     - 8.0
+     - 0
+     - 0
+     - 1,698
+     - ``top_route_2.rst``
+   * - flat-4
+     - both, flat
+     - top-route-2 eco variant
+     - -1.8
+     - not read
+     - 3.5 (fast, shift)
+     - not applicable
+     - not applicable
+     - not applicable
+     - ``flat_4.rst``

@@ -157,7 +157,9 @@ nets that the ECO had rerouted: its 8 ps margin, taken with placement
 estimates on the changed nets and without the typical corner, was too small.
 
 A second round on the first round's routed and extracted result (``make
-eco`` runs both, base to ``eco1`` and ``eco1`` to ``eco``)::
+eco`` runs three rounds: base to ``eco1``, ``eco1`` to ``eco2`` and ``eco2``
+to ``eco``; the second round's variant was written as ``eco`` and renamed
+``eco2`` once the third round was kept)::
 
     eco: before: setup 25.6 ps, hold -4.5 ps, 0 slew and 0 capacitance pins over
     eco: after repair, before placement: setup 25.6 ps, hold 8.0 ps, 0 slew and 0 capacitance pins over
@@ -168,8 +170,8 @@ Its detailed routing went 246, 24, 23, 2, 2, 0 violations. A margin of
 routing: it left 10.3 ps of setup margin in the flow's estimate, against
 33.1 ps with 8 ps.
 
-Sign-off of the ``eco`` variant
--------------------------------
+Sign-off after the second round (``eco2``)
+------------------------------------------
 
 ``signoff run signoff/psc_top.toml --record``, with the rows of
 ``signoff/pending`` that no longer matched a miss removed::
@@ -181,7 +183,7 @@ Sign-off of the ``eco`` variant
 
    * - Figure (sign-off)
      - top-route-1
-     - top-route-2, ``eco``
+     - top-route-2, ``eco2``
    * - Setup, func, slow / typical / fast
      - -4.8 / +73.9 / +107.5 ps
      - +17.0 / +100.1 / +140.8 ps
@@ -224,8 +226,58 @@ The figures of the top rest on the partition's views and the SRAM's
 typical-only view, so they are estimates. The scan shift simulation
 (``scripts/scan_shift_check.sh psc_top``) passed all 136 chains (1,773 of
 the top's scan flops) on the base variant and again on the ``eco`` variant.
-``scripts/layout_figures.tcl`` on the ``eco`` variant: SLVT 5.3% of the
-top's cells, channels 3.11 to 3.31 um, the top's own area used at 9.3%
-(pending). ``make handoff`` wrote the hand-off views from the ``eco``
-variant. Flat timing of the ``eco`` variant is flat-3
-(``runs/flat_3.rst``).
+Flat timing of this variant is flat-3 (``runs/flat_3.rst``): setup -2.9 ps
+on two endpoints, one of them the register bus into ``u_beam7``, whose
+edges of about 500 ps at the partition pins the partition's view does not
+model.
+
+Third round: the long nets into the partitions (``eco``)
+---------------------------------------------------------
+
+The third round splits every net into the partitions on which a partition
+pin sees an edge over 200 ps with less than 200 ps of setup slack: the half
+of its loads farther from the driver goes behind a new BUFx10 at their
+centre (``ECO_SPLIT_NETS=1``)::
+
+    eco: before: setup 25.7 ps, hold 7.9 ps, 0 slew and 0 capacitance pins over
+    eco: net net2985: 3 of 5 loads moved behind eco_net_split_2 at 179.8 178.9 um
+    eco: 18 nets into the partitions split
+    eco: after repair, before placement: setup 25.7 ps, hold 8.0 ps, 0 slew and 0 capacitance pins over
+    eco: 17 cells more than before, 34 nets touched
+
+Fifteen of the 18 nets were split (three had a single load). Detailed
+routing went 510, 27, 23, 3, 3, 0 violations. The variant was written as
+``eco3`` and renamed ``eco``, and the sign-off configuration was pointed at
+``eco3`` for its run and back afterwards::
+
+    SIGNOFF PASS psc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - ``eco2``
+     - ``eco``
+   * - Setup, func, slow / typical / fast
+     - +17.0 / +100.1 / +140.8 ps
+     - +16.7 / +100.0 / +140.8 ps
+   * - Hold, func and shift, slow / typical / fast
+     - +9.5 / +9.1 / +8.0 ps
+     - +9.5 / +9.1 / +8.0 ps
+   * - Setup, shift, slow / typical / fast
+     - +720.2 / +774.9 / +805.3 ps
+     - +720.2 / +774.9 / +805.3 ps
+   * - Static drop
+     - 1.57%
+     - 1.57%
+   * - Placed cells / standard-cell area
+     - 13,790 / 1,695 um2
+     - 13,807 / 1,698 um2
+   * - Wire length
+     - 220,930 um
+     - 220,882 um
+
+The scan shift simulation passed all 136 chains on the base, ``eco2`` and
+``eco`` variants. ``scripts/layout_figures.tcl`` on ``eco``: SLVT 5.3% of
+the top's cells, channels 3.11 to 3.31 um, the top's own area used at 9.4%
+(pending). Flat timing of ``eco`` is flat-4 (``runs/flat_4.rst``).

@@ -25,21 +25,23 @@ SESSION = taskset -c $(CPUS) openroad -no_init -no_splash -exit -threads 5
 synth floorplan place cts grt route final finish:
 	$(ORFS) $@
 
-# ECO on the routed top in two rounds, base to eco1 and eco1 to eco: each
-# repairs against the extracted parasitics of the variant it reads, reroutes
-# what changed, then runs the flow's own fill, final report and GDS steps.
-# The eco variant's results are the top's final ones.
+# ECO on the routed top in three rounds, base to eco1, eco1 to eco2 and eco2
+# to eco: each repairs against the extracted parasitics of the variant it
+# reads, reroutes what changed, then runs the flow's own fill, final report
+# and GDS steps. The eco variant's results are the top's final ones.
 ECO_RESULTS = $(WORK_HOME)/results/asap7/psc_top/eco
 VARIANTS = $(WORK_HOME)/results/asap7/psc_top
 VARIANT_LOGS = $(WORK_HOME)/logs/asap7/psc_top
+ECO_SPLIT_NETS ?= 0
 
 eco:
 	$(MAKE) eco-round ECO_FROM=base ECO_TO=eco1
-	$(MAKE) eco-round ECO_FROM=eco1 ECO_TO=eco
+	$(MAKE) eco-round ECO_FROM=eco1 ECO_TO=eco2
+	$(MAKE) eco-round ECO_FROM=eco2 ECO_TO=eco ECO_SPLIT_NETS=1
 
 eco-round:
 	mkdir -p $(VARIANTS)/$(ECO_TO) $(VARIANT_LOGS)/$(ECO_TO)
-	$(FLOW_ENV) RESULTS_DIR=$(VARIANTS)/$(ECO_FROM) ECO_FROM=$(VARIANTS)/$(ECO_FROM) \
+	$(FLOW_ENV) RESULTS_DIR=$(VARIANTS)/$(ECO_FROM) ECO_FROM=$(VARIANTS)/$(ECO_FROM) ECO_SPLIT_NETS=$(ECO_SPLIT_NETS) \
 	  ECO_OUT=$(VARIANTS)/$(ECO_TO) ECO_REPORT=$(VARIANT_LOGS)/$(ECO_TO)/eco.rpt \
 	  $(SESSION) -log $(VARIANT_LOGS)/$(ECO_TO)/eco.log $(CURDIR)/eco.tcl
 	test -s $(VARIANTS)/$(ECO_TO)/5_route.odb

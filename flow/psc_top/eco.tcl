@@ -5,7 +5,7 @@
 # corners, places only the new and resized cells, reroutes the nets that
 # changed, and writes 5_route.odb and .sdc of the next variant, from which the
 # flow's own fill, final report and GDS steps go on. Rounds: base to eco1,
-# eco1 to eco.
+# eco1 to eco2, eco2 to eco.
 #
 # Why: top-route-2 came out of detailed routing with hold misses of 3 to 4 ps
 # in shift and ten slew misses at the slow corner that placement and global
@@ -13,11 +13,14 @@
 # 8 ps left misses of up to 4.5 ps at sign-off, on nets that it had rerouted
 # with placement estimates, so a second round runs on the first one's
 # routed and extracted result. A margin of 15 ps in one round cost the
-# setup margin (10 ps left before routing, against 33).
+# setup margin (10 ps left before routing, against 33). The split of the long
+# nets into the partitions (below), which the second round's flat timing
+# called for, runs in the third round only (ECO_SPLIT_NETS=1), as it was
+# run.
 #
 # Environment: ECO_FROM (results folder read, also RESULTS_DIR), ECO_OUT
-# (results folder written), ECO_REPORT (report file), and the flow's
-# variables.
+# (results folder written), ECO_REPORT (report file), ECO_SPLIT_NETS (1 to
+# split the long nets into the partitions), and the flow's variables.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 if {[file normalize $::env(RESULTS_DIR)] ne [file normalize $::env(ECO_FROM)]} {
@@ -188,6 +191,80 @@ foreach cell [get_cells -filter "ref_name == psc_beam"] {
     incr partition_buffers
   }
 }
+
+# Long nets into several partitions: the register bus from the APB bridge
+# fans out to the copies over nets of 50 to 100 fF, with edges of up to
+# 500 ps at the far copies' pins. The partition's view gives each input one
+# setup value, taken with a sharp edge, so the top's own run read +66 ps
+# where flat timing read -2.9 ps (flat-3, u_beam7/reg_addr[6]). Such a net,
+# where a partition pin on it sees an edge over 200 ps and less than 200 ps
+# of setup slack, is split: the half of its loads farther from the driver,
+# along the longer side of their box, goes behind a new buffer at their
+# centre.
+proc split_data_net {net index} {
+  global block
+  set driver [$net getFirstOutput]
+  set box [$driver getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[llength $loads] < 2} {
+    return {}
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  set driver_position [expr {$axis == 1 ? $driver_x : $driver_y}]
+  set low_mean [expr {[tcl::mathop::+ {*}[lmap load $low {lindex $load $axis}]] / double([llength $low])}]
+  set high_mean [expr {[tcl::mathop::+ {*}[lmap load $high {lindex $load $axis}]] / double([llength $high])}]
+  set far [expr {abs($high_mean - $driver_position) > abs($low_mean - $driver_position) ? $high : $low}]
+  set x [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far]))}]
+  set master [[ord::get_db] findMaster BUFx10_ASAP7_75t_L]
+  set name [new_name eco_net_split_$index]
+  set inst [odb::dbInst_create $block $master $name]
+  set new_net [odb::dbNet_create $block ${name}_out]
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $new_net
+  foreach load $far {
+    [lindex $load 0] connect $new_net
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  note [format "net %s: %d of %d loads moved behind %s at %.1f %.1f um" [$net getName] \
+    [llength $far] [llength $loads] $name \
+    [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+  return [list $net $new_net]
+}
+
+set data_split_nets [dict create]
+foreach cell [get_cells -filter "ref_name == psc_beam"] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin slew_max] > 200.0 && [get_property $pin slack_max] < 200.0} {
+      set db_net [[sta::sta_to_db_pin $pin] getNet]
+      dict set data_split_nets [$db_net getName] $db_net
+    }
+  }
+}
+set data_split_index 0
+if {[info exists ::env(ECO_SPLIT_NETS)] && $::env(ECO_SPLIT_NETS)} {
+  dict for {name net} $data_split_nets {
+    lappend split_touched {*}[split_data_net $net $data_split_index]
+    incr data_split_index
+  }
+}
+note "$data_split_index nets into the partitions split"
 
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20

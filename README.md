@@ -34,9 +34,8 @@ report, a review finding or a failing test.
 
 Figures come from the runs named. beam-route-2 ran with the design and flow
 of commit `a4c6141` (its sign-off was run again with the top's denser grid,
-which changed only the drop); top-route-2, flat-3 and the own checks on them
-ran with the design, flow and scripts of commit `2180d34`, which later
-commits change only in documents. Figures of the top that rest on the partition's abstract,
+which changed only the drop); top-route-2, flat-4 and the own checks on them
+ran with the design, flow and scripts of this README's commit. Figures of the top that rest on the partition's abstract,
 and every figure that involves the SRAM, whose view is typical only, are
 estimates.
 
@@ -46,27 +45,27 @@ estimates.
 | Deskew read to east port | 14 cycles at most | 12 on every symbol of every run | sign-off bench |
 | First SOSF, lanes 400 symbols apart at +-100 ppm | 100,000 cycles at most | 1,693 | sign-off bench |
 | Partition sign-off | SIGNOFF PASS | PASS, func and shift at both corners | beam-route-2 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, func and shift at three corners (estimate: partition and SRAM views) | top-route-2 (`eco` variant) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, func and shift at three corners (estimate: partition and SRAM views) | top-route-2 (`eco` variant, after three ECO rounds) |
 | Partition setup / hold, func | 0 ps or better | slow +5.6 / +7.4 ps, fast +206.2 / +5.4 ps | beam-route-2 |
 | Partition setup / hold, shift | 0 ps or better | slow +311.4 / +7.4 ps, fast +403.1 / +5.4 ps | beam-route-2 |
-| Top setup / hold, func | 0 ps or better | slow +17.0 / +9.5 ps, fast +140.8 / +8.0 ps (estimate) | top-route-2 |
+| Top setup / hold, func | 0 ps or better | slow +16.7 / +9.5 ps, fast +140.8 / +8.0 ps (estimate) | top-route-2 |
 | Top setup / hold, shift | 0 ps or better | slow +720.2 / +9.5 ps, fast +805.3 / +8.0 ps (estimate) | top-route-2 |
-| Flat setup / hold, func | 0 ps or better | slow -2.9 / +7.4 ps (setup missed on 2 endpoints), fast +134.4 / +5.4 ps | flat-3 |
-| Flat setup / hold, shift | 0 ps or better | slow +447.4 / +7.4 ps, fast +663.1 / +3.8 ps | flat-3 |
-| `core_clk` insertion / skew, flat, slow | 595 / 100 ps at most | 581.6 ps / 88.3 ps | flat-3 |
-| Lane clock insertion / skew, flat, slow | 595 / 80 ps at most | 272.3 to 272.9 ps / 38.5 ps | flat-3 |
-| Gray buses, flat, slow | 500 ps, 150 ps spread | all 16 pass: 237.3 ps worst, 19.4 ps widest spread (`runs/gray_buses_slow.rpt`) | flat-3 |
+| Flat setup / hold, func | 0 ps or better | slow -1.8 / +7.4 ps (setup missed on 1 endpoint, pending), fast +134.3 / +5.4 ps | flat-4 |
+| Flat setup / hold, shift | 0 ps or better | slow +447.2 / +7.4 ps, fast +663.0 / +3.5 ps | flat-4 |
+| `core_clk` insertion / skew, flat, slow | 595 / 100 ps at most | 581.6 ps / 88.0 ps | flat-4 |
+| Lane clock insertion / skew, flat, slow | 595 / 80 ps at most | 272.3 to 272.9 ps / 38.5 ps | flat-4 |
+| Gray buses, flat, slow | 500 ps, 150 ps spread | all 16 pass: 237.3 ps worst, 19.4 ps widest spread (`runs/gray_buses_slow.rpt`) | flat-4 |
 | Static drop | 1% partition, 2% top | 0.47% partition, 1.57% top (feed points under an assumed chip M8 grid) | beam-route-2 sign-off on the new feed points, top-route-2 |
 | DRC markers beyond a stock block's | none | partition 0, top 0 | beam-route-2, top-route-2 |
 | Partition utilization | 58% at the start | 58.0% synthesized, 73.5% routed | beam-route-2 |
-| Top utilization of its own area | 52% at the start | 9.3% routed (pending) | top-route-2 |
+| Top utilization of its own area | 52% at the start | 9.4% routed (pending) | top-route-2 |
 | Channels between partitions | 12 um at most | 3.11 to 3.31 um | top-route-2 |
 | SLVT share | 32% of cells at most | partition 10.8%, top 5.3% | beam-route-2, top-route-2 |
 | Scan chains | 300 flops at most, one clock domain each | partition: 16 chains of 194 to 199; top: 8 own chains; all shift-simulated on the routed netlists | beam-route-2, top-route-2 |
 | Line and branch coverage | 90% | 100% and 100% (bench through the top) | beam-route-2 sign-off |
 | Mutants | 26 of 30 and 14 of 20 caught | passes at both levels, survivors listed below | sign-off runs |
 | Partition size | 24,000 cells planned | 16,000 synthesized, 19,835 placed | beam-route-2 |
-| Top size | 14,000 cells planned | 8,063 synthesized, 13,790 placed (3,931 of them hold buffers, 273 clock balance buffers) | top-route-2 |
+| Top size | 14,000 cells planned | 8,063 synthesized, 13,807 placed (3933 of them hold buffers, 273 clock balance buffers) | top-route-2 |
 
 ## Closed and open
 
@@ -84,12 +83,12 @@ Closed:
   (SIGNOFF PASS, top-route-2, `eco` variant): a clock balance step after the
   tree (`flow/psc_top/clock_balance.tcl`), the partition's repair margins,
   `scan_clk` budgets on every port in the flow mode, M7 straps at 5.4 um,
-  and a scripted two-round ECO on the routed database
+  and a scripted three-round ECO on the routed database
   (`flow/psc_top/eco.tcl`, `make -C flow/psc_top eco`); its hand-off views
   (`make handoff`). The top's figures rest on the partition's and the SRAM's
   views and are estimates.
-- Flat timing across the hierarchy (flat-3): hold met in both modes at both
-  corners, `core_clk` insertion 581.6 ps and skew 88.3 ps, the lane clocks
+- Flat timing across the hierarchy (flat-4): hold met in both modes at both
+  corners, `core_clk` insertion 581.6 ps and skew 88.0 ps, the lane clocks
   and all sixteen Gray buses within their targets.
 - Own checks, each shown failing on a bad input under `tests/cases/`:
   four-state reset simulation, scan shift simulation, floorplan and scan
@@ -99,14 +98,15 @@ Closed:
 - RTL freeze, with the die outline above.
 
 Open:
-- Flat setup misses by 2.9 ps at the slow corner in `func` on two endpoints
-  (flat-3, pending as `flat_timing_setup`): the register bus from the APB
-  bridge into `u_beam7`, whose 500 ps edges at the partition pins the
-  partition's view does not model (it gives each input one setup value,
-  taken with a sharp edge), and the `uc_sync` port, whose budget flat counts
-  from a mean arrival that includes the partitions' registers. A variant
-  with buffers at 101 partition input pins read -2.7 ps flat and was not
-  kept.
+- Flat setup misses by 1.8 ps at the slow corner in `func` on one endpoint
+  (flat-4, pending as `flat_timing_setup`): the `uc_sync` port, whose budget
+  flat counts from a mean arrival that includes the partitions' registers,
+  later than the top's own. The partition's view gives each input one setup
+  value, taken with a sharp edge at the pin; the register bus reached the
+  far copies with edges of about 500 ps and missed flat by 2.9 ps (flat-3)
+  until the third ECO round split its long nets. That is a weakness of the
+  view: a top that drives slow edges into a partition reads optimistic
+  setup there.
 - The die outline is to join the locked limits at RTL freeze; the limits
   files here are copies of the locked ones and are not edited.
 - The top's own area is used far below 52% (pending). The die is set by the
@@ -123,7 +123,7 @@ Open:
   sign-off's own clock slew figure is in the run records.
 
 Both levels are signed off, each by its own `signoff run`. Flat timing of
-the whole design still misses setup by 2.9 ps on two endpoints.
+the whole design still misses setup by 1.8 ps on one port path.
 
 ## Use
 
@@ -136,8 +136,10 @@ OpenROAD-flow-scripts (`/opt/orfs/flow`), Yosys, Verilator, Icarus Verilog,
 KLayout and Python 3. `signoff` is the project's sign-off; only SIGNOFF PASS
 counts as signed off.
 
-It runs in about 17 minutes on this machine (1,023 s in the last trial from
-a clean clone, of commit 2180d34: 13 passed, 0 failed).
+It runs in about 17 minutes on this machine (987 s in the last full trial
+from a clean clone, of commit 8a7c29c, whose flow and checks the third ECO
+round changed only in `flow/psc_top`, which CI does not run past
+placement: 13 passed, 0 failed).
 
 Other targets: `make bench`, `make mutants`, `make place` (partition,
 abstract and top through placement), `make fourstate`, `make scan-shift`,
@@ -145,7 +147,7 @@ abstract and top through placement), `make fourstate`, `make scan-shift`,
 supply feed points from the top's grid) and `make handoff` (GDS, LEF,
 Liberty per corner, netlist, SPEF and the SDC of both modes, for each level,
 in `build/handoff/`). `make signoff` rebuilds both levels from a clean
-checkout to GDS, the top through its two ECO rounds, runs `signoff` on each
+checkout to GDS, the top through its three ECO rounds, runs `signoff` on each
 and then the own checks (scan shift, flat timing, layout figures, four-state
 simulation) and the hand-off views; by the times of beam-route-2,
 top-route-2 and their sign-off runs it takes about two and a half hours, and
