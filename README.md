@@ -65,7 +65,7 @@ estimates.
 | Line and branch coverage | 90% | 100% and 100% (bench through the top) | beam-route-2 sign-off |
 | Mutants | 26 of 30 and 14 of 20 caught | passes at both levels, survivors listed below | sign-off runs |
 | Partition size | 24,000 cells planned | 16,000 synthesized, 19,835 placed | beam-route-2 |
-| Top size | 14,000 cells planned | 8,063 synthesized, 13,807 placed (3933 of them hold buffers, 273 clock balance buffers) | top-route-2 |
+| Top size | 14,000 cells planned | 8,063 synthesized, 13,807 placed (3,933 of them hold buffers, 273 clock balance buffers) | top-route-2 |
 
 ## Closed and open
 
@@ -136,10 +136,8 @@ OpenROAD-flow-scripts (`/opt/orfs/flow`), Yosys, Verilator, Icarus Verilog,
 KLayout and Python 3. `signoff` is the project's sign-off; only SIGNOFF PASS
 counts as signed off.
 
-It runs in about 17 minutes on this machine (987 s in the last full trial
-from a clean clone, of commit 8a7c29c, whose flow and checks the third ECO
-round changed only in `flow/psc_top`, which CI does not run past
-placement: 13 passed, 0 failed).
+It runs in about 15 minutes on this machine (849 s in the last trial from a
+clean clone, of commit ffbeb2a: 13 passed, 0 failed).
 
 Other targets: `make bench`, `make mutants`, `make place` (partition,
 abstract and top through placement), `make fourstate`, `make scan-shift`,
