@@ -90,14 +90,29 @@ set_load 10 [all_outputs]
 # Port budgets, counted from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
 
-set lane_inputs [get_ports lane_word*]
-set lane_outputs [get_ports lane_ready*]
 set core_inputs [get_ports uc_sync]
 set core_outputs [get_ports beam_sym*]
 set apb_inputs [get_ports {psel penable pwrite paddr* pwdata*}]
 set apb_outputs [get_ports {prdata* pready pslverr}]
-set scan_inputs [get_ports {scan_in* scan_en}]
+set scan_inputs [get_ports scan_in*]
+set scan_enable [get_ports scan_en]
 set scan_outputs [get_ports scan_out*]
+
+# Reference for each interface
+# Flat timing of the whole chip sees every partition's registers, so there the
+# mean over a clock's registers lies far from the top's own port registers. A
+# session that defines the dict ::port_references names each interface's
+# reference itself, by a command that is given the interface, its clock and
+# its ports. An interface missing from the dict is an error, never a fallback.
+proc port_reference {interface clock ports} {
+  if {![info exists ::port_references]} {
+    return [at_mean_arrival $clock]
+  }
+  if {![dict exists $::port_references $interface]} {
+    error "psc_top.sdc: no port reference for $interface"
+  }
+  return [{*}[dict get $::port_references $interface] $interface $clock $ports]
+}
 
 # In shift the registers behind every data port run on scan_clk, so every
 # data port gets half of its period, as the scan ports do. The flow mode
@@ -108,32 +123,43 @@ set scan_outputs [get_ports scan_out*]
 # mode, since sign-off's helper refuses to replace an input delay that has a
 # reference pin when the SDC is read again after the tree is built.
 if {$mode ne "func"} {
-  set outside [at_mean_arrival scan_clk]
-  set shift_inputs [concat $lane_inputs $core_inputs $apb_inputs $scan_inputs]
-  set shift_outputs [concat $lane_outputs $core_outputs $apb_outputs $scan_outputs]
-  set_input_delay {*}$outside -max 5000 $shift_inputs
-  set_input_delay {*}$outside -min 0 $shift_inputs
-  set_output_delay {*}$outside -max 5000 $shift_outputs
-  set_output_delay {*}$outside -min 0 $shift_outputs
+  set shift_interfaces [list \
+    core $core_inputs $core_outputs \
+    apb $apb_inputs $apb_outputs \
+    scan $scan_inputs $scan_outputs \
+    scan_enable $scan_enable {}]
+  foreach k $lanes {
+    lappend shift_interfaces lane$k [get_ports lane_word$k*] [get_ports lane_ready$k]
+  }
+  foreach {interface inputs outputs} $shift_interfaces {
+    set outside [port_reference $interface scan_clk [concat $inputs $outputs]]
+    set_input_delay {*}$outside -max 5000 $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+    if {[llength $outputs]} {
+      set_output_delay {*}$outside -max 5000 $outputs
+      set_output_delay {*}$outside -min 0 $outputs
+    }
+  }
 }
 set add [expr {$mode eq "flow" ? "-add_delay" : ""}]
 
 if {$mode ne "shift"} {
   foreach k $lanes {
-    set outside [at_mean_arrival lane_rclk$k]
+    set lane_ports [concat [get_ports lane_word$k*] [get_ports lane_ready$k]]
+    set outside [port_reference lane$k lane_rclk$k $lane_ports]
     set_input_delay {*}$outside -max 1440 {*}$add [get_ports lane_word$k*]
     set_input_delay {*}$outside -min 0 {*}$add [get_ports lane_word$k*]
     set_output_delay {*}$outside -max 1440 {*}$add [get_ports lane_ready$k]
     set_output_delay {*}$outside -min 0 {*}$add [get_ports lane_ready$k]
   }
 
-  set outside [at_mean_arrival core_clk]
+  set outside [port_reference core core_clk [concat $core_inputs $core_outputs]]
   set_input_delay {*}$outside -max 591 {*}$add $core_inputs
   set_input_delay {*}$outside -min 0 {*}$add $core_inputs
   set_output_delay {*}$outside -max 591 {*}$add $core_outputs
   set_output_delay {*}$outside -min 0 {*}$add $core_outputs
 
-  set outside [at_mean_arrival pclk]
+  set outside [port_reference apb pclk [concat $apb_inputs $apb_outputs]]
   set_input_delay {*}$outside -max 5000 {*}$add $apb_inputs
   set_input_delay {*}$outside -min 0 {*}$add $apb_inputs
   set_output_delay {*}$outside -max 5000 {*}$add $apb_outputs

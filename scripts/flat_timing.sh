@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Flat timing of the routed top in both modes at both corners
 # Needs TOP_NETLIST, BEAM_NETLIST, TOP_SPEF_SLOW, TOP_SPEF_FAST, BEAM_SPEF_SLOW,
-# BEAM_SPEF_FAST and FLAT_OUT; FLAT_CASE is passed on to every session.
+# BEAM_SPEF_FAST and FLAT_OUT; FLAT_REFERENCE_CASE and FLAT_CASE are passed
+# on to every session.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -40,12 +41,14 @@ failed=0
 for corner in slow fast; do
   for mode in func shift; do
     summary="$FLAT_OUT/${corner}_${mode}.summary"
+    if [ -f "$summary" ]; then
+      sed "s/^/${corner} ${mode} /" "$summary" | grep -v ' END$'
+    fi
     if [ ! -f "$summary" ] || [ "$(tail -n 1 "$summary")" != END ]; then
       echo "FAIL ${corner}_${mode}: the session did not finish (see ${corner}_${mode}.log)"
       failed=1
       continue
     fi
-    sed "s/^/${corner} ${mode} /" "$summary" | grep -v ' END$'
     if grep -q '^FAIL' "$summary"; then
       failed=1
     fi

@@ -1,7 +1,8 @@
 # Flat timing of the routed top with every partition copy, one corner and mode a session
 # Usage: sta -no_init -no_splash -exit scripts/flat_timing.tcl, with FLAT_CORNER
 # (slow, fast), FLAT_MODE (func, shift), FLAT_OUT and the netlists and SPEFs
-# named in flat_timing.sh. FLAT_CASE names a file sourced after the constraints.
+# named in flat_timing.sh. FLAT_REFERENCE_CASE names a file sourced before the
+# constraints, and FLAT_CASE one sourced after them.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set platform /opt/orfs/flow/platforms/asap7
@@ -39,9 +40,100 @@ foreach k $lanes {
   read_spef -path u_beam$k $::env(BEAM_SPEF_$spef_corner)
 }
 
+# Port references
+# Flat, at_mean_arrival would average over every partition's registers as
+# well (flat-4), so each interface counts from the clock pin nearest the mean
+# arrival of the registers behind its own ports. Those registers must all lie
+# in the block named for the interface: the top (empty), one partition copy,
+# or any (*). The SDC asks for each reference before it sets the interface's
+# delays, which cannot be replaced once they have a reference pin.
+proc interface_reference {block interface clock ports} {
+  global summary clock_pins
+  if {![info exists clock_pins($clock)]} {
+    set clock_pins($clock) [dict create]
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+      set name [get_full_name $pin]
+      dict set clock_pins($clock) [string range $name 0 [string last / $name]-1] $pin
+    }
+  }
+  if {![get_property [get_clocks $clock] is_propagated]} {
+    set_propagated_clock [get_clocks $clock]
+  }
+
+  set inputs {}
+  set outputs {}
+  foreach port $ports {
+    if {[get_property $port direction] eq "input"} {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
+    }
+  }
+  set cells {}
+  if {[llength $inputs]} {
+    lappend cells {*}[get_fanout -from $inputs -flat -endpoints_only -only_cells]
+  }
+  if {[llength $outputs]} {
+    lappend cells {*}[get_fanin -to $outputs -flat -startpoints_only -only_cells]
+  }
+
+  set registers [dict create]
+  set strays [dict create]
+  foreach cell $cells {
+    set name [get_full_name $cell]
+    if {![dict exists $clock_pins($clock) $name]} continue
+    set owner [expr {[string first / $name] < 0 ? "" : [lindex [split $name /] 0]}]
+    if {$block eq "*" || $owner eq $block} {
+      dict set registers $name [dict get $clock_pins($clock) $name]
+    } else {
+      dict set strays $name 1
+    }
+  }
+  set count [dict size $registers]
+  set elsewhere [dict size $strays]
+  set where [expr {$block eq "" ? "the top" : $block}]
+  if {$count == 0 || $elsewhere > 0} {
+    result FAIL "reference_$interface" "$count, $elsewhere elsewhere" "> 0 in $where, none elsewhere"
+    flush $summary
+    error "flat_timing: no reference for $interface on $clock"
+  }
+
+  set total 0.0
+  dict for {name pin} $registers {
+    set arrival($name) [get_property $pin arrival_max_rise]
+    set total [expr {$total + $arrival($name)}]
+  }
+  set mean [expr {$total / $count}]
+  set nearest {}
+  foreach name [lsort [dict keys $registers]] {
+    if {$nearest eq "" || abs($arrival($name) - $mean) < abs($arrival($nearest) - $mean)} {
+      set nearest $name
+    }
+  }
+  set pin [dict get $registers $nearest]
+  set line [format "INFO reference_%-18s %5d registers  %s  arrival %.1f  mean %.1f" \
+    $interface $count [get_full_name $pin] $arrival($nearest) $mean]
+  puts $summary $line
+  puts $line
+  return [list -clock [get_clocks $clock] -reference_pin $pin]
+}
+
+set ::port_references [dict create \
+  core {interface_reference {}} \
+  apb {interface_reference {}} \
+  scan {interface_reference *} \
+  scan_enable {interface_reference *}]
+foreach k $lanes {
+  dict set ::port_references lane$k [list interface_reference u_beam$k]
+}
+
+if {[info exists ::env(FLAT_REFERENCE_CASE)] && $::env(FLAT_REFERENCE_CASE) ne ""} {
+  source $::env(FLAT_REFERENCE_CASE)
+}
+
 # Constraints
-# With clock_tree_built set, the port budgets count from the registers'
-# propagated mean arrival, as in sign-off.
+# With clock_tree_built set, at_mean_arrival gives the scan outputs in func a
+# reference pin, as in sign-off.
 set ::MODE $mode
 set ::clock_tree_built 1
 read_sdc $root/constraints/psc_top.sdc
