@@ -153,7 +153,8 @@
       "+test=skew",
       "+test=coef",
       "+test=sync",
-      "+test=registers"
+      "+test=registers",
+      "+test=superframe"
     ],
     "timescale": "1ps/1fs"
   },

@@ -32,6 +32,14 @@ lef = "$beam_views/psc_beam.lef"
 gds = "$beam_results/6_final.gds"
 lib = { slow = "$beam_views/psc_beam_slow.lib", typical = "$beam_views/psc_beam_typical.lib", fast = "$beam_views/psc_beam_fast.lib" }
 
+# The SRAM slot check watches the macro pins, which the main bench may not
+# reach, so it runs as a bench of its own on the run with stretched slots
+[[extra_bench]]
+top = "psc_top_tb"
+files = ["model/psc_model_pkg.sv", "tb/psc_tb_pkg.sv", "tb/psc_top_tb.sv", "tb/psc_slot_check.sv"]
+plusargs = ["+test=sync +sram_slots"]
+timescale = "1ps/1fs"
+
 # Scan outputs are not sampled in functional operation, and in shift every
 # data port faces registers on scan_clk
 [[timing.port]]
