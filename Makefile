@@ -71,10 +71,16 @@ ir-sources:
 	IR_TOP_DB=$(TOP_GRID_DB) IR_LEVEL=psc_top IR_CHIP_M8_PITCH_UM=21.6 IR_OUT=signoff/psc_top.sources.toml \
 	  openroad -exit -no_init scripts/ir_sources.tcl
 
-# Hand-off views of both levels, in build/handoff/
+# Hand-off views of both levels, in HANDOFF_DIR, and their read-back
+HANDOFF_DIR ?= build/handoff
+.PHONY: handoff-check
 handoff:
-	$(MAKE) -C flow/psc_beam handoff
-	$(MAKE) -C flow/psc_top handoff
+	$(MAKE) -C flow/psc_beam handoff HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
+	$(MAKE) -C flow/psc_top handoff HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
+	$(MAKE) handoff-check
+
+handoff-check:
+	scripts/handoff_check.sh $(HANDOFF_DIR)
 
 # Pictures of both routed levels from their GDS, for the README
 images:

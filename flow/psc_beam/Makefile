@@ -52,16 +52,31 @@ $(VIEWS)/psc_beam_%.lib: $(ABSTRACT_DB) $(CURDIR)/abstract.tcl $(PROJECT_ROOT)/c
 
 $(VIEWS)/psc_beam.lef: $(VIEWS)/psc_beam_slow.lib
 
-# Hand-off views: GDS, LEF, Liberty, netlist, SPEF and the SDC of both modes
-HANDOFF = $(PROJECT_ROOT)/build/handoff/psc_beam
+# Hand-off views from the signed-off database, in HANDOFF_DIR/psc_beam
+# Liberty and LEF come from the same script as the views that the top is built
+# on. The flow's variables are written beside the views, so that the session
+# leaves the flow's own objects alone.
+HANDOFF_DIR ?= $(PROJECT_ROOT)/build/handoff
+HANDOFF = $(HANDOFF_DIR)/psc_beam
+HANDOFF_LOGS = $(HANDOFF_DIR)/logs/psc_beam
+HANDOFF_ENV = cd $(FLOW_HOME) && . $(HANDOFF_LOGS)/vars.sh &&
 
-handoff: abstract
-	mkdir -p $(HANDOFF) $(LOGS)
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)/
-	cp $(VIEWS)/psc_beam.lef $(VIEWS)/psc_beam_slow.lib $(VIEWS)/psc_beam_typical.lib $(VIEWS)/psc_beam_fast.lib $(HANDOFF)/
+handoff:
+	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
+	$(ORFS) OBJECTS_DIR=$(HANDOFF_LOGS) vars >/dev/null
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/psc_beam.gds
+	$(HANDOFF_ENV) VIEW_STEP=netlist VIEW_DB=$(RESULTS)/6_final.odb VIEW_DIR=$(HANDOFF) \
+	  $(OPENROAD) -log $(HANDOFF_LOGS)/netlist.log $(PROJECT_ROOT)/flow/common/views.tcl
+	for corner in slow typical fast; do \
+	  $(HANDOFF_ENV) ABSTRACT_DB=$(RESULTS)/6_final.odb ABSTRACT_SPEF=$(HANDOFF)/psc_beam_$$corner.spef \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(HANDOFF) \
+	    $(OPENROAD) -log $(HANDOFF_LOGS)/liberty_$$corner.log $(CURDIR)/abstract.tcl || exit 1; \
+	done
 	for mode in func shift; do \
-	  $(FLOW_ENV) VIEW_DB=$(RESULTS)/6_final.odb VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_DIR=$(HANDOFF) \
-	    $(OPENROAD) -log $(LOGS)/handoff_$$mode.log $(PROJECT_ROOT)/flow/common/views.tcl || exit 1; \
+	  $(HANDOFF_ENV) VIEW_STEP=sdc VIEW_MODE=$$mode VIEW_DB=$(RESULTS)/6_final.odb \
+	    VIEW_SPEF=$(HANDOFF)/psc_beam_slow.spef VIEW_DIR=$(HANDOFF) \
+	    $(OPENROAD) -log $(HANDOFF_LOGS)/sdc_$$mode.log $(PROJECT_ROOT)/flow/common/views.tcl || exit 1; \
 	done
 
 # Floorplan and scan targets on the placed partition

@@ -47,19 +47,28 @@ eco-round:
 	test -s $(VARIANTS)/$(ECO_TO)/5_route.odb
 	$(ORFS) FLOW_VARIANT=$(ECO_TO) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-# Hand-off views: GDS, LEF, Liberty, netlist, SPEF and the SDC of both modes
-HANDOFF = $(PROJECT_ROOT)/build/handoff/psc_top
+# Hand-off views from the signed-off database (the eco variant), in
+# HANDOFF_DIR/psc_top. The flow's variables are written beside the views, so
+# that the session leaves the flow's own objects alone.
+HANDOFF_DIR ?= $(PROJECT_ROOT)/build/handoff
+HANDOFF = $(HANDOFF_DIR)/psc_top
+HANDOFF_LOGS = $(HANDOFF_DIR)/logs/psc_top
+HANDOFF_ENV = cd $(FLOW_HOME) && . $(HANDOFF_LOGS)/vars.sh && VIEW_DB=$(ECO_RESULTS)/6_final.odb VIEW_DIR=$(HANDOFF)
+HANDOFF_VIEWS = $(PROJECT_ROOT)/flow/common/views.tcl
 
 handoff:
-	mkdir -p $(HANDOFF) $(LOGS)
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(HANDOFF)/
+	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
+	$(ORFS) OBJECTS_DIR=$(HANDOFF_LOGS) vars >/dev/null
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/psc_top.gds
+	$(HANDOFF_ENV) VIEW_STEP=netlist $(SESSION) -log $(HANDOFF_LOGS)/netlist.log $(HANDOFF_VIEWS)
 	for corner in slow typical fast; do \
-	  $(FLOW_ENV) VIEW_DB=$(ECO_RESULTS)/6_final.odb VIEW_SPEF=$(ECO_RESULTS)/6_final.spef VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF) \
-	    $(SESSION) -log $(LOGS)/handoff_$$corner.log $(PROJECT_ROOT)/flow/common/views.tcl || exit 1; \
+	  $(HANDOFF_ENV) VIEW_STEP=liberty VIEW_CORNER=$$corner VIEW_SPEF=$(HANDOFF)/psc_top_$$corner.spef \
+	    $(SESSION) -log $(HANDOFF_LOGS)/liberty_$$corner.log $(HANDOFF_VIEWS) || exit 1; \
 	done
 	for mode in func shift; do \
-	  $(FLOW_ENV) VIEW_DB=$(ECO_RESULTS)/6_final.odb VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_DIR=$(HANDOFF) \
-	    $(SESSION) -log $(LOGS)/handoff_$$mode.log $(PROJECT_ROOT)/flow/common/views.tcl || exit 1; \
+	  $(HANDOFF_ENV) VIEW_STEP=sdc VIEW_MODE=$$mode VIEW_SPEF=$(HANDOFF)/psc_top_slow.spef \
+	    $(SESSION) -log $(HANDOFF_LOGS)/sdc_$$mode.log $(HANDOFF_VIEWS) || exit 1; \
 	done
 
 # Restart from a stage: make clean_floorplan place

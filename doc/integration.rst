@@ -1,0 +1,373 @@
+Integration notes
+=================
+
+``psc_top`` is a hard block of the modulator die, which carries four of them,
+one per precoding cluster. Each block takes eight lanes from the encoder die on
+its west edge, returns eight precoded symbol streams to the up-converter on its
+east edge, and is programmed over APB from its north edge. It contains eight
+copies of the hardened partition ``psc_beam`` and eight SRAMs, joined by the
+top's own logic and power grid. The ports and registers are specified in
+``interface.rst``, and the design is explained in ``plan.rst``.
+
+Figures written as ``|FIG:name|`` depend on the layout and are taken from the
+final routed runs of both levels. Each is a substitution defined at the end
+of this page, where it is filled in once those runs have signed off, and the
+list there says which run gives it.
+
+Outline and pins
+----------------
+
+The block is a rectangle of |FIG:die_outline| um (width by height, about
+1.2 to 1), with its origin at the lower left corner. Positions below are for
+the block placed at R0. Every signal pin is on an edge, on M4 on the west and
+east edges and on M5 on the north edge. The south edge has no pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Order
+   * - west
+     - ``lane_rclk<k>``, ``lane_rst_n<k>``, ``lane_word<k>[63:0]``,
+       ``lane_ready<k>``
+     - lane 0 at the north end to lane 7 at the south end; the pins of lane
+       k lie within the height of partition k
+   * - east
+     - ``beam_sym<k>[31:0]``
+     - beam 0 at the north end to beam 7 at the south end; the pins of beam
+       k lie within the height of partition k
+   * - east, centre
+     - ``core_clk``, ``core_rst_n``, ``uc_sync``
+     - within 1.5 um of the middle of the edge
+   * - north
+     - APB (``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``,
+       ``paddr[11:0]``, ``pwdata[31:0]``, ``prdata[31:0]``, ``pready``,
+       ``pslverr``) and test (``scan_clk``, ``test_mode``, ``scan_en``,
+       ``scan_in[135:0]``, ``scan_out[135:0]``)
+     - above the east band, from the partitions' east edge to the block's
+       east edge
+   * - none
+     - ``VDD``, ``VSS``
+     - M7 straps over the whole block (see below)
+
+Within each range the bit order is left to the pin placer, so the LEF is the
+reference for every pin position. The lane pins face their own partition
+because each lane goes straight into it, and the east pins of a beam face the
+output registers of that beam, which stand against the east edge.
+
+Power
+-----
+
+The block has one supply, ``VDD`` (0.7 V nominal, 0.63 V at the slow corner),
+and ``VSS``. Its supply pins are the top's M7 straps: pairs of ``VDD`` and
+``VSS`` straps, 0.544 um wide, at a 5.4 um pitch, running the full height of
+the block. The M7 straps join every partition's M6 supply pins and the straps
+over the SRAMs. The block draws |FIG:block_power_mw| mW in the sustained
+workload (an estimate, since it rests on the partition's and the SRAM's
+views).
+
+The block's static drop is analysed with ideal sources where a chip grid of
+M8 straps would cross the block's M7 straps, as written by
+``scripts/ir_sources.tcl`` into ``signoff/psc_top.sources.toml``
+(``make ir-sources``). The chip grid assumed there is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Assumed chip grid
+   * - Layer and direction
+     - M8, horizontal straps across the whole block
+   * - Pitch
+     - 21.6 um for each net, one ``VDD`` and one ``VSS`` strap a pitch
+   * - Position
+     - ``VDD`` at 5.4 um plus a multiple of 21.6 um above the block's south
+       edge, ``VSS`` at 16.2 um plus a multiple of 21.6 um
+   * - Connection
+     - a via stack at every crossing with an M7 strap of the same net
+       (|FIG:feed_points_vdd| points on ``VDD`` and |FIG:feed_points_vss| on
+       ``VSS``)
+
+The chip grid must touch the block at least at these points. A sparser grid,
+or one at other positions, makes the block's drop larger than the figure
+below.
+
+The specification allows 3% of the supply per rail in all, which is shared
+out as 1% in the partition and 2% in the top, each counted from its own feed
+points. The partition's drop is |FIG:ir_drop_partition_pct| percent and the
+top's |FIG:ir_drop_top_pct| percent, so |FIG:ir_margin_pct| percent of the 3%
+is left. Note that
+the limits give the whole 3% to the block, so the drop of the chip grid down
+to the M8 straps above is outside this budget and must be covered by the
+chip's own.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source on the chip
+     - Period in the SDC
+     - Insertion (slow corner)
+     - Skew (slow corner)
+   * - ``core_clk``
+     - the up-converter's 4.4 GS/s sample clock divided by four
+     - 909 ps
+     - |FIG:core_clk_insertion_ps| ps
+     - |FIG:core_clk_skew_ps| ps, top and partition registers together
+   * - ``lane_rclk0`` to ``lane_rclk7``
+     - the recovered clock of each lane's PHY
+     - 3199.6 ps (312.5 MHz + 100 ppm)
+     - |FIG:lane_rclk_insertion_ps| ps
+     - |FIG:lane_rclk_skew_ps| ps within each lane
+   * - ``pclk``
+     - the chip's APB clock
+     - 10 ns
+     - |FIG:pclk_insertion_ps| ps
+     - |FIG:pclk_skew_ps| ps
+   * - ``scan_clk``
+     - the tester, in test mode only
+     - 10 ns
+     - |FIG:scan_clk_insertion_ps| ps
+     - |FIG:scan_clk_skew_ps| ps
+
+Insertion is the mean arrival at the registers behind the ports, counted from
+the clock pin, and skew is the spread of those arrivals. The specification
+limits ``core_clk`` and every lane clock to 595 ps of insertion, and their
+skew to 100 ps and 80 ps. All four kinds of clock are asynchronous to each
+other, and every crossing between them is inside the block.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's port
+registers, that is, from the clock edge at the clock pin plus the insertion
+delay above. All minimum delays are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock
+     - Outside the block (max)
+   * - ``lane_word<k>``
+     - func
+     - ``lane_rclk<k>``
+     - input 1440 ps (45%)
+   * - ``lane_ready<k>``
+     - func
+     - ``lane_rclk<k>``
+     - output 1440 ps (45%)
+   * - ``uc_sync``
+     - func
+     - ``core_clk``
+     - input 591 ps (65%)
+   * - ``beam_sym<k>``
+     - func
+     - ``core_clk``
+     - output 591 ps (65%)
+   * - APB inputs and outputs
+     - func
+     - ``pclk``
+     - 5 ns (50%)
+   * - ``scan_out``
+     - func
+     - its chain's clock
+     - output 100 ps, since nothing samples it
+   * - every data port
+     - shift
+     - ``scan_clk``
+     - 5 ns (50%)
+
+At the pins, with L the insertion delay of the port's clock and T its period,
+the chip must keep to these windows, measured from the clock edge at the
+block's clock pin:
+
+* an input may change no earlier than L after the edge and must be stable by
+  L plus its budget;
+* an output changes no earlier than L after the edge and is stable by L plus
+  T minus its budget.
+
+For example, ``uc_sync`` must be stable within |FIG:core_clk_insertion_ps|
++ 591 ps of a ``core_clk`` edge at the pin and held until
+|FIG:core_clk_insertion_ps| ps after the next one, and ``beam_sym<k>`` is
+stable |FIG:core_clk_insertion_ps| + 318 ps after the edge. Where the
+up-converter samples all four blocks on one clock, the skew between their
+``core_clk`` pins counts against the 591 ps. The block's Liberty view carries
+the insertion in its arcs, so a chip timed with that view sees these windows
+directly.
+
+Resets and modes
+----------------
+
+Each reset is asserted asynchronously and released through a synchronizer
+inside the block, in every domain that it clears. The SDC bounds each reset
+from its pin into the block at 909 ps and checks no hold on it. The
+chip can therefore release a reset at any time, but must hold it asserted for
+at least the length below (from ``interface.rst``, where their effect is
+given).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+   * - ``lane_rst_n<k>``
+     - 4 cycles of ``lane_rclk<k>``
+   * - ``core_rst_n``
+     - 4 cycles of ``pclk``
+   * - ``presetn``
+     - 4 cycles of ``pclk``
+
+In functional operation (``func``) ``test_mode``, ``scan_en``, ``scan_clk`` and
+every ``scan_in`` bit are held at 0. In scan shift and capture (``shift``)
+``test_mode`` is 1, a clock multiplexer at the root of every functional clock,
+in the top and in each partition, passes ``scan_clk`` instead, the functional
+clock pins are held at 0, and ``scan_en`` selects shift (1) or capture (0).
+
+The block has 136 scan chains, each within one clock domain, with at most
+300 flip-flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Chains
+     - Length
+   * - ``scan_in[16k+15:16k]``, ``scan_out[16k+15:16k]``
+     - the 16 chains of partition k (beam k), on ``core_clk`` or
+       ``lane_rclk<k>`` flip-flops
+     - |FIG:scan_chain_lengths_partition| flip-flops
+   * - ``scan_in[135:128]``, ``scan_out[135:128]``
+     - the top's own 8 chains, on ``core_clk`` or ``pclk`` flip-flops
+     - |FIG:scan_chain_lengths_top| flip-flops
+
+Chain k's ``scan_out`` follows its last flip-flop, shifted on the rising edge
+of ``scan_clk``. The reset synchronizers are the only flip-flops with an
+asynchronous reset and stay off the chains.
+
+Views and what they model
+-------------------------
+
+The top was laid out and signed off with the partition as a hard macro, seen
+through its own abstract: the LEF from ``write_abstract_lef`` and a Liberty
+view at each corner from ``write_timing_model``, written by
+``flow/psc_beam/abstract.tcl``. The top's own Liberty view is written the same
+way, so it has the same properties:
+
+* Each input's setup value is taken with a 100 ps transition at the pin
+  (``VIEW_INPUT_TRANSITION``), its hold value with a sharp edge, and every
+  data input carries a ``max_transition`` of 100 ps
+  (``flow/common/timing_model.tcl``). The chip must drive every data input
+  within 100 ps. Within that limit the setup values are pessimistic and the
+  hold values exact for the sharpest edge.
+* The clock insertion is inside the arcs, measured with the routed
+  parasitics at that corner. The port's driving cell is not counted in.
+* Only paths that start or end at a port are modelled. Paths inside the
+  block, crosstalk and the supply drop are not, and are covered by the
+  block's own sign-off.
+* ``VDD`` and ``VSS`` appear as plain input pins without timing, not as
+  ``pg_pin`` groups.
+* The SRAM (``fakeram_256x64``) has a typical view only, which is read at
+  every corner with a 10% derate in place of 5%.
+
+Every timing and power figure of the top rests on the partition's abstract
+and on the SRAM's typical view, so these are estimates. So is the static drop,
+which rests on that power and on the assumed chip grid. Flat timing across
+both levels (``scripts/flat_timing.sh``) reads the partitions' netlists and
+parasitics instead of their views, and gives the clock insertion and skew
+figures above.
+
+The LEF of each level holds the outline, every pin with its shapes, the supply
+straps as ``VDD`` and ``VSS`` pins (M6 in the partition, M7 in the top), and
+obstructions over every layer that the block uses, bloated to the outline,
+so the chip can route only over the block on M8 and above.
+
+Hand-off files
+--------------
+
+``make handoff`` writes every view from the signed-off databases (the routed
+partition, and the routed top after its ECO rounds) into ``build/handoff/``
+(``HANDOFF_DIR``), one directory a level, and then reads every view back
+(``make handoff-check``, ``scripts/handoff_check.sh``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File (``psc_top/`` and ``psc_beam/``)
+     - Contents
+   * - ``LEVEL.gds``
+     - layout; the top's holds the partitions' layout, and the SRAMs as
+       empty cells, since the kit's ``fakeram_256x64`` has no layout
+   * - ``LEVEL.lef``
+     - abstract: outline, pins, supply pins, obstructions
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing view at each corner, one corner a session
+   * - ``LEVEL.v``
+     - netlist with the scan chains, without physical-only cells; the top's
+       instantiates ``psc_beam`` and ``fakeram_256x64``
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - parasitics of the routed level; ASAP7 has one RC rule set, so the
+       three files hold the same extraction
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode, written out flat after the clock tree
+
+Each SDC stands alone. It states its units (ps, fF), and every port budget
+names the register clock pin nearest the mean arrival of its clock at all
+three corners, as ``-reference_pin``, in place of the computation that the
+project's own constraints do when read. On the routed databases of
+beam-route-2 and top-route-2, the SDCs written this way gave the same paths
+and slacks at the slow corner as the constraints they were written from,
+within 1.2 ps where a budget's reference pin differs.
+
+The read-back loads every file of a level in a fresh OpenROAD session, with
+the kit's technology and cell views: the LEF, whose one macro must be the
+GDS's top cell, the netlist linked against the LEFs and the Liberty of each
+corner (every master found, every port a LEF pin), each Liberty at its own
+corner, each SPEF on the netlist, and each SDC in a session of its own. Any
+warning or error while reading fails it, as does a missing file. It does not
+time the views and repeats no sign-off check.
+
+Layout figures
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Taken from
+   * - ``die_outline``
+     - the final top run, its LEF ``SIZE``
+   * - ``block_power_mw``
+     - sign-off of the final top run, power of the func workload
+   * - ``feed_points_vdd``, ``feed_points_vss``
+     - ``make ir-sources`` on the final top run's grid
+   * - ``ir_drop_partition_pct``, ``ir_drop_top_pct``, ``ir_margin_pct``
+     - sign-off of the final partition and top runs; the margin is 3% less
+       their sum
+   * - clock insertion and skew
+     - flat timing of the final partition and top runs, slow corner
+   * - ``scan_chain_lengths_partition``, ``scan_chain_lengths_top``
+     - the scan shift check on the final routed netlists
+
+.. |FIG:die_outline| replace:: [FIG:die_outline]
+.. |FIG:block_power_mw| replace:: [FIG:block_power_mw]
+.. |FIG:feed_points_vdd| replace:: [FIG:feed_points_vdd]
+.. |FIG:feed_points_vss| replace:: [FIG:feed_points_vss]
+.. |FIG:ir_drop_partition_pct| replace:: [FIG:ir_drop_partition_pct]
+.. |FIG:ir_drop_top_pct| replace:: [FIG:ir_drop_top_pct]
+.. |FIG:ir_margin_pct| replace:: [FIG:ir_margin_pct]
+.. |FIG:core_clk_insertion_ps| replace:: [FIG:core_clk_insertion_ps]
+.. |FIG:core_clk_skew_ps| replace:: [FIG:core_clk_skew_ps]
+.. |FIG:lane_rclk_insertion_ps| replace:: [FIG:lane_rclk_insertion_ps]
+.. |FIG:lane_rclk_skew_ps| replace:: [FIG:lane_rclk_skew_ps]
+.. |FIG:pclk_insertion_ps| replace:: [FIG:pclk_insertion_ps]
+.. |FIG:pclk_skew_ps| replace:: [FIG:pclk_skew_ps]
+.. |FIG:scan_clk_insertion_ps| replace:: [FIG:scan_clk_insertion_ps]
+.. |FIG:scan_clk_skew_ps| replace:: [FIG:scan_clk_skew_ps]
+.. |FIG:scan_chain_lengths_partition| replace:: [FIG:scan_chain_lengths_partition]
+.. |FIG:scan_chain_lengths_top| replace:: [FIG:scan_chain_lengths_top]
