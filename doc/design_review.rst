@@ -139,8 +139,98 @@ in ``runs/``.
        symbol. The precoder follows the vector's valid bit at constant
        latency.
      - ``uc_sync`` run (latency over every symbol around stretches).
+   * - DR16
+     - Partition pins on M2 as well as M4 and M6 would need partition
+       origins on an 8.64 um step, since M2's tracks repeat only once a row,
+       and the channels would grow from 1.20 to 2.16 um.
+     - serious
+     - The 380 east-edge pins stay on M4 and M6, on every other track (413
+       slots on the 22.68 um core edge).
+     - Partition floorplan check (``pins/layers``, ``pins/order``) in CI and
+       beam-route-3; top global route with no overflow (top-route-3).
+   * - DR17
+     - A 23.8 um stripe with 1.08 um channels is off the row and 0.192 um
+       grids: 129 steps of 0.192 um give a 1.008 um channel, inside the two
+       0.54 um keep-outs.
+     - serious
+     - Stripes of 88 rows (23.76 um) at a 24.96 um pitch, with 1.20 um
+       channels that a placement blockage keeps free of top cells.
+     - Top floorplan check (``channels``, ``channel_cells``) on top-place-4.
+   * - DR18
+     - A die bound of 49,000 um2 would leave 0.7% over the outline on the
+       grid (about 48,660 um2), so one point of partition utilization or a
+       synthesis change would break it.
+     - serious
+     - Bound of 50,000 um2 and 1.19 to 1.21 on the aspect ratio.
+     - Sign-off goals of psc_top; top floorplan check (``die``).
+   * - DR19
+     - The band's fixed strips were read as 8 um, taking the core grid's
+       2 um clearance around each SRAM as a cell keep-out, and the split of
+       the room gave the output strip 30% for about 75 um2 of registers,
+       which left the logic columns at over 80% density.
+     - serious
+     - The 2 um clearance holds only the grid's straps, and the rows above,
+       below and between the SRAMs count as room. The output strip keeps
+       30% of the room, because the core grid needs an M5 strap between the
+       second SRAM column and the core's edge (PDN-0179 at 2.18 um).
+     - Top placement density and picture (top-place-4); top floorplan check
+       (``utilization``).
+   * - DR20
+     - The 192-bit broadcast and about 47 register and control nets run the
+       full stack height, with up to 256 partition scan nets to the north
+       edge. The first logic column (about 9 um) has about 190 M5 and 140
+       M7 tracks.
+     - serious
+     - Wires into the partitions' east pins may use M5 and M7 over the first
+       SRAM column, whose obstructions end at M4, and the scan nets may pass
+       over the partitions on M7.
+     - Top global route with no overflow and its congestion map
+       (top-route-3).
+   * - DR21
+     - The 380 east pins on every other track were counted without the
+       partition's M6 straps.
+     - moderate
+     - The straps end at the core edge, 1.296 um inside the die, and the pins
+       stand in the last 0.5 um, so no slot is lost.
+     - Partition detailed route with no violation (beam-route-3).
+   * - DR22
+     - The broadcast's far copies are 190 um from a read register at one end
+       of the stack. With a buffer every 95 um the edge at the pin is
+       107 ps, over the view's 80 ps limit, and the 364 ps budget keeps only
+       about 25 ps of margin with RVT buffers every 67 um.
+     - moderate
+     - The partition view's 100 ps input limit makes the repair buffer every
+       net into a partition. Setup at the partition inputs is timed against
+       views written at that transition.
+     - Top sign-off at the slow corner and flat timing (flat-5).
+   * - DR23
+     - The top's utilization was not defined as the flow defines it.
+     - moderate
+     - Own cells and SRAMs over the core less the partition footprints, in
+       ``die.tcl``, the floorplan check, the layout figures and the plan.
+     - Top floorplan check (``start_utilization``) and layout figures.
+   * - DR24
+     - The SRAM has 74 inputs (64 data, 8 address, write and chip enable),
+       not 140, and its 218 ps read and 50 ps hold come from a typical-only
+       view.
+     - minor
+     - Counts corrected, and the SRAM's figures are marked as estimates.
+     - ``flow/psc_top/sram_clock.tcl`` report at every corner (top-route-3).
+   * - DR25
+     - The plan did not say from which registers the top's port budgets
+       count.
+     - minor
+     - Each interface counts from the registers behind its ports ('Port
+       references' in the plan), and flat timing prints each reference.
+     - Sign-off port budget check; flat timing (flat-5).
 
-The readings also found sound: the SRAM depth (400 symbols of skew use about
+The readings of the revised floorplan found sound: the partition core of
+184.032 x 22.68 um, the 24.96 um pitch (130 steps of 0.192 um), the die of
+242.028 x 201.69 um (48,815 um2, exactly 1.2 to 1), about 358 north-edge
+pins against 532 slots on every other M5 track, and the partition outputs'
+return to the east strip, about 60 ps of their 455 ps.
+
+The first readings also found sound: the SRAM depth (400 symbols of skew use about
 202 of 256 words), the lane and core clock figures of the SDC, the 318 ps east
 port budget, the broadcast in one cycle, word alignment of every frame and
 superframe field, and the split of the IR drop into 1% in the partition and 2%

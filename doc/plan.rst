@@ -311,6 +311,20 @@ Partition ports
      - 1, 1, 1, 16, 16
      - Test, as at the top.
 
+Port references
+---------------
+
+Every port budget of the top counts from the clock at the registers behind
+that port, taken as the register whose arrival is nearest the mean of that
+group once the tree is built. ``uc_sync`` and ``beam_sym*`` count from the
+top's own core registers, each lane's ports from its partition's lane
+registers, the APB ports from the ``pclk`` registers, and in shift every
+port from the ``scan_clk`` registers. Before the tree the budgets count from
+the ideal clock. The top's own run sees the partitions as hardened blocks, so
+its ``core_clk`` mean is that of the top's registers. Flat timing takes each
+interface's registers explicitly (``scripts/flat_timing.sh``) and prints the
+reference of each.
+
 Partition budgets
 -----------------
 
@@ -425,6 +439,12 @@ The top synthesizes to 7,944 cells (1,773 flip-flops), about half of the
 planned 14,000, for the same reason: it holds only control, the SRAM
 interfaces and the 256 output registers.
 
+The die follows from both starting utilizations. Utilization is taken as
+the flow takes it: the synthesized instance area, macros included, over the
+core area. The top's own area is the die's core less the partition
+footprints, with the channels and the lane strip counted in it, and it holds
+the top's own cells and its eight SRAMs.
+
 .. list-table::
    :header-rows: 1
 
@@ -432,36 +452,48 @@ interfaces and the 256 output registers.
      - Figure
      - Derivation
    * - Partition core
-     - 4,173 um2
-     - 2,420 um2 of synthesized cells at 58%
+     - 184.032 x 22.68 um, 4,174 um2
+     - 2,420 um2 of synthesized cells at 58%, 84 rows of 0.27 um, width
+       rounded up to 0.432 um
    * - Partition stripe
-     - 176.256 x 25.110 um
-     - 93 rows of 0.27 um with margins, width from the core area
-   * - Die height
-     - 225.72 um
-     - 8 x 25.11 um stripes, 7 channels of 3.24 um (12 rows), margins and
-       keep-outs of 1.08 um at each end
-   * - Die width
-     - 270.864 um
-     - 1.2 x the height
+     - 186.624 x 23.76 um
+     - 88 rows, two margin rows at each end and 1.296 um at each side
+   * - Stripe pitch
+     - 24.96 um
+     - the stripe and two 0.54 um keep-outs, rounded up to the 0.192 um
+       origin step, which leaves 1.20 um channels
+   * - Top's own core
+     - 12,863 um2
+     - (1,066 um2 of own cells + 5,618 um2 of SRAMs) at 52%
+   * - Die
+     - 242.028 x 201.69 um, 48,815 um2
+     - the partitions' 35,474 um2 and the own core, with the 0.54 um core
+       margin, at 1.2 to 1 on the row and site grids
    * - East band
-     - 90.29 um
+     - 51.08 um
      - die width less the stripe, the 3.24 um lane strip and the margins
    * - SRAM columns
      - 2 x 16.72 um
      - four 16.72 x 42 um macros each, at R0, pins facing west
 
-The die outline is therefore 270.864 x 225.72 um, or 61,139 um2, of which
-the eight partitions take 35,406 um2 and the SRAMs 5,618 um2.
+The stack of eight stripes needs 198.48 um and the die's core is 200.61 um
+high, so the starting utilization, not the stack, sets the die. The band
+holds the two SRAM columns (33.44 um), the fixed strips beside them
+(6.92 um of keep-outs, 2 um pin strips and end caps) and 10.73 um for cells,
+shared 45, 25 and 30 percent by the first logic column, the second logic
+column and the output strip (7.99, 5.85 and 3.80 um with their strips).
+The output strip needs only about 150 um2 for the 256 output registers and
+their port buffers, but the core grid must fit an M5 strap between the
+second SRAM column and the core's edge. At 2.18 um it could not be closed
+there (PDN-0179). The rows above, below and between the SRAMs of each
+column add about 960 um2, so the 1,066 um2 of synthesized cells start at
+about 35% of the room that cells may take in the band and the lane strip.
 
-The partition stack sets the die, because sizing from area at 52% would give
-a height of only 189.5 um, too short for eight stripes. The band is therefore
-wider than its contents need, and the top's own cells fill about 7% of the
-own area rather than 52%. Shorter, wider stripes (about 22.7 x 194 um) would
-narrow the band to about 50 um, the width of the two SRAM columns, their
-logic columns and the output strip, and give a die of about 249 x 207 um. The
-partition's east edge then needs its 400 pins on three layers rather than
-two, which is the next floorplan step.
+The partition's east edge carries 380 pins on M4 and M6. At 84 rows it
+has 413 slots on every other track of the two layers, so the pins keep a
+free track on each side. M2 is left out, because its tracks repeat only once
+a row: partition origins would then step by 8.64 um rather than 0.192 um,
+and the channels would grow to 2.16 um.
 
 Floorplan
 ---------
@@ -479,15 +511,19 @@ partitions' east edges with all partition-facing logic (vector drivers,
 and 6), a second logic column, the second SRAM column (beams 1, 3, 5 and 7)
 and the output strip with the 256 output registers beside the east pins,
 which are in beam order with ``core_clk``, ``core_rst_n`` and ``uc_sync`` at the
-centre. APB and test pins stand on the north edge above the band.
+centre. The register that samples ``uc_sync`` is placed beside its pin, as the
+output registers stand beside theirs, so that the port's budget is not spent
+on wire across the band. APB and test pins stand on the north edge above the
+band.
 
 Every macro origin, partition or SRAM, stands on a multiple of 0.192 um, where
 the top's M4 tracks (0.048 um pitch) and M6 tracks (0.064 um) meet, so that
 the macros' pins lie on the top's tracks. On the row grid alone the router
-found no access to pins a few nm off track, and the channels now come out
-between 3.11 and 3.31 um rather than a uniform 3.24 um. A 2 um strip west of
-every SRAM is kept free of cells for the wires into its pins, and the core
-grid keeps 2 um clear of the SRAMs.
+found no access to pins a few nm off track. The stripe pitch (24.96 um) is a
+multiple of that step, so every channel is 1.20 um. No signal crosses a
+channel, and a placement blockage keeps top cells out of each. A 2 um strip
+west of every SRAM is kept free of cells for the wires into its pins. The core
+grid's straps keep 2 um clear of the SRAMs, but cells may stand there.
 
 The partition's grid has M1 and M2 rails and M5 and M6 straps, with its
 supply pins on M6. The top adds M7 straps at a 5.4 um pitch across the die, joining the partitions' M6 pins
@@ -496,10 +532,25 @@ shared as 1% in the partition and 2% in the top.
 
 The partitions' clock pins take the top's ``core_clk`` tree. SRAM clock pins
 are taken off before the tree is built, so that the tree builder does not put
-them on the partitions' macro tree, and each is then hung on the register
-tree's leaf whose buffer stands nearest the pin. The SRAM is then clocked
-about when the registers that drive its inputs are, which keeps its 50 ps
-input hold to a few buffers a pin.
+them on the partitions' macro tree. Each SRAM then gets a clock buffer of its
+own beside its pin (``flow/psc_top/sram_clock.tcl``), fed first from the
+register tree's leaf nearest the pin and then from one level higher up a
+round, until the worst hold slack over the SRAM's inputs, before any repair,
+is at least 20 ps at every corner. Clocked with its registers, the SRAM's
+50 ps input hold took about five hold buffers on each of its 74 input pins
+(3,375 hold buffers in the top after its tree, top-route-2). The SRAM's
+figures come from its typical-only view and are estimates. The earlier
+clock also gives the 218 ps read path more time. It costs the write side
+setup, which has hundreds of ps to spare, and a level that would leave less
+than 100 ps of setup at an SRAM input is not taken.
+
+Each partition input carries a 100 ps transition limit in the partition's
+timing view, at which the view's setup values are written, while its hold
+values are written with a sharp edge (``flow/common/timing_model.tcl``).
+The view gives one setup value per input, and written with a sharp edge it
+read setup about 90 ps better than flat timing where the top drove slow
+edges into a partition (flat-3). The top's repair now holds its nets into
+the partitions to the limit, less its 20% margin.
 
 The tree builder alone left the top's registers 95 ps apart and the
 partitions' registers up to 134 ps after the earliest of them, flat across

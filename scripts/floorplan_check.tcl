@@ -8,8 +8,8 @@
 set start_utilization 58.0
 set utilization_tolerance 1.0
 set placed_utilization_max 70.0
-set stripe_height 25.0
-set stripe_height_tolerance 0.6
+set stripe_height 23.76
+set stripe_height_tolerance 0.3
 set top_layer M6
 set supply_layer M6
 set chain_limit 300

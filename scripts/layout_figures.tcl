@@ -5,8 +5,9 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 set slvt_limit 32.0
 set beam_utilization_start 58.0
 set top_utilization_target 52.0
-set top_utilization_tolerance 4.0
+set top_utilization_max 70.0
 set channel_limit 12.0
+set channel_min 1.08
 
 # Open items of this check stand in signoff/pending as layout_NAME
 set pending [dict create]
@@ -93,21 +94,27 @@ foreach level {psc_beam psc_top} variable {BEAM_ODB TOP_ODB} {
       [format "%.1f%% of the core (%.0f of %.0f um2), started at %.0f%%" \
       $utilization $area $own $beam_utilization_start]
   } else {
-    set own [um2 [$block getDieArea]]
+    # The own area is the core less the partition footprints; it holds the
+    # own cells and the SRAMs, counted as the flow counts macros.
+    set own [um2 [$block getCoreArea]]
+    set sram_area 0.0
     set partitions {}
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
-        set own [expr {$own - [$box getDX] * [$box getDY] / double($::dbu * $::dbu)}]
+        set macro_area [expr {[$box getDX] * [$box getDY] / double($::dbu * $::dbu)}]
         if {[[$inst getMaster] getName] eq "psc_beam"} {
           lappend partitions $inst
+          set own [expr {$own - $macro_area}]
+        } else {
+          set sram_area [expr {$sram_area + $macro_area}]
         }
       }
     }
-    set utilization [expr {100.0 * $area / $own}]
-    result [expr {abs($utilization - $top_utilization_target) <= $top_utilization_tolerance}] top_utilization \
-      [format "%.1f%% of the own area (%.0f of %.0f um2), target %.0f%%" \
-      $utilization $area $own $top_utilization_target]
+    set utilization [expr {100.0 * ($area + $sram_area) / $own}]
+    result [expr {$utilization >= $top_utilization_target - 2.0 && $utilization <= $top_utilization_max}] top_utilization \
+      [format "%.1f%% of the own area (%.0f um2 of cells and %.0f um2 of SRAMs in %.0f um2), started at %.0f%%, at most %.0f%%" \
+      $utilization $area $sram_area $own $top_utilization_target $top_utilization_max]
 
     # Channels between stacked partitions
     set stack [lsort -command {apply {{a b} {
@@ -121,9 +128,9 @@ foreach level {psc_beam psc_top} variable {BEAM_ODB TOP_ODB} {
       set widest [expr {max($widest, $gap)}]
       set narrowest [expr {$narrowest eq "" ? $gap : min($narrowest, $gap)}]
     }
-    result [expr {[llength $stack] == 8 && $narrowest > 0 && $widest <= $channel_limit}] top_channels \
-      [format "%d partitions, channels %.2f to %.2f um, limit %.0f um" \
-      [llength $stack] $narrowest $widest $channel_limit]
+    result [expr {[llength $stack] == 8 && $narrowest >= $channel_min - 1e-6 && $widest <= $channel_limit}] top_channels \
+      [format "%d partitions, channels %.2f to %.2f um, at least %.2f (two keep-outs), limit %.0f um" \
+      [llength $stack] $narrowest $widest $channel_min $channel_limit]
   }
 }
 

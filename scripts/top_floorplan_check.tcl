@@ -60,7 +60,11 @@ proc setting {name} {
 # included, so it is held to the target within a few points.
 set utilization_target 52.0
 set utilization_tolerance 4.0
+set start_tolerance 1.0
 set aspect_target 1.2
+set aspect_min 1.19
+set aspect_max 1.21
+set die_area_max 50000.0
 set channel_target 12.0
 set keepout_target 0.5
 
@@ -130,36 +134,89 @@ result [expr {[lsort -integer [dict keys $srams]] eq {0 1 2 3 4 5 6 7}}] srams \
   "beams [lsort -integer [dict keys $srams]]"
 
 # Die and utilization of the top's own area
+# The own area is the core less the partition footprints, channels and lane
+# strip included. It holds the own cells and the SRAMs, which count as the
+# flow counts macros. The starting figure takes the synthesized cells, the
+# placed one every cell that the flow has placed so far.
 set die [$block getDieArea]
+set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
-set macro_area 0.0
-foreach inst [concat [dict values $partitions] [dict values $srams]] {
+set partition_area 0.0
+foreach inst [dict values $partitions] {
   set box [$inst getBBox]
-  set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
+  set partition_area [expr {$partition_area + [um [$box getDX]] * [um [$box getDY]]}]
+}
+set sram_area 0.0
+foreach inst [dict values $srams] {
+  set box [$inst getBBox]
+  set sram_area [expr {$sram_area + [um [$box getDX]] * [um [$box getDY]]}]
 }
 set aspect [expr {$die_width / $die_height}]
-result [expr {abs($aspect - $aspect_target) < 0.01}] die \
-  [format "%.3f x %.3f um, aspect %.3f (target %.1f)" $die_width $die_height $aspect $aspect_target]
-set own_area [expr {$die_width * $die_height - $macro_area}]
-set utilization [expr {100.0 * $cell_area / $own_area}]
+set die_area [expr {$die_width * $die_height}]
+result [expr {abs($aspect - $aspect_target) < 0.01 && $aspect >= $aspect_min && $aspect <= $aspect_max \
+  && $die_area <= $die_area_max}] die \
+  [format "%.3f x %.3f um, %.0f um2 (at most %.0f), aspect %.3f (target %.1f, %.2f to %.2f)" \
+  $die_width $die_height $die_area $die_area_max $aspect $aspect_target $aspect_min $aspect_max]
+set own_area [expr {[um [$core dx]] * [um [$core dy]] - $partition_area}]
+# Synthesized cells: the standard cells of the synthesized database,
+# from which flow/psc_top/die.tcl sized the die
+set synth_area ""
+set start_file [file join [file dirname $odb_file] 1_synth.odb]
+if {[file exists $start_file]} {
+  set start_db [odb::dbDatabase_create]
+  odb::read_db $start_db $start_file
+  set synth_area 0.0
+  foreach inst [[[$start_db getChip] getBlock] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      set synth_area [expr {$synth_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+  odb::dbDatabase_destroy $start_db
+}
+if {$synth_area eq ""} {
+  result 0 start_utilization "no synthesized database $start_file"
+} else {
+  set start [expr {100.0 * ($synth_area + $sram_area) / $own_area}]
+  result [expr {abs($start - $utilization_target) <= $start_tolerance}] start_utilization \
+    [format "synthesized cells %.0f um2 and SRAMs %.0f um2 over the own area of %.0f um2: %.1f%%, target %.0f%% within %.0f point" \
+    $synth_area $sram_area $own_area $start $utilization_target $start_tolerance]
+}
+set utilization [expr {100.0 * ($cell_area + $sram_area) / $own_area}]
 result [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] utilization \
-  [format "%.1f%% of the own area (%.0f of %.0f um2), target %.0f%% within %.0f points" \
-  $utilization $cell_area $own_area $utilization_target $utilization_tolerance]
+  [format "placed cells %.0f um2 and SRAMs %.0f um2: %.1f%% of the own area (%.0f um2), target %.0f%% within %.0f points" \
+  $cell_area $sram_area $utilization $own_area $utilization_target $utilization_tolerance]
 
 # Partition stack and channels
-# Beam 0 is at the north and every channel is at most the limit.
+# Beam 0 is at the north and every channel is at most the limit and at least
+# the two keep-outs.
 set channel_ok [expr {$channel_limit <= $channel_target}]
+set channel_boxes {}
 set widest 0.0
 for {set k 1} {$k < 8} {incr k} {
   set upper [[dict get $partitions [expr {$k - 1}]] getBBox]
   set lower [[dict get $partitions $k] getBBox]
   set gap [um [expr {[$upper yMin] - [$lower yMax]}]]
   set widest [expr {max($widest, $gap)}]
-  if {$gap <= 0 || $gap > $channel_target || [$upper xMin] != [$lower xMin]} {
+  if {$gap < 2 * $keepout - 1e-6 || $gap > $channel_target || [$upper xMin] != [$lower xMin]} {
     set channel_ok 0
   }
+  lappend channel_boxes [list [expr {[$upper xMin] - round($keepout * [$block getDbUnitsPerMicron])}] [$lower yMax] \
+    [expr {[$upper xMax] + round($keepout * [$block getDbUnitsPerMicron])}] [$upper yMin]]
 }
+# No top cell stands in a channel
+set in_channels 0
+foreach inst $cells {
+  set box [$inst getBBox]
+  foreach channel $channel_boxes {
+    lassign $channel x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      incr in_channels
+    }
+  }
+}
+result [expr {$in_channels == 0}] channel_cells "$in_channels top cells in the channels"
 result $channel_ok channels [format "widest %.2f um, limit %.0f um, beam 0 north, west edges aligned" \
   $widest $channel_target]
 

@@ -26,3 +26,10 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # Routing
 export MIN_ROUTING_LAYER = M2
+
+# Timing views for the level above (flow/common/timing_model.tcl)
+# Each data input of a view carries this transition limit (ps), at which its
+# setup values are written. At the top's 20% slew margin the repair holds the
+# partition inputs to 80 ps.
+export PROJECT_FLOW_COMMON := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export VIEW_INPUT_TRANSITION = 100

@@ -33,8 +33,11 @@ if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name psc_beam_$view_corner -cell_name psc_beam \
-  $::env(ABSTRACT_DIR)/psc_beam_$view_corner.lib
+# Setup at the view's input transition limit, hold at a sharp edge, and the
+# limit on every data input (flow/common/timing_model.tcl)
+source $::env(PROJECT_FLOW_COMMON)/timing_model.tcl
+write_view_model psc_beam $view_corner $::env(ABSTRACT_DIR)/psc_beam_$view_corner.lib \
+  $::env(VIEW_INPUT_TRANSITION)
 
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/psc_beam.lef

@@ -16,8 +16,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 909
 
 # Floorplan
 # The die is a horizontal stripe of a fixed height whose width follows from the
-# synthesized cell area at the starting utilization.
-export STRIPE_HEIGHT = 25
+# synthesized cell area at the starting utilization. 88 rows (84 in the core
+# and two margin rows at each end) make it short and wide enough that the top's
+# band narrows to its contents and the die meets its outline (doc/plan.rst,
+# 'Sizes'); the 380 east-edge pins still fit on every other M4 and M6 track.
+export STRIPE_HEIGHT = 23.76
 export STRIPE_UTILIZATION = 58
 export PRE_FLOORPLAN_TCL = $(BEAM_FLOW)/floorplan.tcl
 export FOOTPRINT_TCL = $(BEAM_FLOW)/pins.tcl

@@ -29,8 +29,8 @@ proc ports_in_order {patterns} {
   return $names
 }
 
-# Every other track of each layer within the core's height, north first
-proc edge_slots {layers} {
+# Every stride-th track of each layer within the core's height, north first
+proc edge_slots {layers stride} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set core [$block getCoreArea]
@@ -40,7 +40,7 @@ proc edge_slots {layers} {
     set grid [$block findTrackGrid $layer]
     set index 0
     foreach y [$grid getGridY] {
-      if {$y > [$core yMin] && $y < [$core yMax] && $index % 2 == 0} {
+      if {$y > [$core yMin] && $y < [$core yMax] && $index % $stride == 0} {
         lappend slots [list $y $layer_name]
       }
       incr index
@@ -49,15 +49,22 @@ proc edge_slots {layers} {
   return [lsort -integer -decreasing -index 0 $slots]
 }
 
-# Spread the ports evenly over the slots, keeping their order from the north
+# Spread the ports evenly over the slots, keeping their order from the north.
+# Every other track is used where the ports fit on them, so that a pin has a
+# free track on each side; otherwise every track.
 proc place_edge {names layers x_um} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set dbu [$block getDbUnitsPerMicron]
-  set slots [edge_slots $layers]
   set count [llength $names]
+  set stride 2
+  set slots [edge_slots $layers $stride]
   if {$count > [llength $slots]} {
-    error "pins.tcl: $count pins for [llength $slots] slots on $layers"
+    set stride 1
+    set slots [edge_slots $layers $stride]
+  }
+  if {$count > [llength $slots]} {
+    error "pins.tcl: $count pins for [llength $slots] tracks on $layers"
   }
   set step [expr {double([llength $slots]) / $count}]
   for {set i 0} {$i < $count} {incr i} {
@@ -67,7 +74,7 @@ proc place_edge {names layers x_um} {
       -location [list $x_um [expr {$y / double($dbu)}]] \
       -pin_size [list 0.5 $width] -force_to_die_boundary
   }
-  puts "pins.tcl: $count pins on $layers at x = $x_um"
+  puts "pins.tcl: $count pins on $layers at x = $x_um, [llength $slots] slots at every ${stride} track(s)"
 }
 
 # Pin centres half a pin length inside the die edge

@@ -41,7 +41,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 909
 # Floorplan
 export TOP_UTILIZATION = 52
 export DIE_ASPECT_RATIO = 1.2
-export PARTITION_CHANNEL_MIN = 3
+# The specification's limit on the channels between partitions. The stack
+# itself uses the smallest channel that the keep-outs and the 0.192 um origin
+# step allow (die.tcl), since no signal crosses a channel.
 export PARTITION_CHANNEL_MAX = 12
 export LANE_STRIP_WIDTH = 3.24
 export MACRO_KEEPOUT = 0.54
@@ -94,3 +96,4 @@ export REPAIR_MAX_BUFFER_PERCENT = 100
 
 # Routing
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl

@@ -50,6 +50,9 @@ dict for {name original} $::sram_clock_net {
     $name [$leaf_net getName] [expr {$nearest_distance / double($dbu)}] $original]
 }
 
+# Each SRAM on a buffer of its own, fed from higher up the tree
+source [file join [file dirname [info script]] sram_clock.tcl]
+
 # Leaves of the register tree, and the partitions' clock pins against the
 # top's registers
 source [file join [file dirname [info script]] clock_balance.tcl]

@@ -41,15 +41,33 @@ set macro_area [expr {$partition_count * $partition_width * $partition_height \
   + [llength $srams] * $sram_width * $sram_height}]
 
 # Height from utilization and from the partition stack
-# The own area is what the partitions and SRAMs leave of the die, so the die
-# area is the own cells at the target utilization plus the macros.
+# The top's own area is the core less the partition footprints, channels and
+# lane strip included; it holds the own cells and the SRAMs, counted as the
+# flow counts macros. The core is therefore the own cells and SRAMs at the
+# target utilization plus the partitions, and the die adds the core margin on
+# each side at the aspect ratio.
 set utilization [expr {$::env(TOP_UTILIZATION) / 100.0}]
 set aspect $::env(DIE_ASPECT_RATIO)
-set die_area [expr {$cell_area / $utilization + $macro_area}]
-set height_from_area [expr {sqrt($die_area / $aspect)}]
+set partition_area [expr {$partition_count * $partition_width * $partition_height}]
+set sram_area [expr {[llength $srams] * $sram_width * $sram_height}]
+set core_needed [expr {($cell_area + $sram_area) / $utilization + $partition_area}]
+# (aspect * h - 2m)(h - 2m) = core_needed, solved for the die height h
+set m2 [expr {2 * $core_margin}]
+set qa $aspect
+set qb [expr {-$m2 * ($aspect + 1)}]
+set qc [expr {$m2 * $m2 - $core_needed}]
+set height_from_area [expr {(-$qb + sqrt($qb * $qb - 4 * $qa * $qc)) / (2 * $qa)}]
+
+# The stack: partition origins step by 0.192 um, where the top's M4 and M6
+# tracks meet (flow/psc_top/macros.tcl), so the stripe pitch is the partition
+# height plus the smallest channel, two keep-outs, rounded up to that step.
+# No signal crosses a channel.
+set track_step 0.192
+set channel_min [expr {2 * $::env(MACRO_KEEPOUT)}]
+set stripe_pitch [snap_up [expr {$partition_height + $channel_min}] $track_step]
+set channel [expr {$stripe_pitch - $partition_height}]
 set height_from_stack [expr {$partition_count * $partition_height \
-  + ($partition_count - 1) * [snap_up $::env(PARTITION_CHANNEL_MIN) $row_height] \
-  + 2 * ($core_margin + $::env(MACRO_KEEPOUT))}]
+  + ($partition_count - 1) * $channel + 2 * ($core_margin + $::env(MACRO_KEEPOUT))}]
 
 set die_height [snap_up [expr {max($height_from_area, $height_from_stack)}] $row_height]
 set die_width [snap_up [expr {$aspect * $die_height}] $site_width]
@@ -60,11 +78,13 @@ set ::env(CORE_AREA) [list $core_margin $core_margin \
 
 # Band across the partitions' east edges
 set band_width [expr {$die_width - $core_margin - $::env(LANE_STRIP_WIDTH) - $partition_width - $core_margin}]
-set own_area [expr {$die_width * $die_height - $macro_area}]
+set own_area [expr {($die_width - $m2) * ($die_height - $m2) - $partition_area}]
 
-puts [format "die: own cells %.1f um2, macros %.1f um2 (%d partitions %.2f x %.2f, %d SRAMs)" \
-  $cell_area $macro_area $partition_count $partition_width $partition_height [llength $srams]]
+puts [format "die: own cells %.1f um2, SRAMs %.1f um2, %d partitions %.3f x %.3f um" \
+  $cell_area $sram_area $partition_count $partition_width $partition_height]
+puts [format "die: stripe pitch %.3f um, channels %.3f um" $stripe_pitch $channel]
 puts [format "die: height %.2f um from area, %.2f um from the partition stack" \
   $height_from_area $height_from_stack]
-puts [format "die: %.3f x %.3f um, band %.2f um wide, own area %.1f um2, utilization %.1f%%" \
-  $die_width $die_height $band_width $own_area [expr {100.0 * $cell_area / $own_area}]]
+puts [format "die: %.3f x %.3f um (%.0f um2), band %.2f um wide, own area %.1f um2, own cells and SRAMs at %.1f%%" \
+  $die_width $die_height [expr {$die_width * $die_height}] $band_width $own_area \
+  [expr {100.0 * ($cell_area + $sram_area) / $own_area}]]

@@ -69,39 +69,58 @@ set sram_width [to_um [$sram_master getWidth]]
 set sram_height [to_um [$sram_master getHeight]]
 
 # Partition stack
-# Beam 0 is at the north. Height left over by the stack first widens the
-# channels up to their limit and is then shared between the north and south
-# ends.
-set spare [expr {$core_top - $core_bottom - 8 * $partition_height - 2 * $keepout}]
-set channel [snap_down [expr {min($::env(PARTITION_CHANNEL_MAX), $spare / 7.0)}] 0 $row_height]
-set channel [expr {max($channel, [snap_up $::env(PARTITION_CHANNEL_MIN) $row_height])}]
-set end_gap [snap_down [expr {($spare - 7 * $channel) / 2.0 + $keepout}] 0 $row_height]
-set partition_left [snap_down [expr {$core_left + $::env(LANE_STRIP_WIDTH)}] $core_left $site_width]
-
-# Each partition's origin goes on a multiple of 0.192 um, where the top's M4
-# and M6 tracks (pitches 0.048 and 0.064 um from the die's origin) meet the
+# Beam 0 is at the north. The stripes stand at the pitch that die.tcl derived:
+# the partition height plus two keep-outs, rounded up to 0.192 um. Each
+# partition's origin goes on a multiple of 0.192 um, where the top's M4 and M6
+# tracks (pitches 0.048 and 0.064 um from the die's origin) meet the
 # partition's own, so that its pins stand on the top's tracks. On the row grid
 # alone seven of the eight copies had their M4 pins 6 nm off track, and the
-# router found no access point for one of them (DRT-0073).
+# router found no access point for one of them (DRT-0073). Height left over by
+# the stack is shared between the north and south ends.
 set track_step 0.192
-for {set k 0} {$k < 8} {incr k} {
-  set y [expr {$core_top - $end_gap - ($k + 1) * $partition_height - $k * $channel}]
-  set y [snap_down $y 0 $track_step]
-  place_fixed [dict get $partitions $k] $partition_left $y
+set stripe_pitch [snap_up [expr {$partition_height + 2 * $keepout}] $track_step]
+set channel [expr {$stripe_pitch - $partition_height}]
+set stack [expr {8 * $partition_height + 7 * $channel}]
+if {$stack + 2 * $keepout > $core_top - $core_bottom + 1e-6} {
+  error "macros.tcl: the stack of [format %.3f $stack] um and its keep-outs do not fit the core"
 }
-puts [format "macros: partitions at x %.3f, channels %.2f um, ends %.2f um" $partition_left $channel $end_gap]
+set partition_left [snap_down [expr {$core_left + $::env(LANE_STRIP_WIDTH)}] $core_left $site_width]
+set top_y [snap_down [expr {$core_top - ($core_top - $core_bottom - $stack) / 2.0 - $partition_height}] 0 $track_step]
+for {set k 0} {$k < 8} {incr k} {
+  place_fixed [dict get $partitions $k] $partition_left [expr {$top_y - $k * $stripe_pitch}]
+}
+set south_gap [expr {$top_y - 7 * $stripe_pitch - $core_bottom}]
+set north_gap [expr {$core_top - $top_y - $partition_height}]
+if {$south_gap < $keepout - 1e-6 || $north_gap < $keepout - 1e-6} {
+  error [format "macros.tcl: end gaps %.3f and %.3f um are under the keep-out" $north_gap $south_gap]
+}
+puts [format "macros: partitions at x %.3f, stripe pitch %.3f um, channels %.3f um, ends %.3f and %.3f um" \
+  $partition_left $stripe_pitch $channel $north_gap $south_gap]
 
 # Band
 # West to east: the first logic column, the first SRAM column, the second
-# logic column, the second SRAM column and the output strip. The width left
-# by the SRAMs goes 45, 30 and 25 percent to the three logic areas, because
-# the first column holds everything that talks to the partitions.
+# logic column, the second SRAM column and the output strip. Each logic area
+# first takes its fixed strips: the keep-outs, and west of each SRAM the
+# 2 um pin strip and the end caps (flow/psc_top/post_global_place.tcl). The
+# width left for cells then goes 45, 25 and 30 percent to the three areas,
+# because the first column holds everything that talks to the partitions and
+# the broadcast's buffers. The output strip needs only about 150 um2 for the
+# 256 output registers and their port buffers, but the core grid needs an M5
+# strap between the second SRAM column and the core's edge: at 2.18 um the
+# grid could not be closed there (PDN-0179), at 3.8 um it was.
 set band_left [expr {$partition_left + $partition_width}]
-set logic_width [expr {$core_right - $band_left - 2 * $sram_width}]
-set column_left(0) [snap_down [expr {$band_left + 0.45 * $logic_width}] $core_left $site_width]
-set column_left(1) [snap_down [expr {$column_left(0) + $sram_width + 0.30 * $logic_width}] $core_left $site_width]
-puts [format "macros: band %.2f um, logic columns %.2f, %.2f and %.2f um" \
-  [expr {$core_right - $band_left}] \
+set pin_strip [expr {2.0 + 2 * $site_width}]
+set fixed(0) [expr {2 * $keepout + $pin_strip}]
+set fixed(1) [expr {2 * $keepout + $pin_strip}]
+set fixed(2) $keepout
+set free [expr {$core_right - $band_left - 2 * $sram_width - $fixed(0) - $fixed(1) - $fixed(2)}]
+if {$free < 3.0} {
+  error [format "macros.tcl: only %.2f um of the band is left for cells" $free]
+}
+set column_left(0) [snap_down [expr {$band_left + $fixed(0) + 0.45 * $free}] $core_left $site_width]
+set column_left(1) [snap_down [expr {$column_left(0) + $sram_width + $fixed(1) + 0.25 * $free}] $core_left $site_width]
+puts [format "macros: band %.2f um, %.2f um for cells, logic areas %.2f, %.2f and %.2f um wide" \
+  [expr {$core_right - $band_left}] $free \
   [expr {$column_left(0) - $band_left}] \
   [expr {$column_left(1) - $column_left(0) - $sram_width}] \
   [expr {$core_right - $column_left(1) - $sram_width}]]
