@@ -5,12 +5,13 @@ patience = 4
 [vars]
 beam_views = "build/beam_flow/views"
 beam_results = "build/beam_flow/results/asap7/psc_beam/base"
+# The flow variant signed off: eco, after the ECO rounds on the routed top
+variant = "eco"
 
 [files]
 synth = "build/top_flow/results/asap7/psc_top/base/1_2_yosys.v"
-# The routed top after its ECO (flow variant eco, flow/psc_top/eco.tcl)
-odb = "build/top_flow/results/asap7/psc_top/eco/6_final.odb"
-gds = "build/top_flow/results/asap7/psc_top/eco/6_final.gds"
+odb = "build/top_flow/results/asap7/psc_top/$variant/6_final.odb"
+gds = "build/top_flow/results/asap7/psc_top/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

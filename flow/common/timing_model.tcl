@@ -1,5 +1,7 @@
 # Timing view of a level for the level above
 
+# Inputs that switch: every input but the clocks and the static inputs that
+# VIEW_STATIC_INPUTS names (patterns), which the level above ties off
 proc timing_model_data_inputs {} {
   set clock_ports {}
   foreach clock [all_clocks] {
@@ -7,9 +9,21 @@ proc timing_model_data_inputs {} {
       lappend clock_ports [get_full_name $source]
     }
   }
+  set static {}
+  if {[info exists ::env(VIEW_STATIC_INPUTS)]} {
+    set static $::env(VIEW_STATIC_INPUTS)
+  }
   set ports {}
   foreach port [all_inputs] {
-    if {[get_full_name $port] ni $clock_ports} {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} continue
+    set is_static 0
+    foreach pattern $static {
+      if {[string match $pattern $name]} {
+        set is_static 1
+      }
+    }
+    if {!$is_static} {
       lappend ports $port
     }
   }

@@ -52,3 +52,9 @@ export CAP_MARGIN = 20
 # Figures come from the project's own checks; the flow's per-stage metrics cost
 # about half a minute a stage.
 export SKIP_REPORT_METRICS = 1
+
+# Timing views
+# beam_index is tied off at the top and never switches, so its pins carry no
+# transition limit in the views (flow/common/timing_model.tcl); the top's tie
+# nets read up to 422 ps there (top-route-3).
+export VIEW_STATIC_INPUTS = beam_index*

@@ -309,11 +309,47 @@ dict for {name net} $changed_nets {
 }
 global_route -end_incremental
 
+# The router can stop with DRT-1231 on a pin that it finds no access point
+# for, on a net that the round did not touch (u_deskew_buffer5's vector
+# register in top-route-3). The pin's name is read from the session's log,
+# the wires of every net on that cell are taken out, and the router runs
+# again, at most five times.
+proc route_eco {route_args} {
+  set log_file [file join [file dirname $::env(ECO_REPORT)] eco.log]
+  set block [ord::get_db_block]
+  for {set attempt 0} {$attempt < 6} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+      return
+    }
+    if {$message ne "DRT-1231" || $attempt == 5 || ![file exists $log_file]} {
+      error $message
+    }
+    set stream [open $log_file]
+    set pin_name ""
+    foreach line [split [read $stream] "\n"] {
+      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
+    }
+    close $stream
+    set pin_name [string map {"\\" ""} $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    if {$pin_name eq "" || $inst eq "NULL"} {
+      error "eco: DRT-1231 on a pin that the log does not name ($pin_name)"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    note "DRT-1231 on $pin_name: the wires of [$inst getName]'s nets taken out, routing again"
+  }
+}
+
 set route_args [list -verbose 1 -output_drc [file join $::env(ECO_OUT) eco_route_drc.rpt]]
-detailed_route {*}$route_args
+route_eco $route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_route {*}$route_args
+  route_eco $route_args
 }
 check_antennas
 if {![design_is_routed]} {
