@@ -311,37 +311,54 @@ global_route -end_incremental
 
 # The router can stop with DRT-1231 on a pin that it finds no access point
 # for, on a net that the round did not touch (u_deskew_buffer5's vector
-# register in top-route-3). The pin's name is read from the session's log,
-# the wires of every net on that cell are taken out, and the router runs
-# again, at most five times.
+# register in top-route-3). The router's messages are kept, the pin's cell is
+# read from them, the wires of every net on that cell are taken out, and the
+# router runs again, at most five times.
 proc route_eco {route_args} {
-  set log_file [file join [file dirname $::env(ECO_REPORT)] eco.log]
   set block [ord::get_db_block]
   for {set attempt 0} {$attempt < 6} {incr attempt} {
-    if {![catch {detailed_route {*}$route_args} message]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
       return
     }
-    if {$message ne "DRT-1231" || $attempt == 5 || ![file exists $log_file]} {
-      error $message
-    }
-    set stream [open $log_file]
     set pin_name ""
-    foreach line [split [read $stream] "\n"] {
-      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
-    }
-    close $stream
+    regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name
     set pin_name [string map {"\\" ""} $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-    if {$pin_name eq "" || $inst eq "NULL"} {
-      error "eco: DRT-1231 on a pin that the log does not name ($pin_name)"
+    if {$message ne "DRT-1231" || $attempt == 5 || $pin_name eq ""} {
+      error "eco: detailed routing stopped: $message $pin_name"
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: DRT-1231 on $pin_name, whose cell is not found"
+    }
+    # A second stop on the same pin clears the cell's neighbours within 3 um too
+    set cells [list $inst]
+    if {[info exists last_pin] && $last_pin eq $pin_name} {
+      set box [$inst getBBox]
+      set reach [expr {3 * [$block getDbUnitsPerMicron]}]
+      foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] > [$box xMin] - $reach && [$other_box xMin] < [$box xMax] + $reach
+            && [$other_box yMax] > [$box yMin] - $reach && [$other_box yMin] < [$box yMax] + $reach
+            && ![[$other getMaster] isBlock]} {
+          lappend cells $other
+        }
       }
     }
-    note "DRT-1231 on $pin_name: the wires of [$inst getName]'s nets taken out, routing again"
+    set last_pin $pin_name
+    set cleared 0
+    foreach cell $cells {
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+    }
+    note "DRT-1231 on $pin_name: $cleared nets of [llength $cells] cells taken out, routing again"
   }
 }
 

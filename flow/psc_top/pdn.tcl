@@ -35,9 +35,11 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 # straps, with their stacked vias down to the rails, stood 0.6 um from that
 # edge in the second column and left the router no way in (DRT-0255 on
 # u_deskew_buffer1's data and address pins), so the core grid keeps 2 um
-# clear of every SRAM.
+# clear of that edge. On the other edges it keeps only the keep-out: with
+# 2 um all round, the 7.9 um between two SRAMs of a column held no M6 strap,
+# and the rows there, fed from the band's edge, dropped 8.7% (top-route-3).
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 \
-  -halo [list 2.0 2.0 2.0 2.0] -grid_over_boundary
+  -halo [list 2.0 $keepout $keepout $keepout] -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
