@@ -30,13 +30,13 @@ step() {
 # Partition
 step beam_layout make -C flow/psc_beam finish
 step beam_views make -C flow/psc_beam abstract
-step beam_signoff signoff run signoff/psc_beam.toml
+step beam_signoff signoff run signoff/psc_beam.toml --release -j 6
 step beam_scan_shift scripts/scan_shift_check.sh psc_beam --db "$beam_results/6_final.odb"
 
 # Top
 step top_layout make -C flow/psc_top finish
 step top_eco make -C flow/psc_top eco
-step top_signoff signoff run signoff/psc_top.toml
+step top_signoff signoff run signoff/psc_top.toml --release -j 6
 step top_scan_shift scripts/scan_shift_check.sh psc_top --db "$top_results/6_final.odb"
 
 # Own checks on the final layouts
