@@ -75,8 +75,7 @@ set sram_height [to_um [$sram_master getHeight]]
 # tracks (pitches 0.048 and 0.064 um from the die's origin) meet the
 # partition's own, so that its pins stand on the top's tracks. On the row grid
 # alone seven of the eight copies had their M4 pins 6 nm off track, and the
-# router found no access point for one of them (DRT-0073). Height left over by
-# the stack is shared between the north and south ends.
+# router found no access point for one of them (DRT-0073).
 set track_step 0.192
 set stripe_pitch [snap_up [expr {$partition_height + 2 * $keepout}] $track_step]
 set channel [expr {$stripe_pitch - $partition_height}]
@@ -85,7 +84,12 @@ if {$stack + 2 * $keepout > $core_top - $core_bottom + 1e-6} {
   error "macros.tcl: the stack of [format %.3f $stack] um and its keep-outs do not fit the core"
 }
 set partition_left [snap_down [expr {$core_left + $::env(LANE_STRIP_WIDTH)}] $core_left $site_width]
-set top_y [snap_down [expr {$core_top - ($core_top - $core_bottom - $stack) / 2.0 - $partition_height}] 0 $track_step]
+# The stack stands against the north end, one keep-out from the core's edge,
+# so that no row runs over the partitions there. The rows south of it, over
+# the partitions, carry the one M6 strap of each supply that joins the
+# band's grid to the partitions' (PDN-0179 and a cut-off VDD grid when rows
+# were left at both ends or cut at both, top-route-3).
+set top_y [snap_down [expr {$core_top - $keepout - $partition_height}] 0 $track_step]
 for {set k 0} {$k < 8} {incr k} {
   place_fixed [dict get $partitions $k] $partition_left [expr {$top_y - $k * $stripe_pitch}]
 }

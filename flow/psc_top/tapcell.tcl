@@ -51,35 +51,10 @@ set core [$block getCoreArea]
 set end_boxes [list \
   [list [expr {$stack_left - $pad}] [$core yMin] [expr {$stack_right + $pad}] [expr {$stack_bottom - $pad}]] \
   [list [expr {$stack_left - $pad}] [expr {$stack_top + $pad}] [expr {$stack_right + $pad}] [$core yMax]]]
-set end_rows 0
 foreach end $end_boxes {
   lassign $end x0 y0 x1 y1
   odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 
-  # Rows there are cut out too, so that no rail runs over the partitions
-  # without a strap to feed it (PDN-0179 on M5 over the stack's north end)
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] < $y0 || [$box yMax] > $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
-    set site [$row getSite]
-    set site_width [$site getWidth]
-    set name [$row getName]
-    set orient [$row getOrient]
-    set y [$box yMin]
-    set row_left [$box xMin]
-    set row_right [$box xMax]
-    odb::dbRow_destroy $row
-    set west_sites [expr {($x0 - $row_left) / $site_width}]
-    if {$west_sites > 0} {
-      odb::dbRow_create $block ${name}_west $site $row_left $y $orient HORIZONTAL $west_sites $site_width
-    }
-    set east_origin [expr {$row_left + int(ceil(double($x1 - $row_left) / $site_width)) * $site_width}]
-    set east_sites [expr {($row_right - $east_origin) / $site_width}]
-    if {$east_sites > 0} {
-      odb::dbRow_create $block ${name}_east $site $east_origin $y $orient HORIZONTAL $east_sites $site_width
-    }
-    incr end_rows
-  }
 }
 
 # Taps
@@ -90,5 +65,22 @@ tapcell \
   -halo_width_x $keepout \
   -halo_width_y $keepout
 
+# Taps and end caps in the blocked end rows go again: nothing stands there
+# to need them, and detailed placement rejects cells on blocked sites
+# (DPL-0033, top-route-3).
+set end_taps 0
+foreach end $end_boxes {
+  lassign $end x0 y0 x1 y1
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE_WELLTAP" && ![$master isEndCap]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      odb::dbInst_destroy $inst
+      incr end_taps
+    }
+  }
+}
+
 set lane_strip [odb::dbBlockage_create $block [$core xMin] [$core yMin] [expr {$stack_left - $pad}] [$core yMax]]
-puts "tapcell.tcl: stack ends blocked ($end_rows rows cut), lane strip blocked for global placement"
+puts "tapcell.tcl: stack ends blocked ($end_taps taps taken out), lane strip blocked for global placement"
