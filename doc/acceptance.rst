@@ -61,12 +61,13 @@ Figures
      - ``first_sosf_cycle``
      - Run
    * - RTL
-     - |FIG:acceptance_rtl|
-     - sign-off's ``bench`` group of psc_top, |FIG:acceptance_run|
+     - 1,693
+     - sign-off's ``bench`` group of psc_top on top-route-3 ``eco1``
    * - Final netlist of the top, partitions as RTL, three random starts
        and all ones
-     - |FIG:acceptance_final|
-     - sign-off's ``gatesim`` group of psc_top, |FIG:acceptance_run|
+     - 1,693
+     - sign-off's ``gatesim`` group of psc_top on top-route-3 ``eco1``
+       (not signed off; the netlist of a signed-off top is still to be run)
 
 Sign-off's gate-level runs take each netlist with cells from Liberty and no
 delay, so the figure does not depend on the layout. The partition's final

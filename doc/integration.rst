@@ -1,23 +1,23 @@
 Integration notes
 =================
 
-``psc_top`` is a hard block of the modulator die, which carries four of them,
-one per precoding cluster. Each block takes eight lanes from the encoder die on
+``psc_top`` is a hard block of the modulator die, which carries four of them.
+Each block takes eight lanes from the encoder die on
 its west edge, returns eight precoded symbol streams to the up-converter on its
 east edge, and is programmed over APB from its north edge. It contains eight
 copies of the hardened partition ``psc_beam`` and eight SRAMs, joined by the
 top's own logic and power grid. The ports and registers are specified in
 ``interface.rst``, and the design is explained in ``plan.rst``.
 
-Figures written as ``|FIG:name|`` depend on the layout and are taken from the
-final routed runs of both levels. Each is a substitution defined at the end
-of this page, where it is filled in once those runs have signed off, and the
-list there says which run gives it.
+Layout figures on this page come from beam-route-3 (signed off) and from
+top-route-3 after its first ECO round with flat-6 on it, which are not
+signed off. They are pre-release figures and estimates, and they change
+with the top's next run.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of |FIG:die_outline| um (width by height, about
+The block is a rectangle of 242.028 x 201.69 um (width by height, about
 1.2 to 1), with its origin at the lower left corner. Positions below are for
 the block placed at R0. Every signal pin is on an edge, on M4 on the west and
 east edges and on M5 on the north edge. The south edge has no pin.
@@ -63,7 +63,7 @@ The block has one supply, ``VDD`` (0.7 V nominal, 0.63 V at the slow corner),
 and ``VSS``. Its supply pins are the top's M7 straps: pairs of ``VDD`` and
 ``VSS`` straps, 0.544 um wide, at a 5.4 um pitch, running the full height of
 the block. The M7 straps join every partition's M6 supply pins and the straps
-over the SRAMs. The block draws |FIG:block_power_mw| mW in the sustained
+over the SRAMs. The block draws 139.4 mW in the sustained
 workload (an estimate, since it rests on the partition's and the SRAM's
 views).
 
@@ -86,7 +86,7 @@ M8 straps would cross the block's M7 straps, as written by
        edge, ``VSS`` at 16.2 um plus a multiple of 21.6 um
    * - Connection
      - a via stack at every crossing with an M7 strap of the same net
-       (|FIG:feed_points_vdd| points on ``VDD`` and |FIG:feed_points_vss| on
+       (450 points on ``VDD`` and 405 on
        ``VSS``)
 
 The chip grid must touch the block at least at these points. A sparser grid,
@@ -95,9 +95,9 @@ below.
 
 The specification allows 3% of the supply per rail in all, which is shared
 out as 1% in the partition and 2% in the top, each counted from its own feed
-points. The partition's drop is |FIG:ir_drop_partition_pct| percent and the
-top's |FIG:ir_drop_top_pct| percent, so |FIG:ir_margin_pct| percent of the 3%
-is left. Note that
+points. The partition's drop is 0.43 percent (beam-route-3). The top's drop is
+not known yet: in top-route-3 its VDD grid was in two pieces, so no figure
+could be taken, and the share left to the chip is not known either. Note that
 the limits give the whole 3% to the block, so the drop of the chip grid down
 to the M8 straps above is outside this budget and must be covered by the
 chip's own.
@@ -114,25 +114,25 @@ Clocks
      - Insertion (slow corner)
      - Skew (slow corner)
    * - ``core_clk``
-     - the up-converter's 4.4 GS/s sample clock divided by four
+     - the chip's 1.1 GHz core clock
      - 909 ps
-     - |FIG:core_clk_insertion_ps| ps
-     - |FIG:core_clk_skew_ps| ps, top and partition registers together
+     - 571.8 ps
+     - 157.4 ps, top and partition registers together
    * - ``lane_rclk0`` to ``lane_rclk7``
      - the recovered clock of each lane's PHY
      - 3199.6 ps (312.5 MHz + 100 ppm)
-     - |FIG:lane_rclk_insertion_ps| ps
-     - |FIG:lane_rclk_skew_ps| ps within each lane
+     - 267.2 to 267.7 ps
+     - 11.4 ps within each lane
    * - ``pclk``
      - the chip's APB clock
      - 10 ns
-     - |FIG:pclk_insertion_ps| ps
-     - |FIG:pclk_skew_ps| ps
+     - 581.7 ps
+     - 10.1 ps
    * - ``scan_clk``
      - the tester, in test mode only
      - 10 ns
-     - |FIG:scan_clk_insertion_ps| ps
-     - |FIG:scan_clk_skew_ps| ps
+     - 701.8 ps
+     - 178.4 ps
 
 Insertion is the mean arrival at the registers behind the ports, counted from
 the clock pin, and skew is the spread of those arrivals. The specification
@@ -192,10 +192,10 @@ block's clock pin:
 * an output changes no earlier than L after the edge and is stable by L plus
   T minus its budget.
 
-For example, ``uc_sync`` must be stable within |FIG:core_clk_insertion_ps|
+For example, ``uc_sync`` must be stable within 571.8
 + 591 ps of a ``core_clk`` edge at the pin and held until
-|FIG:core_clk_insertion_ps| ps after the next one, and ``beam_sym<k>`` is
-stable |FIG:core_clk_insertion_ps| + 318 ps after the edge. Where the
+571.8 ps after the next one, and ``beam_sym<k>`` is
+stable 571.8 + 318 ps after the edge. Where the
 up-converter samples all four blocks on one clock, the skew between their
 ``core_clk`` pins counts against the 591 ps. The block's Liberty view carries
 the insertion in its arcs, so a chip timed with that view sees these windows
@@ -241,10 +241,10 @@ The block has 136 scan chains, each within one clock domain, with at most
    * - ``scan_in[16k+15:16k]``, ``scan_out[16k+15:16k]``
      - the 16 chains of partition k (beam k), on ``core_clk`` or
        ``lane_rclk<k>`` flip-flops
-     - |FIG:scan_chain_lengths_partition| flip-flops
+     - 194 to 199 flip-flops
    * - ``scan_in[135:128]``, ``scan_out[135:128]``
      - the top's own 8 chains, on ``core_clk`` or ``pclk`` flip-flops
-     - |FIG:scan_chain_lengths_top| flip-flops
+     - 84 to 242 flip-flops
 
 Chain k's ``scan_out`` follows its last flip-flop, shifted on the rising edge
 of ``scan_clk``. The reset synchronizers are the only flip-flops with an
@@ -339,35 +339,12 @@ Layout figures
    :header-rows: 1
 
    * - Figure
-     - Taken from
-   * - ``die_outline``
-     - the final top run, its LEF ``SIZE``
-   * - ``block_power_mw``
-     - sign-off of the final top run, power of the func workload
-   * - ``feed_points_vdd``, ``feed_points_vss``
-     - ``make ir-sources`` on the final top run's grid
-   * - ``ir_drop_partition_pct``, ``ir_drop_top_pct``, ``ir_margin_pct``
-     - sign-off of the final partition and top runs; the margin is 3% less
-       their sum
+     - Run
+   * - outline, feed points, power
+     - top-route-3 (``eco1``), not signed off
+   * - partition drop
+     - beam-route-3, signed off
    * - clock insertion and skew
-     - flat timing of the final partition and top runs, slow corner
-   * - ``scan_chain_lengths_partition``, ``scan_chain_lengths_top``
-     - the scan shift check on the final routed netlists
-
-.. |FIG:die_outline| replace:: [FIG:die_outline]
-.. |FIG:block_power_mw| replace:: [FIG:block_power_mw]
-.. |FIG:feed_points_vdd| replace:: [FIG:feed_points_vdd]
-.. |FIG:feed_points_vss| replace:: [FIG:feed_points_vss]
-.. |FIG:ir_drop_partition_pct| replace:: [FIG:ir_drop_partition_pct]
-.. |FIG:ir_drop_top_pct| replace:: [FIG:ir_drop_top_pct]
-.. |FIG:ir_margin_pct| replace:: [FIG:ir_margin_pct]
-.. |FIG:core_clk_insertion_ps| replace:: [FIG:core_clk_insertion_ps]
-.. |FIG:core_clk_skew_ps| replace:: [FIG:core_clk_skew_ps]
-.. |FIG:lane_rclk_insertion_ps| replace:: [FIG:lane_rclk_insertion_ps]
-.. |FIG:lane_rclk_skew_ps| replace:: [FIG:lane_rclk_skew_ps]
-.. |FIG:pclk_insertion_ps| replace:: [FIG:pclk_insertion_ps]
-.. |FIG:pclk_skew_ps| replace:: [FIG:pclk_skew_ps]
-.. |FIG:scan_clk_insertion_ps| replace:: [FIG:scan_clk_insertion_ps]
-.. |FIG:scan_clk_skew_ps| replace:: [FIG:scan_clk_skew_ps]
-.. |FIG:scan_chain_lengths_partition| replace:: [FIG:scan_chain_lengths_partition]
-.. |FIG:scan_chain_lengths_top| replace:: [FIG:scan_chain_lengths_top]
+     - flat-6, on beam-route-3 and top-route-3 ``eco1``
+   * - scan chain lengths
+     - the scan shift check on beam-route-3 and top-route-3 ``eco1``

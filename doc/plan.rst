@@ -521,7 +521,12 @@ the top's M4 tracks (0.048 um pitch) and M6 tracks (0.064 um) meet, so that
 the macros' pins lie on the top's tracks. On the row grid alone the router
 found no access to pins a few nm off track. The stripe pitch (24.96 um) is a
 multiple of that step, so every channel is 1.20 um. No signal crosses a
-channel, and a placement blockage keeps top cells out of each. A 2 um strip
+channel, and a placement blockage keeps top cells out of each. The stack
+stands against the north end of the core, one keep-out from its edge, and
+the rows south of it are blocked for cells. Over the stack the top's M7
+straps meet only the partitions' own M6 pins, which end 1.3 um inside each
+partition, so the band's grid joins the partitions' through the M6 straps
+in those south rows. A 2 um strip
 west of every SRAM is kept free of cells for the wires into its pins. The core
 grid's straps keep 2 um clear of the SRAMs, but cells may stand there.
 

@@ -79,3 +79,13 @@ again from the top's new grid (``make ir-sources``).
 The bench ran with the new ``superframe`` run and the ``lane_ready``
 deadline check. The scan shift simulation of the routed netlist passed all
 16 chains (3,126 of 3,126 flops) in 39 s.
+
+The partition was then judged under the release bars, on the same
+databases and with the bench of the surviving-mutant tests,
+``signoff run signoff/psc_beam.toml --release -j 5`` (under 20 minutes on
+five cores)::
+
+    SIGNOFF PASS psc_beam: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The record check, which compares the figures with ``runs/signoff.csv``,
+passed as the 27th.

@@ -201,3 +201,63 @@ estimates.
      - not applicable
      - not applicable
      - ``flat_4.rst``
+   * - flat-5
+     - both, flat
+     - top-route-2 eco variant, each interface's budgets from its own registers
+     - 14.0
+     - not read
+     - 5.4 (fast)
+     - not applicable
+     - not applicable
+     - not applicable
+     - ``flat_5.rst``
+   * - beam-route-3
+     - psc_beam
+     - GDS on the 88-row outline, SIGNOFF PASS
+     - 4.4
+     - 0.0
+     - 6.9 (fast, shift)
+     - 0
+     - 0
+     - 3,066
+     - ``beam_route_3.rst``
+   * - top-place-4
+     - psc_top
+     - clock tree, on the partition's floorplan LEF
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 1,329 (placed)
+     - ``top_place_4.rst``
+   * - top-route-3, first base
+     - psc_top
+     - GDS, SRAM halo 2 um all round; sign-off failed on the drop (8.7%, 10.0%)
+     - -27.6
+     - -112.9 (flow)
+     - 8.9 (fast)
+     - 0
+     - 0
+     - 1,738
+     - ``top_route_3.rst``
+   * - top-route-3, eco1
+     - psc_top
+     - first ECO round; sign-off failed (VDD grid in two pieces, setup, slew)
+     - -73.2
+     - not read
+     - 7.8 (fast, shift)
+     - 0
+     - 0
+     - 1,729
+     - ``top_route_3.rst``
+   * - flat-6
+     - both, flat
+     - top-route-3 eco1 variant
+     - -49.8
+     - not read
+     - 1.6 (fast, shift)
+     - not applicable
+     - not applicable
+     - not applicable
+     - ``flat_6.rst``

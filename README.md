@@ -11,119 +11,126 @@ broadcasts the aligned 192-bit vector back to the partitions. One precoded
 symbol per beam leaves every four core cycles (275 Mbaud), 12 cycles after its
 deskew read.
 
-![Routed partition psc_beam, M1 to M6](doc/images/psc_beam_routed.png)
+![Routed top psc_top: eight partitions, the band with two SRAM columns, M1 to M7](doc/images/psc_top_routed.png)
 
-![Routed top psc_top with the eight partitions and SRAMs, M1 to M7](doc/images/psc_top_routed.png)
+The picture is the routed GDS of top-route-3 after its first ECO round
+(`eco1`, not signed off), drawn by `scripts/gds_image.py`. The routed
+partition (beam-route-3) and the placed pictures of beam-route-3 and
+top-route-3 are in `doc/images/`. All are generated files.
 
-The pictures are the routed GDS of runs beam-route-2 and top-route-2 (its
-`eco` variant, the one signed off), drawn by
-`scripts/gds_image.py` (`make images`). The placed pictures of runs
-beam-place-1 and top-place-2 are in `doc/images/`. All four are generated
-files.
+## Status
 
-## RTL freeze
+Release 1.0 is not reached. The partition is signed off on its new outline
+and passes `signoff run --release` (beam-route-3). The top is routed on the
+outline that meets the die goals
+(242.028 x 201.69 um, 48,815 um2, 1.200 to 1) but not signed off: in
+top-route-3 its VDD grid came out in two pieces, and one ECO round left
+setup and slew misses. The cause of the grid fault is found and the fix is
+in the flow (commit `31c632a`), checked at the power-grid stage only; the
+top has not been run to GDS with it.
 
-The RTL is frozen at its content of commit `aa42890`, which no later run
-changed: every fix that the layouts and sign-off runs called for was in the
-constraints, the flow or the sign-off configuration. The die outline that the
-specification's utilizations give is 270.864 x 225.72 um, 61,139 um2, derived
-under 'Sizes' in `doc/plan.rst`. A later RTL change needs a reason from a
-report, a review finding or a failing test.
+Figures come from the runs named. beam-route-3 ran with the design and flow
+of commit `cdfdc6d` (its views were written again at `3ae045a`, which only
+took the limit off the tied-off `beam_index`), top-route-3 and flat-6 with
+those of `7311c7d`. This README is of the commit that carries it. The RTL has
+been frozen since commit `aa42890`. Figures of the top rest on the
+partition's timing views, and every figure that involves the SRAM rests on
+its typical-only view, so they are estimates.
 
 ## Targets and results
 
-Figures come from the runs named. beam-route-2 ran with the design and flow
-of commit `a4c6141` (its sign-off was run again with the top's denser grid,
-which changed only the drop); top-route-2, flat-4 and the own checks on them
-ran with the design, flow and scripts of this README's commit. Figures of the top that rest on the partition's abstract,
-and every figure that involves the SRAM, whose view is typical only, are
-estimates.
-
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | 4 core cycles per symbol and beam at most | 4.000 | sign-off bench, beam-route-2 |
+| Throughput | 4 core cycles per symbol and beam at most | 4.000 | sign-off bench |
 | Deskew read to east port | 14 cycles at most | 12 on every symbol of every run | sign-off bench |
-| First SOSF, lanes 400 symbols apart at +-100 ppm | 100,000 cycles at most | 1,693 | sign-off bench |
-| Partition sign-off | SIGNOFF PASS | PASS, func and shift at both corners | beam-route-2 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, func and shift at three corners (estimate: partition and SRAM views) | top-route-2 (`eco` variant, after three ECO rounds) |
-| Partition setup / hold, func | 0 ps or better | slow +5.6 / +7.4 ps, fast +206.2 / +5.4 ps | beam-route-2 |
-| Partition setup / hold, shift | 0 ps or better | slow +311.4 / +7.4 ps, fast +403.1 / +5.4 ps | beam-route-2 |
-| Top setup / hold, func | 0 ps or better | slow +16.7 / +9.5 ps, fast +140.8 / +8.0 ps (estimate) | top-route-2 |
-| Top setup / hold, shift | 0 ps or better | slow +720.2 / +9.5 ps, fast +805.3 / +8.0 ps (estimate) | top-route-2 |
-| Flat setup / hold, func | 0 ps or better | slow -1.8 / +7.4 ps (setup missed on 1 endpoint, pending), fast +134.3 / +5.4 ps | flat-4 |
-| Flat setup / hold, shift | 0 ps or better | slow +447.2 / +7.4 ps, fast +663.0 / +3.5 ps | flat-4 |
-| `core_clk` insertion / skew, flat, slow | 595 / 100 ps at most | 581.6 ps / 88.0 ps | flat-4 |
-| Lane clock insertion / skew, flat, slow | 595 / 80 ps at most | 272.3 to 272.9 ps / 38.5 ps | flat-4 |
-| Gray buses, flat, slow | 500 ps, 150 ps spread | all 16 pass: 237.3 ps worst, 19.4 ps widest spread (`runs/gray_buses_slow.rpt`) | flat-4 |
-| Static drop | 1% partition, 2% top | 0.47% partition, 1.57% top (feed points under an assumed chip M8 grid) | beam-route-2 sign-off on the new feed points, top-route-2 |
-| DRC markers beyond a stock block's | none | partition 0, top 0 | beam-route-2, top-route-2 |
-| Partition utilization | 58% at the start | 58.0% synthesized, 73.5% routed | beam-route-2 |
-| Top utilization of its own area | 52% at the start | 9.4% routed (pending) | top-route-2 |
-| Channels between partitions | 12 um at most | 3.11 to 3.31 um | top-route-2 |
-| SLVT share | 32% of cells at most | partition 10.8%, top 5.3% | beam-route-2, top-route-2 |
-| Scan chains | 300 flops at most, one clock domain each | partition: 16 chains of 194 to 199; top: 8 own chains; all shift-simulated on the routed netlists | beam-route-2, top-route-2 |
-| Line and branch coverage | 90% | 100% and 100% (bench through the top) | beam-route-2 sign-off |
-| Mutants | 26 of 30 and 14 of 20 caught | passes at both levels, survivors listed below | sign-off runs |
-| Partition size | 24,000 cells planned | 16,000 synthesized, 19,835 placed | beam-route-2 |
-| Top size | 14,000 cells planned | 8,063 synthesized, 13,807 placed (3,933 of them hold buffers, 273 clock balance buffers) | top-route-2 |
+| First SOSF, lanes 400 symbols apart at +-100 ppm | 100,000 cycles at most | 1,693 on RTL and at gate level (`doc/acceptance.rst`) | sign-off bench and gate-level runs of top-route-3 `eco1` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, func and shift at three corners | beam-route-3 |
+| Top sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL on grid, macros, ir, slack, electrical and record, 24 checks passed | top-route-3 (`eco1` variant) |
+| Die | at most 50,000 um2, 1.19 to 1.21 | 242.028 x 201.69 um, 48,815 um2, 1.200 | top-route-3 |
+| Partition setup / hold, func | 0 ps or better | slow +4.4 / +14.8 ps, typical +138.4 / +12.2 ps, fast +208.0 / +7.8 ps | beam-route-3 |
+| Partition setup / hold, shift | 0 ps or better | slow +275.2 / +13.2 ps, typical +345.8 / +10.9 ps, fast +383.8 / +6.9 ps | beam-route-3 |
+| Top setup / hold, func | 0 ps or better | slow -73.2 / +23.5 ps, typical +107.4 / +17.5 ps, fast +152.9 / +8.6 ps, after one ECO round (estimate) | top-route-3 |
+| Top setup / hold, shift | 0 ps or better | slow +700.4 / +23.5 ps, typical +779.2 / +13.9 ps, fast +820.2 / +7.8 ps (estimate) | top-route-3 |
+| Flat setup / hold, func | 0 ps or better | slow -49.8 / +14.8 ps (184 endpoints miss setup, pending), fast +160.0 / +7.8 ps | flat-6 |
+| Flat setup / hold, shift | 0 ps or better | slow +428.4 / +14.8 ps, fast +649.6 / +1.6 ps | flat-6 |
+| `core_clk` insertion / skew, flat, slow | 595 / 100 ps at most | 571.8 ps / 157.4 ps (skew missed: an early-clocked SRAM is the earliest sink, pending) | flat-6 |
+| Lane clock insertion / skew, flat, slow | 595 / 80 ps at most | 267.2 to 267.7 ps / 11.4 ps | flat-6 |
+| Gray buses, flat, slow | 500 ps, 150 ps spread | all 16 pass: 179.0 ps worst, 32.5 ps widest spread (`runs/gray_buses_slow.rpt`) | flat-6 |
+| Static drop | 1% partition, 2% top | 0.43% partition, not figured (VDD grid in two pieces); 8.7% VDD and 10.0% VSS in the first routed base top (feed points under an assumed chip M8 grid) | beam-route-3, top-route-3 |
+| DRC markers beyond a stock block's | none | partition 0, top 0 | beam-route-3, top-route-3 |
+| Partition utilization | 58% at the start | 58.0% synthesized, 73.8% routed | beam-route-3 |
+| Top utilization of its own area | 52% at the start | 52.0% synthesized, 58.4% routed (own cells and SRAMs over the core less the partitions) | top-route-3 |
+| Channels between partitions | 12 um at most | 1.20 um, free of top cells | top-route-3 |
+| SLVT share | 32% of cells at most | partition 11.3%, top 7.3% | beam-route-3, top-route-3 |
+| Scan chains | 300 flops at most, one clock domain each | partition: 16 chains of 194 to 199; top: 8 own chains of 84 to 242; all shift-simulated on the routed netlists | beam-route-3, top-route-3 |
+| Line and branch coverage | 90% | partition 100% and 100%, top 99.5% and 99.3% | beam-route-3, top-route-3 sign-off |
+| Mutants | 26 of 30 and 14 of 20 caught | partition 29 of 30 and 20 of 20, top 30 of 30 (29 without the extra bench) and 20 of 20 | beam-route-3, top-route-3 sign-off |
+| Partition size | 24,000 cells planned | 16,000 synthesized, 19,930 placed | beam-route-3 |
+| Top size | 14,000 cells planned | 8,063 synthesized, 12,595 placed (1,038 of them hold buffers, against 3,933 in top-route-2) | top-route-3 `eco1` |
+| Power, func workload | none set | partition 9.44 mW, top 139.4 mW (estimate) | beam-route-3, top-route-3 |
 
 ## Closed and open
 
 Closed:
-- Specification (`doc/interface.rst`, `doc/plan.rst`) and review table
-  (`doc/design_review.rst`, DR1 to DR15).
-- Full RTL of both levels, a bit-exact reference model, and a ten-run
-  self-checking testbench written from the specification.
+- Specification (`doc/interface.rst`, `doc/plan.rst`), review table
+  (`doc/design_review.rst`, DR1 to DR25, DR16 to DR25 from the review of the
+  revised floorplan) and the acceptance run (`doc/acceptance.rst`).
+- Full RTL of both levels, a bit-exact reference model, and an eleven-run
+  self-checking testbench written from the specification, with an extra
+  bench that watches the SRAM slots. Every earlier surviving mutant now has
+  a test that catches it, except one that is equivalent.
 - Constraints of both levels by clock and interface in `func` and `shift`,
-  with a written reason for every exception.
-- The partition routed to GDS and signed off (SIGNOFF PASS, beam-route-2),
-  with its views written from the routed database one corner a session and
-  its hand-off views (`make handoff`).
-- The top routed to GDS on the partition's routed views and signed off
-  (SIGNOFF PASS, top-route-2, `eco` variant): a clock balance step after the
-  tree (`flow/psc_top/clock_balance.tcl`), the partition's repair margins,
-  `scan_clk` budgets on every port in the flow mode, M7 straps at 5.4 um,
-  and a scripted three-round ECO on the routed database
-  (`flow/psc_top/eco.tcl`, `make -C flow/psc_top eco`); its hand-off views
-  (`make handoff`). The top's figures rest on the partition's and the SRAM's
-  views and are estimates.
-- Flat timing across the hierarchy (flat-4): hold met in both modes at both
-  corners, `core_clk` insertion 581.6 ps and skew 88.0 ps, the lane clocks
-  and all sixteen Gray buses within their targets.
+  with a written reason for every exception. Every port budget counts from
+  the registers behind its ports, and flat timing prints each reference.
+- The outline from both starting utilizations, with utilization taken as
+  the flow takes it (own cells and SRAMs over the core less the partitions),
+  in `die.tcl`, the floorplan check, the layout figures and the plan.
+- The partition on its 88-row outline, routed and signed off (beam-route-3).
+- The top's hold buffers cut to about a quarter by clocking each SRAM early
+  from a buffer of its own, and the `uc_sync` register at its pin.
 - Own checks, each shown failing on a bad input under `tests/cases/`:
   four-state reset simulation, scan shift simulation, floorplan and scan
-  targets, SLVT share, utilization and channels (`scripts/layout_figures.tcl`),
-  and flat timing with clock insertion and skew and the Gray bus report
-  (`scripts/flat_timing.sh`).
-- RTL freeze, with the die outline above.
+  targets, SLVT share, utilization and channels, flat timing, and the
+  hand-off read-back.
 
 Open:
-- Flat setup misses by 1.8 ps at the slow corner in `func` on one endpoint
-  (flat-4, pending as `flat_timing_setup`): the `uc_sync` port, whose budget
-  flat counts from a mean arrival that includes the partitions' registers,
-  later than the top's own. The partition's view gives each input one setup
-  value, taken with a sharp edge at the pin; the register bus reached the
-  far copies with edges of about 500 ps and missed flat by 2.9 ps (flat-3)
-  until the third ECO round split its long nets. That is a weakness of the
-  view: a top that drives slow edges into a partition reads optimistic
-  setup there.
-- The die outline is to join the locked limits at RTL freeze; the limits
-  files here are copies of the locked ones and are not edited.
-- The top's own area is used far below 52% (pending). The die is set by the
-  partition stack at 1.2 to 1, and the band must hold two SRAM columns, so the
-  top's logic, about half its planned size, cannot fill it. Shorter, wider
-  partitions would narrow the band from 90 um toward 50 um.
-- Surviving mutants stay listed. At the top, one moves every beam's SRAM write
-  from slot cycle 2 to slot cycle 1 after a stretched slot, which no port
-  shows, and one sticks bit 5 of the superframe block counter, reached only by
-  superframes of 32 blocks or more. In the partition, sign-off lists three:
-  the link flag stuck at 0 in the lane side's fill count, the reset term of
-  the reference scrambler's restart, and the pad flag inverted.
-- Clock-path slew is not limited by the SDC, so no own check of it is run;
-  sign-off's own clock slew figure is in the run records.
-
-Both levels are signed off, each by its own `signoff run`. Flat timing of
-the whole design still misses setup by 1.8 ps on one port path.
+- **Top sign-off** (pending in `signoff/pending`). top-route-3's VDD grid is
+  in two pieces: over the stack the M7 straps meet only the partitions' own
+  M6 pins, so the band's grid joins the partitions' only through M6 at the
+  stack's ends, and the end rows had been cut. The fix (stack against the
+  north end, south rows kept, commit `31c632a`) was checked with
+  `check_power_grid` at the grid stage only. Before it, with the SRAM halo
+  at 2 um all round, the rows between SRAMs dropped 8.7% and 10.0%.
+- **Flat timing** (pending). flat-6, on top-route-3 `eco1`, misses setup by
+  49.8 ps on 184 endpoints and the `core_clk` skew target (157.4 ps against
+  100), since the SRAM that `sram_clock.tcl` clocks early is the earliest
+  sink the check counts. Whether that target binds an SRAM clocked early for
+  its hold is not settled.
+- **Top timing.** After one ECO round setup misses by 73.2 ps at the slow
+  corner on the register read mux (`u_regs.issue_beam[1]`, a select
+  buffer tree into eight `reg_rdata` buses), and 43 pins break slew, most
+  against the partition view's new 100 ps input limit. The second and third
+  rounds were not run on it.
+- **Release 1.0.** Not run: the top is not signed off, so neither
+  `signoff run --release` of the top nor the hand-off views of the final
+  databases exist. `make signoff` from a clean checkout was not run as one
+  command; the levels were built stage by stage in `build/`.
+- **Hand-off.** The targets and their read-back check
+  (`scripts/handoff_check.sh`) were run on top-route-2's databases only.
+  `doc/integration.rst` gives the figures of beam-route-3, top-route-3
+  `eco1` and flat-6, all pre-release.
+- **Timing view.** Partition inputs carry a 100 ps transition limit, at
+  which the view's setup is written; hold is written with a sharp edge. The
+  comparison of view and flat slack on the worst partition inputs
+  (`scripts/partition_inputs.tcl`) was not run on a signed-off top.
+- **Limits.** `cells = 48000` and `cells = 28000` in the locked limits are
+  twice the planned 24,000 and 14,000. The locked limits give no shift-mode
+  budgets for the functional ports; `psc_top.toml` adds them.
+- **Verification.** The SRAM write-slot mutant is caught only by an extra
+  bench, which a release does not count. The scrambler restart's reset term
+  is equivalent (no test can catch it; reasoned, not proved).
+- **Clock slew.** The SDC sets no clock-path slew limit, so no own check of
+  it is run.
 
 ## Use
 
@@ -133,23 +140,23 @@ The test command, which CI runs through `.ci/run`:
 
 It needs the tools of the machine image: `signoff`, OpenROAD and
 OpenROAD-flow-scripts (`/opt/orfs/flow`), Yosys, Verilator, Icarus Verilog,
-KLayout and Python 3. `signoff` is the project's sign-off; only SIGNOFF PASS
-counts as signed off.
+KLayout and Python 3. `signoff` is the project's sign-off, and only SIGNOFF
+PASS counts as signed off.
 
-It runs in about 15 minutes on this machine (849 s in the last trial from a
-clean clone, of commit ffbeb2a: 13 passed, 0 failed).
+CI runs in about 16 minutes on this machine (946 s in the last trial from a
+clean clone, of commit e163377: 13 passed, 0 failed).
 
 Other targets: `make bench`, `make mutants`, `make place` (partition,
-abstract and top through placement), `make fourstate`, `make scan-shift`,
-`make images` (pictures of the routed levels), `make ir-sources` (sign-off's
-supply feed points from the top's grid) and `make handoff` (GDS, LEF,
-Liberty per corner, netlist, SPEF and the SDC of both modes, for each level,
-in `build/handoff/`). `make signoff` rebuilds both levels from a clean
-checkout to GDS, the top through its three ECO rounds, runs `signoff` on each
-and then the own checks (scan shift, flat timing, layout figures, four-state
-simulation) and the hand-off views; by the times of beam-route-2,
-top-route-2 and their sign-off runs it takes about two and a half hours, and
-it is not part of CI. Builds go to `build/`.
+views and top through placement), `make fourstate`, `make scan-shift`,
+`make images`, `make ir-sources` (sign-off's supply feed points from the
+top's grid) and `make handoff` (GDS, LEF, Liberty and SPEF per corner,
+netlist and the SDC of both modes, for each level, in `build/handoff/`,
+then the read-back check). `make signoff` rebuilds both levels from a clean
+checkout to GDS, the top through its three ECO rounds, runs `signoff
+--release` on each, then the own checks (scan shift, flat timing, layout
+figures, four-state simulation) and the hand-off views. By the times of
+beam-route-3, top-route-3 and their sign-off runs it takes about three
+hours, and it is not part of CI. Builds go to `build/`.
 
 ## Layout of the repository
 
@@ -159,9 +166,9 @@ it is not part of CI. Builds go to `build/`.
 | `model/`, `tb/` | reference model and testbench |
 | `constraints/` | SDC of both levels and modes |
 | `flow/` | OpenROAD-flow-scripts settings and Tcl hooks by level |
-| `scripts/` | scan, floorplan, image, CI and own check scripts |
+| `scripts/` | scan, floorplan, image, CI, hand-off and own check scripts |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `designs/` | design descriptions for sign-off |
-| `doc/` | specification, plan and review |
+| `doc/` | specification, plan, review, acceptance run and integration notes |
 | `runs/` | run table and records |
 | `tests/cases/` | test inputs and deliberate faults written for the checks |
