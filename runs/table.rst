@@ -261,3 +261,13 @@ estimates.
      - not applicable
      - not applicable
      - ``flat_6.rst``
+   * - top-route-4
+     - psc_top
+     - global route on the mended grid, grid whole on both supplies
+     - 15.0 (margin 15)
+     - not read
+     - not read
+     - 0
+     - not routed
+     - 1,528 (placed)
+     - ``top_route_4.rst``

@@ -65,7 +65,8 @@ pieces. Each attempt and what it changed:
        core's edge, and the south rows are kept, so pdngen closes the grid
        and its strap there joins the two grids. ``check_power_grid`` on the
        grid stage of that floorplan shows both supplies as connected as in
-       attempt 3, whose grid passed sign-off. It has not been run to GDS.
+       attempt 3, whose grid passed sign-off, and so does its global-route
+       database (top-route-4).
 
 Floorplan and placement
 -----------------------

@@ -26,8 +26,9 @@ outline that meets the die goals
 (242.028 x 201.69 um, 48,815 um2, 1.200 to 1) but not signed off: in
 top-route-3 its VDD grid came out in two pieces, and one ECO round left
 setup and slew misses. The cause of the grid fault is found and the fix is
-in the flow (commit `31c632a`), checked at the power-grid stage only; the
-top has not been run to GDS with it.
+in the flow (commit `31c632a`). On it, top-route-4 reached global route
+with no overflow and a grid that `check_power_grid` finds whole on both
+supplies; it has not reached GDS.
 
 Figures come from the runs named. beam-route-3 ran with the design and flow
 of commit `cdfdc6d` (its views were written again at `3ae045a`, which only
@@ -99,7 +100,7 @@ Open:
   M6 pins, so the band's grid joins the partitions' only through M6 at the
   stack's ends, and the end rows had been cut. The fix (stack against the
   north end, south rows kept, commit `31c632a`) was checked with
-  `check_power_grid` at the grid stage only. Before it, with the SRAM halo
+  `check_power_grid` through global route (top-route-4), not at sign-off. Before it, with the SRAM halo
   at 2 um all round, the rows between SRAMs dropped 8.7% and 10.0%.
 - **Flat timing** (pending). flat-6, on top-route-3 `eco1`, misses setup by
   49.8 ps on 184 endpoints and the `core_clk` skew target (157.4 ps against
