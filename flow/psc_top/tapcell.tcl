@@ -38,7 +38,10 @@ puts "tapcell.tcl: [expr {[llength $partition_boxes] - 1}] channels blocked"
 
 # Ends of the stack and the lane strip
 # The rows north and south of the stack, over the partitions, are too far from
-# the band for any top cell, so a hard blockage covers them. The lane strip
+# the band for any top cell, so a soft blockage covers them. It is soft
+# because those rows keep their taps (sign-off counts a row without one) and
+# detailed placement rejects a cell on a hard-blocked site (DPL-0033). The
+# lane strip
 # takes the lane port buffers, which the flow adds after global placement,
 # but global placement spilled a few gates of the register read mux there,
 # 190 um from their partition pins and their bridge (-126 ps after the tree),
@@ -53,8 +56,7 @@ set end_boxes [list \
   [list [expr {$stack_left - $pad}] [expr {$stack_top + $pad}] [expr {$stack_right + $pad}] [$core yMax]]]
 foreach end $end_boxes {
   lassign $end x0 y0 x1 y1
-  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
-
+  [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setSoft
 }
 
 # Taps
@@ -65,22 +67,5 @@ tapcell \
   -halo_width_x $keepout \
   -halo_width_y $keepout
 
-# Taps and end caps in the blocked end rows go again: nothing stands there
-# to need them, and detailed placement rejects cells on blocked sites
-# (DPL-0033, top-route-3).
-set end_taps 0
-foreach end $end_boxes {
-  lassign $end x0 y0 x1 y1
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] ne "CORE_WELLTAP" && ![$master isEndCap]} continue
-    set box [$inst getBBox]
-    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
-      odb::dbInst_destroy $inst
-      incr end_taps
-    }
-  }
-}
-
 set lane_strip [odb::dbBlockage_create $block [$core xMin] [$core yMin] [expr {$stack_left - $pad}] [$core yMax]]
-puts "tapcell.tcl: stack ends blocked ($end_taps taps taken out), lane strip blocked for global placement"
+puts "tapcell.tcl: stack ends blocked for global placement, lane strip blocked until it ends"
