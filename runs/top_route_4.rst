@@ -19,5 +19,14 @@ database, with no unconnected shape. On top-route-3's database at the same
 stage VDD failed (``PSM-0069``), and on its first routed base, whose grid
 passed sign-off, it passed.
 
-The run was in detailed routing when this record was written. Its routed
-figures, the ECO rounds and sign-off are not recorded.
+The run was stopped in detailed routing. CI's early sign-off of the same
+floorplan had failed ``tapped_rows``: 2.3% of the rows lay over 30 um from
+a tap, the south rows over the partitions, whose taps ``tapcell.tcl`` had
+taken out since detailed placement rejects cells on hard-blocked sites
+(``DPL-0033`` in top-route-3). The ends now carry soft blockages and keep
+their taps (commit ``bfe2fc3``). Placed again on that (``build/top_flow``),
+the early placement check passed, no cell stood in the end rows or, apart
+from the 528 lane port buffers, in the lane strip, the floorplan check
+found nothing to fail, and ``check_power_grid`` passed on both supplies.
+That placement was taken on towards GDS as top-route-5, which had not
+finished when this record was written.

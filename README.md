@@ -26,9 +26,10 @@ outline that meets the die goals
 (242.028 x 201.69 um, 48,815 um2, 1.200 to 1) but not signed off: in
 top-route-3 its VDD grid came out in two pieces, and one ECO round left
 setup and slew misses. The cause of the grid fault is found and the fix is
-in the flow (commit `31c632a`). On it, top-route-4 reached global route
-with no overflow and a grid that `check_power_grid` finds whole on both
-supplies; it has not reached GDS.
+in the flow (commits `31c632a` and `bfe2fc3`). On it, top-route-4 reached
+global route with no overflow and a grid that `check_power_grid` finds
+whole on both supplies, and the final floorplan passes the early sign-off
+placement check; the top has not reached GDS on it.
 
 Figures come from the runs named. beam-route-3 ran with the design and flow
 of commit `cdfdc6d` (its views were written again at `3ae045a`, which only
@@ -99,8 +100,9 @@ Open:
   in two pieces: over the stack the M7 straps meet only the partitions' own
   M6 pins, so the band's grid joins the partitions' only through M6 at the
   stack's ends, and the end rows had been cut. The fix (stack against the
-  north end, south rows kept, commit `31c632a`) was checked with
-  `check_power_grid` through global route (top-route-4), not at sign-off. Before it, with the SRAM halo
+  north end, south rows kept under a soft blockage, commits `31c632a` and
+  `bfe2fc3`) was checked with `check_power_grid` through global route
+  (top-route-4) and on the final placement, not at sign-off. Before it, with the SRAM halo
   at 2 um all round, the rows between SRAMs dropped 8.7% and 10.0%.
 - **Flat timing** (pending). flat-6, on top-route-3 `eco1`, misses setup by
   49.8 ps on 184 endpoints and the `core_clk` skew target (157.4 ps against
@@ -144,8 +146,9 @@ OpenROAD-flow-scripts (`/opt/orfs/flow`), Yosys, Verilator, Icarus Verilog,
 KLayout and Python 3. `signoff` is the project's sign-off, and only SIGNOFF
 PASS counts as signed off.
 
-CI runs in about 16 minutes on this machine (946 s in the last trial from a
-clean clone, of commit e163377: 13 passed, 0 failed).
+CI runs in about 15 minutes on this machine (911 s in the last trial from a
+clean clone, of commit bfe2fc3: 13 passed, 0 failed; later commits change
+only documents and records).
 
 Other targets: `make bench`, `make mutants`, `make place` (partition,
 views and top through placement), `make fourstate`, `make scan-shift`,
