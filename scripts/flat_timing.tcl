@@ -246,8 +246,15 @@ if {$corner eq "slow" && $mode eq "func"} {
 # Clock insertion and skew
 # Taken at the slow corner without the OCV derates, as the tree's targets are
 # nominal. Each clock's sinks are the clock pins of every register that it
-# reaches, flat through all partition copies, and skew is the spread of their
-# rising arrivals.
+# reaches, flat through all partition copies. Insertion is the latest rising
+# arrival over all of them. Skew is judged over the flip-flops, top and
+# partitions alike: the plan balances the top's registers and the
+# partitions' registers within the target, and clocks each SRAM early on
+# purpose from a buffer of its own (flow/psc_top/sram_clock.tcl), for its
+# input hold, with the read path's setup timed against that early clock by
+# the setup check above. The SRAM clock pins' arrivals and their offset from
+# the flip-flops' earliest are written beside it, and the spread over every
+# sink is given as information.
 proc clock_tree {clock insertion_limit skew_limit} {
   global out corner mode
   set sinks [all_registers -clock [get_clocks $clock] -clock_pins]
@@ -255,30 +262,62 @@ proc clock_tree {clock insertion_limit skew_limit} {
     result FAIL "${clock}_sinks" 0 "> 0"
     return
   }
-  set latest -1e9
-  set earliest 1e9
+  set stats [dict create]
+  foreach group {all flop macro} {
+    dict set stats $group [list 0 -1e9 "" 1e9 ""]
+  }
   set steepest 0
+  set macro_lines {}
   foreach pin $sinks {
     set arrival [get_property $pin arrival_max_rise]
     set slew [get_property $pin slew_max]
-    if {$arrival > $latest} {
-      set latest $arrival
-      set latest_pin [get_full_name $pin]
+    set name [get_full_name $pin]
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    set group [expr {[string match *_ASAP7_75t_* $cell] ? "flop" : "macro"}]
+    foreach key [list all $group] {
+      lassign [dict get $stats $key] count latest latest_pin earliest earliest_pin
+      incr count
+      if {$arrival > $latest} {
+        set latest $arrival
+        set latest_pin $name
+      }
+      if {$arrival < $earliest} {
+        set earliest $arrival
+        set earliest_pin $name
+      }
+      dict set stats $key [list $count $latest $latest_pin $earliest $earliest_pin]
     }
-    if {$arrival < $earliest} {
-      set earliest $arrival
-      set earliest_pin [get_full_name $pin]
+    if {$group eq "macro"} {
+      lappend macro_lines [list $arrival $name $cell]
     }
     if {$slew > $steepest} {
       set steepest $slew
     }
   }
-  set skew [expr {$latest - $earliest}]
+  lassign [dict get $stats all] count latest latest_pin earliest earliest_pin
   set report [open $out/${corner}_${mode}_clock_$clock.rpt w]
-  puts $report "clock $clock sinks [llength $sinks]"
+  puts $report "clock $clock sinks $count"
   puts $report [format "latest   %8.1f ps  %s" $latest $latest_pin]
   puts $report [format "earliest %8.1f ps  %s" $earliest $earliest_pin]
-  puts $report [format "skew     %8.1f ps" $skew]
+  puts $report [format "spread over every sink %8.1f ps" [expr {$latest - $earliest}]]
+  set all_spread [expr {$latest - $earliest}]
+  lassign [dict get $stats flop] flop_count flop_latest flop_latest_pin flop_earliest flop_earliest_pin
+  if {!$flop_count} {
+    close $report
+    result FAIL "${clock}_flop_sinks" 0 "> 0"
+    return
+  }
+  set skew [expr {$flop_latest - $flop_earliest}]
+  puts $report "flip-flops $flop_count"
+  puts $report [format "  latest   %8.1f ps  %s" $flop_latest $flop_latest_pin]
+  puts $report [format "  earliest %8.1f ps  %s" $flop_earliest $flop_earliest_pin]
+  puts $report [format "  skew     %8.1f ps" $skew]
+  puts $report "macro clock pins [llength $macro_lines]"
+  foreach line [lsort -real -index 0 $macro_lines] {
+    lassign $line arrival name cell
+    puts $report [format "  %8.1f ps  %+7.1f ps from the earliest flip-flop  %s (%s)" \
+      $arrival [expr {$arrival - $flop_earliest}] $name $cell]
+  }
   puts $report [format "largest sink slew %8.1f ps" $steepest]
   close $report
   if {$insertion_limit eq "-"} {
@@ -287,6 +326,9 @@ proc clock_tree {clock insertion_limit skew_limit} {
   } else {
     result [expr {$latest <= $insertion_limit ? "PASS" : "FAIL"}] "${clock}_insertion_ps" [format %.1f $latest] "<= $insertion_limit"
     result [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}] "${clock}_skew_ps" [format %.1f $skew] "<= $skew_limit"
+  }
+  if {[llength $macro_lines]} {
+    result INFO "${clock}_skew_with_macros_ps" [format %.1f $all_spread] -
   }
   result INFO "${clock}_sink_slew_ps" [format %.1f $steepest] -
 }

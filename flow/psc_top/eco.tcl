@@ -325,11 +325,18 @@ proc route_eco {route_args} {
     }
     set pin_name ""
     regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name
-    set pin_name [string map {"\\" ""} $pin_name]
     if {$message ne "DRT-1231" || $attempt == 5 || $pin_name eq ""} {
       error "eco: detailed routing stopped: $message $pin_name"
     }
-    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    # The router prints a cell's name with its brackets escaped, as the
+    # database may hold it (u_apb_bridge.hold_addr\[3\]$_DFFE_PP_ in
+    # top-route-5): the name is looked up as printed, then unescaped.
+    set cell_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    set inst [$block findInst $cell_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {"\\" ""} $cell_name]]
+    }
+    set pin_name [string map {"\\" ""} $pin_name]
     if {$inst eq "NULL"} {
       error "eco: DRT-1231 on $pin_name, whose cell is not found"
     }
