@@ -65,7 +65,20 @@ if {$side eq "view"} {
     if {$flat_slack eq ""} {
       error "partition_inputs: no flat path through $name"
     }
-    set flat_slew [get_property $pin slew_max]
+    # A partition pin is hierarchical here and has no slew of its own: the
+    # edge is the worst at the cells inside the partition that it drives
+    set prefix [string range $name 0 [string first / $name]]
+    set flat_slew ""
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -leaf -filter "direction == input"] {
+      if {![string match $prefix* [get_full_name $load]]} continue
+      set slew [get_property $load slew_max]
+      if {$flat_slew eq "" || $slew > $flat_slew} {
+        set flat_slew $slew
+      }
+    }
+    if {$flat_slew eq ""} {
+      error "partition_inputs: no cell inside the partition on $name"
+    }
     puts $out [format "%-32s %10.1f %10.1f %10.1f %10.1f %10.1f" $name $view_slack $flat_slack \
       [expr {$flat_slack - $view_slack}] $view_slew $flat_slew]
   }

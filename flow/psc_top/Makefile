@@ -29,23 +29,31 @@ synth floorplan place cts grt route final finish:
 # the first round of top-route-3 it stopped on decap fillers at the band's
 # west edge (PSM-0069) that it had passed in the base variant. Sign-off's
 # drop analysis and its LVS judge the grid of the variant signed off.
-# ECO on the routed top in three rounds, base to eco1, eco1 to eco2 and eco2
-# to eco: each repairs against the extracted parasitics of the variant it
-# reads, reroutes what changed, then runs the flow's own fill, final report
-# and GDS steps. The eco variant's results are the top's final ones.
+# ECO on the routed top in four rounds, base to eco1, eco1 to eco2, eco2 to
+# eco3 and eco3 to eco: each repairs against the extracted parasitics of the
+# variant it reads, reroutes what changed, then runs the flow's own fill,
+# final report and GDS steps. The third round also splits the long nets into
+# the partitions, moves far clock sinks to a nearer leaf and repairs setup
+# into the partitions with a 20 ps margin for the view; the fourth keeps that
+# margin and moves buffers out of detours (eco.tcl, top-route-5). The eco
+# variant's results are the top's final ones.
 ECO_RESULTS = $(WORK_HOME)/results/asap7/psc_top/eco
 VARIANTS = $(WORK_HOME)/results/asap7/psc_top
 VARIANT_LOGS = $(WORK_HOME)/logs/asap7/psc_top
 ECO_SPLIT_NETS ?= 0
+ECO_CLOCK_SINKS ?= 0
+ECO_VIEW_MARGIN ?= 0
+ECO_STRAIGHTEN ?= 0
 
 eco:
 	$(MAKE) eco-round ECO_FROM=base ECO_TO=eco1
 	$(MAKE) eco-round ECO_FROM=eco1 ECO_TO=eco2
-	$(MAKE) eco-round ECO_FROM=eco2 ECO_TO=eco ECO_SPLIT_NETS=1
+	$(MAKE) eco-round ECO_FROM=eco2 ECO_TO=eco3 ECO_SPLIT_NETS=1 ECO_CLOCK_SINKS=1 ECO_VIEW_MARGIN=20
+	$(MAKE) eco-round ECO_FROM=eco3 ECO_TO=eco ECO_VIEW_MARGIN=20 ECO_STRAIGHTEN=1
 
 eco-round:
 	mkdir -p $(VARIANTS)/$(ECO_TO) $(VARIANT_LOGS)/$(ECO_TO)
-	$(FLOW_ENV) RESULTS_DIR=$(VARIANTS)/$(ECO_FROM) ECO_FROM=$(VARIANTS)/$(ECO_FROM) ECO_SPLIT_NETS=$(ECO_SPLIT_NETS) \
+	$(FLOW_ENV) RESULTS_DIR=$(VARIANTS)/$(ECO_FROM) ECO_FROM=$(VARIANTS)/$(ECO_FROM) ECO_SPLIT_NETS=$(ECO_SPLIT_NETS) ECO_CLOCK_SINKS=$(ECO_CLOCK_SINKS) ECO_VIEW_MARGIN=$(ECO_VIEW_MARGIN) ECO_STRAIGHTEN=$(ECO_STRAIGHTEN) \
 	  ECO_OUT=$(VARIANTS)/$(ECO_TO) ECO_REPORT=$(VARIANT_LOGS)/$(ECO_TO)/eco.rpt \
 	  $(SESSION) -log $(VARIANT_LOGS)/$(ECO_TO)/eco.log $(CURDIR)/eco.tcl
 	test -s $(VARIANTS)/$(ECO_TO)/5_route.odb

@@ -20,7 +20,10 @@
 #
 # Environment: ECO_FROM (results folder read, also RESULTS_DIR), ECO_OUT
 # (results folder written), ECO_REPORT (report file), ECO_SPLIT_NETS (1 to
-# split the long nets into the partitions), and the flow's variables.
+# split the long nets into the partitions), ECO_CLOCK_SINKS (1 to move far
+# clock sinks to a nearer leaf), ECO_VIEW_MARGIN (ps of setup margin at the
+# partitions' clock pins), ECO_STRAIGHTEN (1 to move buffers out of
+# detours), and the flow's variables.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 if {[file normalize $::env(RESULTS_DIR)] ne [file normalize $::env(ECO_FROM)]} {
@@ -156,6 +159,65 @@ dict for {name net} $split_nets {
 }
 note "$split_index clock nets split"
 
+# Far clock sinks: the tree builder hung ten register clock pins of
+# top-route-5 on leaf buffers 44 to 48 um away, where every other sink is
+# within 17 um of its leaf (3.5 um in the median), and one of them,
+# u_deskew_buffer1.vec_symbol[23], broke sign-off's 60 ps clock slew limit
+# at the typical corner (76.4 ps). With ECO_CLOCK_SINKS=1, a register clock
+# pin more than 30 um from its leaf buffer moves to the net of the leaf
+# buffer of the same tree that stands nearest it. The leaves of a tree are
+# balanced against each other (clock_balance.tcl), so the move shortens the
+# wire and changes the pin's arrival by no more than the leaves' spread.
+set clock_sink_moves 0
+if {[info exists ::env(ECO_CLOCK_SINKS)] && $::env(ECO_CLOCK_SINKS)} {
+  set far_limit [expr {30 * [$block getDbUnitsPerMicron]}]
+  set leaf_buffers [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> root]} {
+      dict lappend leaf_buffers $root $inst
+    }
+  }
+  proc box_centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set moves {}
+  foreach net [$block getNets] {
+    if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> root]} continue
+    if {![dict exists $leaf_buffers $root]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [box_centre [[$driver getInst] getBBox]] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] ne "CLK" || [$iterm getIoType] ne "INPUT"} continue
+      lassign [box_centre [$iterm getBBox]] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance <= $far_limit} continue
+      set nearest ""
+      foreach buffer [dict get $leaf_buffers $root] {
+        lassign [box_centre [$buffer getBBox]] buffer_x buffer_y
+        set buffer_distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+        if {$nearest eq "" || $buffer_distance < $nearest_distance} {
+          set nearest $buffer
+          set nearest_distance $buffer_distance
+        }
+      }
+      if {$nearest eq [$driver getInst]} continue
+      lappend moves [list $iterm $net [[$nearest findITerm Y] getNet] $distance $nearest_distance]
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  foreach move $moves {
+    lassign $move iterm old_net new_net distance nearest_distance
+    $iterm connect $new_net
+    lappend split_touched $old_net $new_net
+    note [format "clock sink %s/CLK: %.1f um from the buffer of %s, moved to %s, %.1f um from its buffer" \
+      [[$iterm getInst] getName] [expr {$distance / double($dbu)}] [$old_net getName] \
+      [$new_net getName] [expr {$nearest_distance / double($dbu)}]]
+    incr clock_sink_moves
+  }
+}
+note "$clock_sink_moves clock sinks moved to a nearer leaf"
+
 # Nets driven by a partition output: repair_design does not buffer them, and
 # two of the partitions' scan outputs drive 70 um to their port buffers with
 # 340 ps of slew at the slow corner. Such a net gets a buffer beside the
@@ -266,10 +328,135 @@ if {[info exists ::env(ECO_SPLIT_NETS)] && $::env(ECO_SPLIT_NETS)} {
 }
 note "$data_split_index nets into the partitions split"
 
+# Setup into the partitions at the view's own margin: flat timing of
+# top-route-5's first eco variant (flat-7) read -3.2 ps on the register write
+# bus into u_beam7 where the top, through the partition's view, read
+# +12.5 ps. The view is written without OCV derates, which sign-off and
+# flat timing apply to the partition's own clock tree (251 to 261 ps at the
+# slow corner, so about 13 ps of early derate) and to its data path behind
+# the pin. With ECO_VIEW_MARGIN (ps) set, each partition's core_clk pin
+# takes the clock's setup uncertainty from the SDC plus that margin while
+# the round repairs, so that the top's repair sees about what flat timing
+# sees. It is taken off again before the SDC is written.
+set view_margin_pins {}
+if {[info exists ::env(ECO_VIEW_MARGIN)] && $::env(ECO_VIEW_MARGIN) > 0} {
+  set stream [open $::env(TIMING_SDC)]
+  set sdc_text [read $stream]
+  close $stream
+  if {![regexp {set_clock_uncertainty -setup ([0-9.]+) \[get_clocks core_clk\]} $sdc_text -> core_uncertainty]} {
+    error "eco: no core_clk setup uncertainty in $::env(TIMING_SDC)"
+  }
+  foreach cell [get_cells -filter "ref_name == psc_beam"] {
+    lappend view_margin_pins [get_pins [get_full_name $cell]/core_clk]
+  }
+  set_clock_uncertainty -setup [expr {$core_uncertainty + $::env(ECO_VIEW_MARGIN)}] $view_margin_pins
+  note [format "setup uncertainty %.1f ps on %d partition core_clk pins (%.1f ps in the SDC, %s ps view margin)" \
+    [expr {$core_uncertainty + $::env(ECO_VIEW_MARGIN)}] [llength $view_margin_pins] $core_uncertainty $::env(ECO_VIEW_MARGIN)]
+  figures "with the view margin"
+}
+
+# Detours in buffer chains: flat timing of the signed-off third round
+# (flat-8) missed setup by 5.4 ps on the register write bus into u_beam7,
+# whose chain of ten buffers runs from the bridge at y = 181 um to the
+# partition's pin at y = 9 um but turns back once: place6180 stood at
+# y = 147.7 um between its driver at 131.8 and its load at 92.6, about 32 um
+# of wire for nothing, which the repair does not move. With
+# ECO_STRAIGHTEN=1, a buffer or inverter whose output has less setup slack
+# than the round's margin, and that stands more than 5 um outside the box of
+# its driver and its loads, moves to their centroid; detailed placement
+# then legalizes it and both its nets are routed again.
+set straightened 0
+if {[info exists ::env(ECO_STRAIGHTEN)] && $::env(ECO_STRAIGHTEN)} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {5 * $dbu}]
+  proc iterm_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set moves {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUFx|INVx)} [[$inst getMaster] getName]]} continue
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    if {$input eq "NULL" || $output eq "NULL"} continue
+    set in_net [$input getNet]
+    set out_net [$output getNet]
+    if {$in_net eq "NULL" || $out_net eq "NULL"} continue
+    if {[$in_net getSigType] eq "CLOCK" || [$out_net getSigType] eq "CLOCK"} continue
+    set slack [get_property [get_pins [$inst getName]/Y] slack_max]
+    if {$slack eq "" || $slack eq "INF" || $slack > $setup_margin} continue
+    set points {}
+    set driver [$in_net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend points [iterm_centre $driver]
+    } else {
+      foreach bterm [$in_net getBTerms] {
+        set box [$bterm getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    foreach iterm [$out_net getITerms] {
+      if {$iterm ne $output} {
+        lappend points [iterm_centre $iterm]
+      }
+    }
+    foreach bterm [$out_net getBTerms] {
+      set box [$bterm getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {[llength $points] < 2} continue
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    lassign [iterm_centre $output] x y
+    set outside [expr {max(0, [tcl::mathfunc::min {*}$xs] - $x, $x - [tcl::mathfunc::max {*}$xs]) \
+      + max(0, [tcl::mathfunc::min {*}$ys] - $y, $y - [tcl::mathfunc::max {*}$ys])}]
+    if {$outside <= $reach} continue
+    set centre_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set centre_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    # A centroid over a partition or an SRAM is left alone
+    set covered 0
+    foreach macro $macro_boxes {
+      lassign $macro x0 y0 x1 y1
+      if {$centre_x > $x0 && $centre_x < $x1 && $centre_y > $y0 && $centre_y < $y1} {
+        set covered 1
+      }
+    }
+    if {$covered} {
+      note [format "detour: %s left where it is, its centroid lies over a macro" [$inst getName]]
+      continue
+    }
+    lappend moves [list $inst $in_net $out_net $slack $outside $centre_x $centre_y]
+  }
+  foreach move $moves {
+    lassign $move inst in_net out_net slack outside centre_x centre_y
+    lassign [$inst getLocation] old_x old_y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $centre_x $centre_y
+    lappend split_touched $in_net $out_net
+    note [format "detour: %s (%s, slack %.1f ps) %.1f um outside its nets' box, moved from %.1f %.1f to %.1f %.1f um" \
+      [$inst getName] [[$inst getMaster] getName] $slack [expr {$outside / double($dbu)}] \
+      [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] \
+      [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
+    incr straightened
+  }
+}
+note "$straightened buffers moved out of detours"
+
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 figures "after repair, before placement"
+if {[llength $view_margin_pins]} {
+  unset_clock_uncertainty -setup $view_margin_pins
+  figures "after repair, without the view margin"
+}
 report_check_types -max_slew -violators -digits 1 > $::env(ECO_REPORT).slew_after
 
 # Only new and resized cells move
