@@ -62,12 +62,14 @@ Figures
      - Run
    * - RTL
      - 1,693
-     - sign-off's ``bench`` group of psc_top on top-route-3 ``eco1``
-   * - Final netlist of the top, partitions as RTL, three random starts
-       and all ones
+     - sign-off's ``bench`` group of psc_top, release 1.0
+       (``runs/release_1_0.rst``)
+   * - Final netlist of the top (top-route-5 ``eco``), partitions as RTL,
+       three random starts and all ones
      - 1,693
-     - sign-off's ``gatesim`` group of psc_top on top-route-3 ``eco1``
-       (not signed off; the netlist of a signed-off top is still to be run)
+     - sign-off's ``gatesim`` group of psc_top, release 1.0: the figure
+       line of each of the four acceptance runs on the final netlist
+       (``gatesim/final/run.test=acceptance.*.log``)
 
 Sign-off's gate-level runs take each netlist with cells from Liberty and no
 delay, so the figure does not depend on the layout. The partition's final

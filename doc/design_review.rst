@@ -202,7 +202,8 @@ in ``runs/``.
      - The partition view's 100 ps input limit makes the repair buffer every
        net into a partition. Setup at the partition inputs is timed against
        views written at that transition.
-     - Top sign-off at the slow corner and flat timing (flat-6).
+     - Top sign-off at the slow corner (top-route-5, no slew pin over) and
+       flat timing (flat-6; flat-9 passes, +18.0 ps at the slow corner).
    * - DR23
      - The top's utilization was not defined as the flow defines it.
      - moderate
@@ -222,7 +223,7 @@ in ``runs/``.
      - minor
      - Each interface counts from the registers behind its ports ('Port
        references' in the plan), and flat timing prints each reference.
-     - Sign-off port budget check; flat timing (flat-5, flat-6).
+     - Sign-off port budget check; flat timing (flat-5, flat-6, flat-9).
 
 The readings of the revised floorplan found sound: the partition core of
 184.032 x 22.68 um, the 24.96 um pitch (130 steps of 0.192 um), the die of

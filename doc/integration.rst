@@ -9,10 +9,11 @@ copies of the hardened partition ``psc_beam`` and eight SRAMs, joined by the
 top's own logic and power grid. The ports and registers are specified in
 ``interface.rst``, and the design is explained in ``plan.rst``.
 
-Layout figures on this page come from beam-route-3 (signed off) and from
-top-route-3 after its first ECO round with flat-6 on it, which are not
-signed off. They are pre-release figures and estimates, and they change
-with the top's next run.
+Layout figures on this page are release 1.0's: beam-route-3 and
+top-route-5 (its ``eco`` variant), both signed off, and flat-9, the flat
+timing of the two (``runs/top_route_5.rst``, ``runs/flat_7.rst``). Every
+timing and power figure of the top rests on the partition's views and on the
+SRAM's typical-only view, so those figures are estimates.
 
 Outline and pins
 ----------------
@@ -63,9 +64,9 @@ The block has one supply, ``VDD`` (0.7 V nominal, 0.63 V at the slow corner),
 and ``VSS``. Its supply pins are the top's M7 straps: pairs of ``VDD`` and
 ``VSS`` straps, 0.544 um wide, at a 5.4 um pitch, running the full height of
 the block. The M7 straps join every partition's M6 supply pins and the straps
-over the SRAMs. The block draws 139.4 mW in the sustained
-workload (an estimate, since it rests on the partition's and the SRAM's
-views).
+over the SRAMs. The block draws 139.3 mW in the sustained
+workload (top-route-5; an estimate, since it rests on the partition's and the
+SRAM's views, and 132.4 mW of it is the SRAMs' own figure).
 
 The block's static drop is analysed with ideal sources where a chip grid of
 M8 straps would cross the block's M7 straps, as written by
@@ -95,12 +96,13 @@ below.
 
 The specification allows 3% of the supply per rail in all, which is shared
 out as 1% in the partition and 2% in the top, each counted from its own feed
-points. The partition's drop is 0.43 percent (beam-route-3). The top's drop is
-not known yet: in top-route-3 its VDD grid was in two pieces, so no figure
-could be taken, and the share left to the chip is not known either. Note that
-the limits give the whole 3% to the block, so the drop of the chip grid down
-to the M8 straps above is outside this budget and must be covered by the
-chip's own.
+points. The partition's drop is 0.43% (beam-route-3) and the top's 1.56%,
+10.9 mV (top-route-5), both estimates on the sustained workload's power.
+Added at the worst point, the block drops at most about 2.0% from the chip
+grid's feed points, so about 1.0% of the 3% is not used by the block. Note
+that the limits give the whole 3% to the block, so the drop of the chip grid
+down to the M8 straps above is outside this budget and must be covered by
+the chip's own.
 
 Clocks
 ------
@@ -116,8 +118,10 @@ Clocks
    * - ``core_clk``
      - the chip's 1.1 GHz core clock
      - 909 ps
-     - 571.8 ps
-     - 157.4 ps, top and partition registers together
+     - 552.7 ps
+     - 60.9 ps over the flip-flops of top and partitions; the SRAMs'
+       clock pins 43.8 to 109.7 ps before the earliest flip-flop, on
+       purpose (below)
    * - ``lane_rclk0`` to ``lane_rclk7``
      - the recovered clock of each lane's PHY
      - 3199.6 ps (312.5 MHz + 100 ppm)
@@ -126,19 +130,29 @@ Clocks
    * - ``pclk``
      - the chip's APB clock
      - 10 ns
-     - 581.7 ps
-     - 10.1 ps
+     - 565.2 ps
+     - 8.5 ps
    * - ``scan_clk``
      - the tester, in test mode only
      - 10 ns
-     - 701.8 ps
-     - 178.4 ps
+     - 685.1 ps
+     - 101.8 ps over the flip-flops
 
-Insertion is the mean arrival at the registers behind the ports, counted from
-the clock pin, and skew is the spread of those arrivals. The specification
-limits ``core_clk`` and every lane clock to 595 ps of insertion, and their
-skew to 100 ps and 80 ps. All four kinds of clock are asynchronous to each
-other, and every crossing between them is inside the block.
+Insertion is the latest arrival at any flip-flop of the clock, counted from
+the clock pin, and skew is the spread of the flip-flops' arrivals, both flat
+through the partitions at the slow corner without OCV derates (flat-9). The
+specification limits ``core_clk`` and every lane clock to 595 ps of
+insertion, and their skew to 100 ps and 80 ps. Each SRAM is clocked early
+from a buffer of its own (``flow/psc_top/sram_clock.tcl``), for its input
+hold, and sign-off times its paths with that early clock. All four kinds of
+clock are asynchronous to each other, and every crossing between them is
+inside the block.
+
+The port budgets below count from the mean arrival at the registers behind
+each interface's ports, which flat-9 gives as: ``core_clk`` 532.8 ps (the
+257 port registers of ``uc_sync`` and ``beam_sym``), ``pclk`` 587.8 ps (the
+79 APB port registers), and each lane clock 269.6 to 270.0 ps (the 60 lane
+registers of its partition).
 
 Port budgets
 ------------
@@ -183,19 +197,18 @@ delay above. All minimum delays are 0.
      - ``scan_clk``
      - 5 ns (50%)
 
-At the pins, with L the insertion delay of the port's clock and T its period,
-the chip must keep to these windows, measured from the clock edge at the
-block's clock pin:
+At the pins, with L the mean arrival at the port's registers (above) and T
+the period, the chip must keep to these windows, measured from the clock
+edge at the block's clock pin:
 
 * an input may change no earlier than L after the edge and must be stable by
   L plus its budget;
 * an output changes no earlier than L after the edge and is stable by L plus
   T minus its budget.
 
-For example, ``uc_sync`` must be stable within 571.8
-+ 591 ps of a ``core_clk`` edge at the pin and held until
-571.8 ps after the next one, and ``beam_sym<k>`` is
-stable 571.8 + 318 ps after the edge. Where the
+For example, ``uc_sync`` must be stable within 532.8 + 591 ps of a
+``core_clk`` edge at the pin and held until 532.8 ps after the next one, and
+``beam_sym<k>`` is stable 532.8 + 318 ps after the edge. Where the
 up-converter samples all four blocks on one clock, the skew between their
 ``core_clk`` pins counts against the 591 ps. The block's Liberty view carries
 the insertion in its arcs, so a chip timed with that view sees these windows
@@ -274,6 +287,13 @@ way, so it has the same properties:
   ``pg_pin`` groups.
 * The SRAM (``fakeram_256x64``) has a typical view only, which is read at
   every corner with a 10% derate in place of 5%.
+* The views are written without OCV derates, so the arcs hold the block's
+  internal clock and data delays at their nominal values, and a chip that
+  applies its 5% derate to its own paths leaves them without it. At the
+  partition's inputs the top's own run, through the partition's view, read
+  setup up to 17.8 ps better than flat timing (flat-7), which the top's last
+  two ECO rounds covered with a 20 ps margin at the partitions' clock pins
+  (``flow/psc_top/eco.tcl``).
 
 Every timing and power figure of the top rests on the partition's abstract
 and on the SRAM's typical view, so these are estimates. So is the static drop,
@@ -340,11 +360,11 @@ Layout figures
 
    * - Figure
      - Run
-   * - outline, feed points, power
-     - top-route-3 (``eco1``), not signed off
+   * - outline, feed points, power, top drop
+     - top-route-5 (``eco``), signed off
    * - partition drop
      - beam-route-3, signed off
-   * - clock insertion and skew
-     - flat-6, on beam-route-3 and top-route-3 ``eco1``
+   * - clock insertion, skew and port references
+     - flat-9, on beam-route-3 and top-route-5 ``eco``
    * - scan chain lengths
-     - the scan shift check on beam-route-3 and top-route-3 ``eco1``
+     - the scan shift check on beam-route-3 and top-route-5 ``eco``

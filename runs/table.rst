@@ -271,3 +271,73 @@ estimates.
      - not routed
      - 1,528 (placed)
      - ``top_route_4.rst``
+   * - top-route-5, base
+     - psc_top
+     - GDS on the mended grid; sign-off's layout groups passed (grid whole, drop 1.56%)
+     - -13.4 (flow)
+     - -14.5 (flow)
+     - -0.3 (flow)
+     - 0
+     - 0
+     - not read
+     - ``top_route_5.rst``
+   * - top-route-5, first eco
+     - psc_top
+     - three ECO rounds; sign-off failed on clock slew only (76.4 ps at the typical corner)
+     - 11.3
+     - 0.0
+     - 9.9 (fast)
+     - 0
+     - 0
+     - 1,724
+     - ``top_route_5.rst``
+   * - flat-7
+     - both, flat
+     - top-route-5 first eco; skew judged over the flip-flops
+     - -3.2
+     - not read
+     - 3.5 (fast, shift)
+     - not applicable
+     - not applicable
+     - not applicable
+     - ``flat_7.rst``
+   * - top-route-5, eco3
+     - psc_top
+     - third round again: far clock sinks moved, 20 ps view margin; SIGNOFF PASS
+     - 10.3
+     - 0.0
+     - 9.9 (fast)
+     - 0
+     - 0
+     - 1,725
+     - ``top_route_5.rst``
+   * - flat-8
+     - both, flat
+     - top-route-5 eco3
+     - -5.4
+     - not read
+     - 6.2 (fast, shift)
+     - not applicable
+     - not applicable
+     - not applicable
+     - ``flat_7.rst``
+   * - top-route-5, eco
+     - psc_top
+     - fourth round: buffers out of detours; SIGNOFF PASS, release 1.0
+     - 15.8
+     - 0.0
+     - 9.9 (fast)
+     - 0
+     - 0
+     - 1,725
+     - ``top_route_5.rst``
+   * - flat-9
+     - both, flat
+     - top-route-5 eco, every flat target met
+     - 18.0
+     - not read
+     - 6.0 (fast, shift)
+     - not applicable
+     - not applicable
+     - not applicable
+     - ``flat_7.rst``

@@ -69,8 +69,8 @@ if {$side eq "view"} {
     # edge is the worst at the cells inside the partition that it drives
     set prefix [string range $name 0 [string first / $name]]
     set flat_slew ""
-    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -leaf -filter "direction == input"] {
-      if {![string match $prefix* [get_full_name $load]]} continue
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      if {![string match $prefix* [get_full_name $load]] || [get_property $load is_hierarchical]} continue
       set slew [get_property $load slew_max]
       if {$flat_slew eq "" || $slew > $flat_slew} {
         set flat_slew $slew

@@ -13,70 +13,70 @@ deskew read.
 
 ![Routed top psc_top: eight partitions, the band with two SRAM columns, M1 to M7](doc/images/psc_top_routed.png)
 
-The picture is the routed GDS of top-route-3 after its first ECO round
-(`eco1`, not signed off), drawn by `scripts/gds_image.py`. The routed
-partition (beam-route-3) and the placed pictures of beam-route-3 and
-top-route-3 are in `doc/images/`. All are generated files.
+The picture is the routed GDS of release 1.0's top (top-route-5, `eco`
+variant), drawn by `scripts/gds_image.py` (`make images`). The routed
+partition (beam-route-3) and placed pictures are in `doc/images/`. All are
+generated files.
 
 ## Status
 
-Release 1.0 is not reached. The partition is signed off on its new outline
-and passes `signoff run --release` (beam-route-3). The top is routed on the
-outline that meets the die goals
-(242.028 x 201.69 um, 48,815 um2, 1.200 to 1) but not signed off: in
-top-route-3 its VDD grid came out in two pieces, and one ECO round left
-setup and slew misses. The cause of the grid fault is found and the fix is
-in the flow (commits `31c632a` and `bfe2fc3`). On it, top-route-4 reached
-global route with no overflow and a grid that `check_power_grid` finds
-whole on both supplies, and the final floorplan passes the early sign-off
-placement check; the top has not reached GDS on it.
+Release 1.0. Both levels are signed off under the release bars on the
+databases of top-route-5 (`eco` variant) and beam-route-3:
 
-Figures come from the runs named. beam-route-3 ran with the design and flow
-of commit `cdfdc6d` (its views were written again at `3ae045a`, which only
-took the limit off the tied-off `beam_index`), top-route-3 and flat-6 with
-those of `7311c7d`. This README is of the commit that carries it. The RTL has
-been frozen since commit `aa42890`. Figures of the top rest on the
-partition's timing views, and every figure that involves the SRAM rests on
-its typical-only view, so they are estimates.
+    SIGNOFF PASS psc_top: 30 passed; ...    (signoff run signoff/psc_top.toml --release)
+    SIGNOFF PASS psc_beam: 27 passed; ...   (signoff run signoff/psc_beam.toml --release)
+
+Flat timing across both levels, the scan shift check, the four-state check,
+the layout figures and the hand-off read-back pass on the same databases
+(`runs/release_1_0.rst`). `signoff/pending` is empty.
+
+The figures below come from the release run, made with the design and flow
+of commit `a3b07f0` (the top's flow and ECO scripts; beam-route-3 was built
+with the partition flow of commit `cdfdc6d`, which later commits change only
+in how its views are written, and its views were written again at
+`3ae045a`). The RTL has been
+frozen since commit `aa42890`. Figures of the top rest on the partition's
+timing views, and every figure that involves the SRAM rests on its
+typical-only view, so they are estimates.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | 4 core cycles per symbol and beam at most | 4.000 | sign-off bench |
-| Deskew read to east port | 14 cycles at most | 12 on every symbol of every run | sign-off bench |
-| First SOSF, lanes 400 symbols apart at +-100 ppm | 100,000 cycles at most | 1,693 on RTL and at gate level (`doc/acceptance.rst`) | sign-off bench and gate-level runs of top-route-3 `eco1` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, func and shift at three corners | beam-route-3 |
-| Top sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL on grid, macros, ir, slack, electrical and record, 24 checks passed | top-route-3 (`eco1` variant) |
-| Die | at most 50,000 um2, 1.19 to 1.21 | 242.028 x 201.69 um, 48,815 um2, 1.200 | top-route-3 |
+| Throughput | 4 core cycles per symbol and beam at most | 4.000 | release, sign-off bench |
+| Deskew read to east port | 14 cycles at most | 12 on every symbol of every run | release, sign-off bench |
+| First SOSF, lanes 400 symbols apart at +-100 ppm | 100,000 cycles at most | 1,693 on RTL and on the final netlist (`doc/acceptance.rst`) | release, bench and gate-level runs |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 27 checks | release (beam-route-3) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 30 checks | release (top-route-5 `eco`) |
+| Die | at most 50,000 um2, 1.19 to 1.21 | 242.028 x 201.69 um, 48,815 um2, 1.200 | release |
 | Partition setup / hold, func | 0 ps or better | slow +4.4 / +14.8 ps, typical +138.4 / +12.2 ps, fast +208.0 / +7.8 ps | beam-route-3 |
 | Partition setup / hold, shift | 0 ps or better | slow +275.2 / +13.2 ps, typical +345.8 / +10.9 ps, fast +383.8 / +6.9 ps | beam-route-3 |
-| Top setup / hold, func | 0 ps or better | slow -73.2 / +23.5 ps, typical +107.4 / +17.5 ps, fast +152.9 / +8.6 ps, after one ECO round (estimate) | top-route-3 |
-| Top setup / hold, shift | 0 ps or better | slow +700.4 / +23.5 ps, typical +779.2 / +13.9 ps, fast +820.2 / +7.8 ps (estimate) | top-route-3 |
-| Flat setup / hold, func | 0 ps or better | slow -49.8 / +14.8 ps (184 endpoints miss setup, pending), fast +160.0 / +7.8 ps | flat-6 |
-| Flat setup / hold, shift | 0 ps or better | slow +428.4 / +14.8 ps, fast +649.6 / +1.6 ps | flat-6 |
-| `core_clk` insertion / skew, flat, slow | 595 / 100 ps at most | 571.8 ps / 157.4 ps (skew missed: an early-clocked SRAM is the earliest sink, pending) | flat-6 |
-| Lane clock insertion / skew, flat, slow | 595 / 80 ps at most | 267.2 to 267.7 ps / 11.4 ps | flat-6 |
-| Gray buses, flat, slow | 500 ps, 150 ps spread | all 16 pass: 179.0 ps worst, 32.5 ps widest spread (`runs/gray_buses_slow.rpt`) | flat-6 |
-| Static drop | 1% partition, 2% top | 0.43% partition, not figured (VDD grid in two pieces); 8.7% VDD and 10.0% VSS in the first routed base top (feed points under an assumed chip M8 grid) | beam-route-3, top-route-3 |
-| DRC markers beyond a stock block's | none | partition 0, top 0 | beam-route-3, top-route-3 |
+| Top setup / hold, func | 0 ps or better | slow +15.8 / +32.1 ps, typical +105.1 / +19.8 ps, fast +151.4 / +9.9 ps (estimate) | top-route-5 `eco` |
+| Top setup / hold, shift | 0 ps or better | slow +685.4 / +20.8 ps, typical +773.5 / +16.8 ps, fast +817.6 / +9.9 ps (estimate) | top-route-5 `eco` |
+| Flat setup / hold, func | 0 ps or better | slow +18.0 / +14.8 ps, fast +153.5 / +7.8 ps | flat-9 |
+| Flat setup / hold, shift | 0 ps or better | slow +421.4 / +14.8 ps, fast +651.1 / +6.0 ps | flat-9 |
+| `core_clk` insertion / skew, flat, slow | 595 / 100 ps at most | 552.7 ps / 60.9 ps over the 18,797 flip-flops; the SRAM clock pins 43.8 to 109.7 ps earlier, on purpose (170.6 ps over every sink) | flat-9 |
+| Lane clock insertion / skew, flat, slow | 595 / 80 ps at most | 267.2 to 267.7 ps / 11.4 ps | flat-9 |
+| Gray buses, flat, slow | 500 ps, 150 ps spread | all 16 pass: 179.0 ps worst, 32.5 ps widest spread (`runs/gray_buses_slow.rpt`) | flat-9 |
+| Static drop | 1% partition, 2% top | 0.43% partition, 1.56% top (10.9 mV; feed points under an assumed chip M8 grid, estimate) | beam-route-3, top-route-5 `eco` |
+| DRC markers beyond a stock block's | none | partition 0, top 0 | release |
 | Partition utilization | 58% at the start | 58.0% synthesized, 73.8% routed | beam-route-3 |
-| Top utilization of its own area | 52% at the start | 52.0% synthesized, 58.4% routed (own cells and SRAMs over the core less the partitions) | top-route-3 |
-| Channels between partitions | 12 um at most | 1.20 um, free of top cells | top-route-3 |
-| SLVT share | 32% of cells at most | partition 11.3%, top 7.3% | beam-route-3, top-route-3 |
-| Scan chains | 300 flops at most, one clock domain each | partition: 16 chains of 194 to 199; top: 8 own chains of 84 to 242; all shift-simulated on the routed netlists | beam-route-3, top-route-3 |
-| Line and branch coverage | 90% | partition 100% and 100%, top 99.5% and 99.3% | beam-route-3, top-route-3 sign-off |
-| Mutants | 26 of 30 and 14 of 20 caught | partition 29 of 30 and 20 of 20, top 30 of 30 (29 without the extra bench) and 20 of 20 | beam-route-3, top-route-3 sign-off |
+| Top utilization of its own area | 52% at the start | 52.0% synthesized, 58.4% routed (own cells and SRAMs over the core less the partitions) | top-route-5 `eco` |
+| Channels between partitions | 12 um at most | 1.20 um, free of top cells | top-route-5 `eco` |
+| SLVT share | 32% of cells at most | partition 11.3%, top 7.4% | beam-route-3, top-route-5 `eco` |
+| Scan chains | 300 flops at most, one clock domain each | partition: 16 chains of 194 to 199; top: 8 own chains of 84 to 242; all 136 shift-simulated on the routed netlists | beam-route-3, top-route-5 `eco` |
+| Line and branch coverage | 90% | partition 100% and 100%, top 99.5% and 99.3% | release |
+| Mutants | 26 of 30 and 14 of 20 caught | partition 29 of 30 and 20 of 20, top 29 of 30 by its own bench (30 with the extra bench) and 20 of 20 | release |
 | Partition size | 24,000 cells planned | 16,000 synthesized, 19,930 placed | beam-route-3 |
-| Top size | 14,000 cells planned | 8,063 synthesized, 12,595 placed (1,038 of them hold buffers, against 3,933 in top-route-2) | top-route-3 `eco1` |
-| Power, func workload | none set | partition 9.44 mW, top 139.4 mW (estimate) | beam-route-3, top-route-3 |
+| Top size | 14,000 cells planned | 8,063 synthesized, 12,513 placed (886 hold buffers, against 3,933 in top-route-2) | top-route-5 `eco` |
+| Power, func workload | none set | partition 9.44 mW, top 139.3 mW, of which 132.4 mW SRAMs (estimate) | beam-route-3, top-route-5 `eco` |
 
 ## Closed and open
 
 Closed:
 - Specification (`doc/interface.rst`, `doc/plan.rst`), review table
-  (`doc/design_review.rst`, DR1 to DR25, DR16 to DR25 from the review of the
-  revised floorplan) and the acceptance run (`doc/acceptance.rst`).
+  (`doc/design_review.rst`, DR1 to DR25) and the acceptance run
+  (`doc/acceptance.rst`), with its figure on RTL and on the final netlist.
 - Full RTL of both levels, a bit-exact reference model, and an eleven-run
   self-checking testbench written from the specification, with an extra
   bench that watches the SRAM slots. Every earlier surviving mutant now has
@@ -84,56 +84,49 @@ Closed:
 - Constraints of both levels by clock and interface in `func` and `shift`,
   with a written reason for every exception. Every port budget counts from
   the registers behind its ports, and flat timing prints each reference.
-- The outline from both starting utilizations, with utilization taken as
-  the flow takes it (own cells and SRAMs over the core less the partitions),
-  in `die.tcl`, the floorplan check, the layout figures and the plan.
-- The partition on its 88-row outline, routed and signed off (beam-route-3).
-- The top's hold buffers cut to about a quarter by clocking each SRAM early
-  from a buffer of its own, and the `uc_sync` register at its pin.
+- The outline from both starting utilizations, with the die goals met.
+- Both levels routed and signed off under the release bars; flat timing in
+  both modes at both corners, the clock targets and the Gray buses met.
+- Hand-off views of both levels (`make handoff`) written from the
+  signed-off databases and read back (`scripts/handoff_check.sh`), and the
+  integration notes (`doc/integration.rst`).
 - Own checks, each shown failing on a bad input under `tests/cases/`:
   four-state reset simulation, scan shift simulation, floorplan and scan
-  targets, SLVT share, utilization and channels, flat timing, and the
+  targets, SLVT share, utilization and channels, flat timing (port
+  reference, Gray bits, clock insertion and flip-flop skew), and the
   hand-off read-back.
 
-Open:
-- **Top sign-off** (pending in `signoff/pending`). top-route-3's VDD grid is
-  in two pieces: over the stack the M7 straps meet only the partitions' own
-  M6 pins, so the band's grid joins the partitions' only through M6 at the
-  stack's ends, and the end rows had been cut. The fix (stack against the
-  north end, south rows kept under a soft blockage, commits `31c632a` and
-  `bfe2fc3`) was checked with `check_power_grid` through global route
-  (top-route-4) and on the final placement, not at sign-off. Before it, with the SRAM halo
-  at 2 um all round, the rows between SRAMs dropped 8.7% and 10.0%.
-- **Flat timing** (pending). flat-6, on top-route-3 `eco1`, misses setup by
-  49.8 ps on 184 endpoints and the `core_clk` skew target (157.4 ps against
-  100), since the SRAM that `sram_clock.tcl` clocks early is the earliest
-  sink the check counts. Whether that target binds an SRAM clocked early for
-  its hold is not settled.
-- **Top timing.** After one ECO round setup misses by 73.2 ps at the slow
-  corner on the register read mux (`u_regs.issue_beam[1]`, a select
-  buffer tree into eight `reg_rdata` buses), and 43 pins break slew, most
-  against the partition view's new 100 ps input limit. The second and third
-  rounds were not run on it.
-- **Release 1.0.** Not run: the top is not signed off, so neither
-  `signoff run --release` of the top nor the hand-off views of the final
-  databases exist. `make signoff` from a clean checkout was not run as one
-  command; the levels were built stage by stage in `build/`.
-- **Hand-off.** The targets and their read-back check
-  (`scripts/handoff_check.sh`) were run on top-route-2's databases only.
-  `doc/integration.rst` gives the figures of beam-route-3, top-route-3
-  `eco1` and flat-6, all pre-release.
-- **Timing view.** Partition inputs carry a 100 ps transition limit, at
-  which the view's setup is written; hold is written with a sharp edge. The
-  comparison of view and flat slack on the worst partition inputs
-  (`scripts/partition_inputs.tcl`) was not run on a signed-off top.
+Open, or met only with a qualification:
+- **One command from a clean checkout.** `make signoff` was not run as one
+  command. The release databases were built stage by stage in `build/`:
+  the top's four ECO rounds one at a time, the third twice, and the
+  partition at earlier commits whose partition flow is unchanged. The
+  release run itself is `signoff run --release` on those databases at
+  commit `a3b07f0` (`runs/release_1_0.rst`).
+- **SRAM clock and the skew target.** The `core_clk` skew target is judged
+  over the flip-flops, as the plan balances top and partition registers.
+  The SRAMs are clocked early on purpose for their input hold, up to
+  109.7 ps before the earliest flip-flop; over every sink the spread is
+  170.6 ps. If the target is meant to include macro clock pins, it is
+  missed.
+- **Timing views.** The partition's views carry no OCV derate, so the
+  top's own sign-off reads setup into the partitions up to 17.8 ps better
+  than flat timing (flat-7). The last two ECO rounds repaired with a 20 ps
+  margin at the partitions' clock pins; the views themselves were not
+  changed. Flat and view differ by -17.8 to +25.1 ps on the forty worst
+  partition inputs, more than "a few ps".
+- **ECO router retry.** `DRT-1231` on a partition pin in the first round
+  made the retry take out the wires of all 418 nets of `u_beam5`; the
+  rerouted vector broadcast then broke slew, which the second round
+  mended. The cause of the stop was not found.
 - **Limits.** `cells = 48000` and `cells = 28000` in the locked limits are
   twice the planned 24,000 and 14,000. The locked limits give no shift-mode
   budgets for the functional ports; `psc_top.toml` adds them.
 - **Verification.** The SRAM write-slot mutant is caught only by an extra
   bench, which a release does not count. The scrambler restart's reset term
   is equivalent (no test can catch it; reasoned, not proved).
-- **Clock slew.** The SDC sets no clock-path slew limit, so no own check of
-  it is run.
+- **Clock slew.** The SDC sets no clock-path slew limit; sign-off's own
+  60 ps clock slew check passes (35.7 ps at the top's worst).
 
 ## Use
 
@@ -156,7 +149,7 @@ views and top through placement), `make fourstate`, `make scan-shift`,
 top's grid) and `make handoff` (GDS, LEF, Liberty and SPEF per corner,
 netlist and the SDC of both modes, for each level, in `build/handoff/`,
 then the read-back check). `make signoff` rebuilds both levels from a clean
-checkout to GDS, the top through its three ECO rounds, runs `signoff
+checkout to GDS, the top through its four ECO rounds, runs `signoff
 --release` on each, then the own checks (scan shift, flat timing, layout
 figures, four-state simulation) and the hand-off views. By the times of
 beam-route-3, top-route-3 and their sign-off runs it takes about three
