@@ -97,3 +97,37 @@ View against flat on the partition inputs
 least setup slack in a session of the top with the partition's slow view
 (``PARTITION_SIDE=view``), then reads the flat slack through each in
 flat timing's slow func session (``PARTITION_SIDE=flat``).
+On flat-9's netlists, the flat slack through each pin against the view's
+(ps; the edges are the view session's at the pin and flat timing's worst at
+the cells behind the pin, inside the partition), the first ten of forty::
+
+    pin                              view_slack flat_slack difference  view_edge  flat_edge
+    u_beam7/reg_wdata[7]                   20.8       19.5       -1.3       26.0       97.0
+    u_beam7/reg_wdata[3]                   31.0       44.1       13.1       40.7       84.8
+    u_beam6/reg_wdata[7]                   31.2       30.5       -0.7       31.5      103.3
+    u_beam7/reg_addr[6]                    32.0       21.8      -10.2       29.7      109.2
+    u_beam7/reg_addr[7]                    32.8       33.6        0.8       27.6       68.8
+    u_beam6/reg_addr[6]                    34.5       27.1       -7.4       57.6      124.6
+    u_beam7/reg_wdata[5]                   34.6       47.9       13.3       30.9       75.5
+    u_beam7/reg_addr[5]                    35.2       31.5       -3.7       41.6       74.8
+    u_beam7/reg_wdata[6]                   35.8       34.2       -1.6       26.9       86.6
+    u_beam7/reg_wdata[0]                   37.3       26.9      -10.4       40.3       90.3
+
+Over the forty, flat minus view runs from -17.8 to +33.6 ps, median
+-4.1 ps (flat-7: -17.8 to +25.1 ps). That is not within a few ps. Flat
+timing reads worse where OCV derates act on the partition's own clock tree
+and its paths behind the pin, which the view, written without derates,
+does not carry. It reads better where the view's single setup value, taken
+at a 100 ps edge for the worst path behind the pin, is pessimistic for the
+path that binds. The view was not changed. The top's last two ECO rounds
+repaired with a 20 ps margin at the partitions' clock pins instead.
+
+Two faults of ``scripts/partition_inputs.tcl`` were found in these runs:
+
+- It printed the flat edge as ``-inf``, read at the hierarchical pin. It
+  now takes the edge at the cells behind the pin, and stops with an error
+  where it finds none. One attempt stopped on ``u_beam7/reg_wdata[7]``,
+  whose inner net it had not looked up by name.
+- Sourced into flat timing's session, it overwrote that session's ``out``
+  folder variable, so the session stopped at its TNS report after writing
+  the list above. It was fixed after the run and not run again.

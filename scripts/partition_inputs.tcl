@@ -56,8 +56,8 @@ if {$side eq "view"} {
   set stream [open $list_file]
   set lines [split [string trim [read $stream]] "\n"]
   close $stream
-  set out [open $list_file.flat w]
-  puts $out [format "%-32s %10s %10s %10s %10s %10s" pin view_slack flat_slack difference view_edge flat_edge]
+  set compare [open $list_file.flat w]
+  puts $compare [format "%-32s %10s %10s %10s %10s %10s" pin view_slack flat_slack difference view_edge flat_edge]
   foreach line $lines {
     lassign $line name view_slack view_slew
     set pin [get_pins $name]
@@ -69,7 +69,13 @@ if {$side eq "view"} {
     # edge is the worst at the cells inside the partition that it drives
     set prefix [string range $name 0 [string first / $name]]
     set flat_slew ""
-    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+    # The net inside the partition is found by the pin's own name, the one
+    # outside through the pin
+    set nets [get_nets -quiet $name]
+    foreach net [get_nets -of_objects $pin] {
+      lappend nets $net
+    }
+    foreach load [get_pins -of_objects $nets -filter "direction == input"] {
       if {![string match $prefix* [get_full_name $load]] || [get_property $load is_hierarchical]} continue
       set slew [get_property $load slew_max]
       if {$flat_slew eq "" || $slew > $flat_slew} {
@@ -79,9 +85,9 @@ if {$side eq "view"} {
     if {$flat_slew eq ""} {
       error "partition_inputs: no cell inside the partition on $name"
     }
-    puts $out [format "%-32s %10.1f %10.1f %10.1f %10.1f %10.1f" $name $view_slack $flat_slack \
+    puts $compare [format "%-32s %10.1f %10.1f %10.1f %10.1f %10.1f" $name $view_slack $flat_slack \
       [expr {$flat_slack - $view_slack}] $view_slew $flat_slew]
   }
-  close $out
+  close $compare
   puts "partition_inputs: [llength $lines] pins compared in $list_file.flat"
 }

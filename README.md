@@ -113,8 +113,9 @@ Open, or met only with a qualification:
   top's own sign-off reads setup into the partitions up to 17.8 ps better
   than flat timing (flat-7). The last two ECO rounds repaired with a 20 ps
   margin at the partitions' clock pins; the views themselves were not
-  changed. Flat and view differ by -17.8 to +25.1 ps on the forty worst
-  partition inputs, more than "a few ps".
+  changed. Flat minus view runs from -17.8 to +33.6 ps (median -4.1 ps)
+  on the forty worst partition inputs of the release databases
+  (`runs/flat_7.rst`), more than "a few ps".
 - **ECO router retry.** `DRT-1231` on a partition pin in the first round
   made the retry take out the wires of all 418 nets of `u_beam5`; the
   rerouted vector broadcast then broke slew, which the second round
@@ -139,9 +140,10 @@ OpenROAD-flow-scripts (`/opt/orfs/flow`), Yosys, Verilator, Icarus Verilog,
 KLayout and Python 3. `signoff` is the project's sign-off, and only SIGNOFF
 PASS counts as signed off.
 
-CI runs in about 15 minutes on this machine (911 s in the last trial from a
-clean clone, of commit bfe2fc3: 13 passed, 0 failed; later commits change
-only documents and records).
+CI runs in about 16 minutes on this machine (941 s in the last trial from a
+clean clone, of commit 163e373: 13 passed, 0 failed; the later commit
+changes only records, the README and `scripts/partition_inputs.tcl`, which
+CI does not run).
 
 Other targets: `make bench`, `make mutants`, `make place` (partition,
 views and top through placement), `make fourstate`, `make scan-shift`,
