@@ -63,13 +63,16 @@ Figures
    * - RTL
      - 1,693
      - sign-off's ``bench`` group of psc_top, release 1.0
-       (``runs/release_1_0.rst``)
+       (``runs/release_1_0.rst``), and again in clean-1
+       (``runs/clean_1.rst``)
    * - Final netlist of the top (top-route-5 ``eco``), partitions as RTL,
        three random starts and all ones
      - 1,693
      - sign-off's ``gatesim`` group of psc_top, release 1.0: the figure
        line of each of the four acceptance runs on the final netlist
-       (``gatesim/final/run.test=acceptance.*.log``)
+       (``gatesim/final/run.test=acceptance.*.log``), in the release run
+       and again in clean-1, which rebuilt that netlist from a clean
+       checkout
 
 Sign-off's gate-level runs take each netlist with cells from Liberty and no
 delay, so the figure does not depend on the layout. The partition's final

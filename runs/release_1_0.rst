@@ -59,12 +59,13 @@ runs for it:
 
 What the release does not cover:
 
-- ``make signoff`` from a clean checkout was not run as one command. The
-  databases were built stage by stage: the partition at commit ``cdfdc6d``
-  (its views written again at ``3ae045a``, the only later change to its
-  flow), and the top's ECO rounds one at a time
-  (``runs/top_route_5.rst``). A clean rebuild would run the same rounds in
-  one chain; it was not done here, so its figures are not shown to repeat.
+- ``make signoff`` from a clean checkout was not run as one command for
+  this run. The databases were built stage by stage: the partition at
+  commit ``cdfdc6d`` (its views written again at ``3ae045a``, the only
+  later change to its flow), and the top's ECO rounds one at a time
+  (``runs/top_route_5.rst``). The later clean run of commit ``7c26e21``
+  (clean-1, ``runs/clean_1.rst``) rebuilt the same databases in one chain
+  and repeated every figure of this run.
 - Every timing and power figure of the top rests on the partition's views
   and on the SRAM's typical-only view, so they are estimates. Flat timing
   (flat-9) reads the partitions' netlists and parasitics and passes.

@@ -341,3 +341,33 @@ estimates.
      - not applicable
      - not applicable
      - ``flat_7.rst``
+   * - views-1
+     - psc_beam views, on flat-9
+     - derated, edge-indexed views; flat minus view -3.3 to +19.4 ps
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - ``views_1.rst``
+   * - clean-1
+     - both, ``make signoff``
+     - release 1.0 from a clean checkout of ``7c26e21``, 12 of 12 steps; SIGNOFF PASS at both levels
+     - 15.8 (top), 4.4 (partition)
+     - 0.0
+     - 9.9 (top, fast), 6.9 (partition, fast)
+     - 0
+     - 0
+     - 1,725
+     - ``clean_1.rst``
+   * - clean-2
+     - both, ``make signoff``
+     - ``a2e2852``, derated views; top SIGNOFF FAIL on hold (``uc_sync``) and one slew
+     - 18.5 (top)
+     - 0.0
+     - -11.8 (top, fast, shift)
+     - 0
+     - 0
+     - 1,753
+     - ``clean_1.rst``

@@ -20,53 +20,57 @@ generated files.
 
 ## Status
 
-Release 1.0. Both levels are signed off under the release bars on the
-databases of top-route-5 (`eco` variant) and beam-route-3:
+Release 1.0. Both levels are signed off under the release bars, and one
+`make signoff` from a clean checkout of commit `7c26e21` rebuilt them
+(clean-1, `runs/clean_1.rst`):
 
     SIGNOFF PASS psc_top: 30 passed; ...    (signoff run signoff/psc_top.toml --release)
     SIGNOFF PASS psc_beam: 27 passed; ...   (signoff run signoff/psc_beam.toml --release)
+    signoff: 12 passed, 0 failed            (make signoff, 3 h 26 min)
 
-Flat timing across both levels, the scan shift check, the four-state check,
-the layout figures and the hand-off read-back pass on the same databases
-(`runs/release_1_0.rst`). `signoff/pending` is empty.
+Flat timing across both levels, the scan shift checks, the four-state check,
+the layout figures and the hand-off read-back pass in the same run.
+`signoff/pending` is empty.
 
-The figures below come from the release run, made with the design and flow
-of commit `a3b07f0` (the top's flow and ECO scripts; beam-route-3 was built
-with the partition flow of commit `cdfdc6d`, which later commits change only
-in how its views are written, and its views were written again at
-`3ae045a`). The RTL has been
-frozen since commit `aa42890`. Figures of the top rest on the partition's
-timing views, and every figure that involves the SRAM rests on its
-typical-only view, so they are estimates.
+The figures below are those of clean-1. It rebuilt the databases of the
+first release run (`runs/release_1_0.rst`: top-route-5 `eco` and
+beam-route-3, built stage by stage with the design and flow of commit
+`a3b07f0`) exactly, and printed the same figures. The design, flow,
+constraint, script and sign-off files of the main branch are those of
+`7c26e21`; later commits change records and documents, and add and revert
+one change to the views (clean-2). The RTL has been frozen since commit
+`aa42890`. Figures of the top rest on the partition's timing views, and
+every figure that involves the SRAM rests on its typical-only view, so they
+are estimates.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | 4 core cycles per symbol and beam at most | 4.000 | release, sign-off bench |
-| Deskew read to east port | 14 cycles at most | 12 on every symbol of every run | release, sign-off bench |
-| First SOSF, lanes 400 symbols apart at +-100 ppm | 100,000 cycles at most | 1,693 on RTL and on the final netlist (`doc/acceptance.rst`) | release, bench and gate-level runs |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 27 checks | release (beam-route-3) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 30 checks | release (top-route-5 `eco`) |
-| Die | at most 50,000 um2, 1.19 to 1.21 | 242.028 x 201.69 um, 48,815 um2, 1.200 | release |
+| Throughput | 4 core cycles per symbol and beam at most | 4.000 | clean-1, sign-off bench |
+| Deskew read to east port | 14 cycles at most | 12 on every symbol of every run | clean-1, sign-off bench |
+| First SOSF, lanes 400 symbols apart at +-100 ppm | 100,000 cycles at most | 1,693 on RTL and on the final netlist (`doc/acceptance.rst`) | release and clean-1, bench and gate-level runs |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 27 checks | clean-1 (as beam-route-3) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 30 checks | clean-1 (as top-route-5 `eco`) |
+| Die | at most 50,000 um2, 1.19 to 1.21 | 242.028 x 201.69 um, 48,815 um2, 1.200 | clean-1 |
 | Partition setup / hold, func | 0 ps or better | slow +4.4 / +14.8 ps, typical +138.4 / +12.2 ps, fast +208.0 / +7.8 ps | beam-route-3 |
 | Partition setup / hold, shift | 0 ps or better | slow +275.2 / +13.2 ps, typical +345.8 / +10.9 ps, fast +383.8 / +6.9 ps | beam-route-3 |
 | Top setup / hold, func | 0 ps or better | slow +15.8 / +32.1 ps, typical +105.1 / +19.8 ps, fast +151.4 / +9.9 ps (estimate) | top-route-5 `eco` |
 | Top setup / hold, shift | 0 ps or better | slow +685.4 / +20.8 ps, typical +773.5 / +16.8 ps, fast +817.6 / +9.9 ps (estimate) | top-route-5 `eco` |
-| Flat setup / hold, func | 0 ps or better | slow +18.0 / +14.8 ps, fast +153.5 / +7.8 ps | flat-9 |
-| Flat setup / hold, shift | 0 ps or better | slow +421.4 / +14.8 ps, fast +651.1 / +6.0 ps | flat-9 |
-| `core_clk` insertion / skew, flat, slow | 595 / 100 ps at most | 552.7 ps / 60.9 ps over the 18,797 flip-flops; the SRAM clock pins 43.8 to 109.7 ps earlier, on purpose (170.6 ps over every sink) | flat-9 |
-| Lane clock insertion / skew, flat, slow | 595 / 80 ps at most | 267.2 to 267.7 ps / 11.4 ps | flat-9 |
-| Gray buses, flat, slow | 500 ps, 150 ps spread | all 16 pass: 179.0 ps worst, 32.5 ps widest spread (`runs/gray_buses_slow.rpt`) | flat-9 |
+| Flat setup / hold, func | 0 ps or better | slow +18.0 / +14.8 ps, fast +153.5 / +7.8 ps | flat-9, clean-1 |
+| Flat setup / hold, shift | 0 ps or better | slow +421.4 / +14.8 ps, fast +651.1 / +6.0 ps | flat-9, clean-1 |
+| `core_clk` insertion / skew, flat, slow | 595 / 100 ps at most | 552.7 ps / 60.9 ps over the 18,797 flip-flops; the SRAM clock pins 43.8 to 109.7 ps earlier, on purpose (170.6 ps over every sink) | flat-9, clean-1 |
+| Lane clock insertion / skew, flat, slow | 595 / 80 ps at most | 267.2 to 267.7 ps / 11.4 ps | flat-9, clean-1 |
+| Gray buses, flat, slow | 500 ps, 150 ps spread | all 16 pass: 179.0 ps worst, 32.5 ps widest spread (`runs/gray_buses_slow.rpt`) | flat-9, clean-1 |
 | Static drop | 1% partition, 2% top | 0.43% partition, 1.56% top (10.9 mV; feed points under an assumed chip M8 grid, estimate) | beam-route-3, top-route-5 `eco` |
-| DRC markers beyond a stock block's | none | partition 0, top 0 | release |
+| DRC markers beyond a stock block's | none | partition 0, top 0 | clean-1 |
 | Partition utilization | 58% at the start | 58.0% synthesized, 73.8% routed | beam-route-3 |
 | Top utilization of its own area | 52% at the start | 52.0% synthesized, 58.4% routed (own cells and SRAMs over the core less the partitions) | top-route-5 `eco` |
 | Channels between partitions | 12 um at most | 1.20 um, free of top cells | top-route-5 `eco` |
 | SLVT share | 32% of cells at most | partition 11.3%, top 7.4% | beam-route-3, top-route-5 `eco` |
 | Scan chains | 300 flops at most, one clock domain each | partition: 16 chains of 194 to 199; top: 8 own chains of 84 to 242; all 136 shift-simulated on the routed netlists | beam-route-3, top-route-5 `eco` |
-| Line and branch coverage | 90% | partition 100% and 100%, top 99.5% and 99.3% | release |
-| Mutants | 26 of 30 and 14 of 20 caught | partition 29 of 30 and 20 of 20, top 29 of 30 by its own bench (30 with the extra bench) and 20 of 20 | release |
+| Line and branch coverage | 90% | partition 100% and 100%, top 99.5% and 99.3% | release, clean-1 |
+| Mutants | 26 of 30 and 14 of 20 caught | partition 29 of 30 and 20 of 20, top 29 of 30 by its own bench (30 with the extra bench) and 20 of 20 | release, clean-1 |
 | Partition size | 24,000 cells planned | 16,000 synthesized, 19,930 placed | beam-route-3 |
 | Top size | 14,000 cells planned | 8,063 synthesized, 12,513 placed (886 hold buffers, against 3,933 in top-route-2) | top-route-5 `eco` |
 | Power, func workload | none set | partition 9.44 mW, top 139.3 mW, of which 132.4 mW SRAMs (estimate) | beam-route-3, top-route-5 `eco` |
@@ -87,6 +91,9 @@ Closed:
 - The outline from both starting utilizations, with the die goals met.
 - Both levels routed and signed off under the release bars; flat timing in
   both modes at both corners, the clock targets and the Gray buses met.
+- One `make signoff` from a clean checkout rebuilds both levels, signs them
+  off and runs every own check (clean-1: 12 of 12 steps, the release
+  figures repeated exactly).
 - Hand-off views of both levels (`make handoff`) written from the
   signed-off databases and read back (`scripts/handoff_check.sh`), and the
   integration notes (`doc/integration.rst`).
@@ -97,25 +104,27 @@ Closed:
   hand-off read-back.
 
 Open, or met only with a qualification:
-- **One command from a clean checkout.** `make signoff` was not run as one
-  command. The release databases were built stage by stage in `build/`:
-  the top's four ECO rounds one at a time, the third twice, and the
-  partition at earlier commits whose partition flow is unchanged. The
-  release run itself is `signoff run --release` on those databases at
-  commit `a3b07f0` (`runs/release_1_0.rst`).
 - **SRAM clock and the skew target.** The `core_clk` skew target is judged
   over the flip-flops, as the plan balances top and partition registers.
   The SRAMs are clocked early on purpose for their input hold, up to
   109.7 ps before the earliest flip-flop; over every sink the spread is
   170.6 ps. If the target is meant to include macro clock pins, it is
   missed.
-- **Timing views.** The partition's views carry no OCV derate, so the
-  top's own sign-off reads setup into the partitions up to 17.8 ps better
-  than flat timing (flat-7). The last two ECO rounds repaired with a 20 ps
-  margin at the partitions' clock pins; the views themselves were not
-  changed. Flat minus view runs from -17.8 to +33.6 ps (median -4.1 ps)
-  on the forty worst partition inputs of the release databases
-  (`runs/flat_7.rst`), more than "a few ps".
+- **Timing views against flat timing.** Not within "a few ps". The
+  release views carry no OCV derate in their setup and hold values (the
+  view writer sets the derates aside), and count the partition's clock tree
+  from a sharp edge where the top delivers 73.5 ps (slow). Flat minus view
+  runs from -17.8 to +33.6 ps (median -4.1 ps) on the forty worst partition
+  inputs (`runs/flat_7.rst`); the last two ECO rounds repair with a 20 ps
+  margin at the partitions' clock pins instead. Views with the derates,
+  check tables over the input edge and the top's clock edges (commit
+  `a2e2852`) read -3.3 to +19.4 ps on the same pins (`runs/views_1.rst`);
+  on the worst of them the rest is the view's lumped input capacitance,
+  which loads the top's drivers more than flat timing does. A clean run on those views (clean-2)
+  failed the top's sign-off on hold at `uc_sync` (-11.8 ps, fast, shift)
+  and one slew, so that commit was reverted (`runs/clean_1.rst`). Three
+  attempts: the transition limit at the partition inputs (flat-3 on), the
+  ECO view margin (top-route-5), the derated views (clean-2).
 - **ECO router retry.** `DRT-1231` on a partition pin in the first round
   made the retry take out the wires of all 418 nets of `u_beam5`; the
   rerouted vector broadcast then broke slew, which the second round
@@ -153,9 +162,8 @@ netlist and the SDC of both modes, for each level, in `build/handoff/`,
 then the read-back check). `make signoff` rebuilds both levels from a clean
 checkout to GDS, the top through its four ECO rounds, runs `signoff
 --release` on each, then the own checks (scan shift, flat timing, layout
-figures, four-state simulation) and the hand-off views. By the times of
-beam-route-3, top-route-3 and their sign-off runs it takes about three
-hours, and it is not part of CI. Builds go to `build/`.
+figures, four-state simulation) and the hand-off views. It took 3 h 26 min
+in clean-1, and it is not part of CI. Builds go to `build/`.
 
 ## Layout of the repository
 
