@@ -88,7 +88,7 @@ Every interface's reference was printed and lies within 1 ps of its
 registers' mean (``core`` 257 registers at 532.8 ps in slow func, ``apb``
 79 at 587.8 ps, each lane 60 at 269.6 to 270.0 ps). All sixteen Gray buses
 pass, at 179.0 ps worst against 500 and 32.5 ps widest spread against 150
-(``runs/gray_buses_slow.rpt``, from flat-9).
+(``runs/gray_buses_slow.rpt``, from flat-9 and again from clean-1, the same figures).
 
 View against flat on the partition inputs
 -----------------------------------------

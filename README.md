@@ -30,7 +30,10 @@ Release 1.0. Both levels are signed off under the release bars, and one
 
 Flat timing across both levels, the scan shift checks, the four-state check,
 the layout figures and the hand-off read-back pass in the same run.
-`signoff/pending` is empty.
+`signoff/pending` holds one row of the project's own, which no sign-off
+check reads: the partition's views against flat timing (below). With that
+row in place, `signoff run signoff/psc_beam.toml --release` on clean-1's
+databases gave the same SIGNOFF PASS (27 checks).
 
 The figures below are those of clean-1. It rebuilt the databases of the
 first release run (`runs/release_1_0.rst`: top-route-5 `eco` and
