@@ -116,6 +116,12 @@ as steps, but the ECO rounds did not close hold, and sign-off failed:
   pin over from the second round on and did not repair it.
 - ``record``: the hold figure, -11.8 ps against the recorded +9.9 ps.
 
-Setup at the top was +18.5 ps (clean-1: +15.8 ps). The commit was reverted
+Setup at the top was +18.5 ps (clean-1: +15.8 ps). The later steps ran
+on, and flat timing (which reads netlists and SPEFs, not views) failed on
+the same path: hold -4.1 ps (``func``) and -14.7 ps (``shift``) at the fast
+corner, ``uc_sync`` into ``u_slot_timer.strobe``; setup +15.6 ps slow
+``func``, ``core_clk`` 555.1 ps insertion and 42.1 ps skew over the
+flip-flops (clean-1: 60.9 ps). The miss is the top's own, not an artefact of
+the views. The commit was reverted
 (``e9f19fa``): the flow and design files of the main branch are again those
 of clean-1. The derated views stand as an attempt in ``runs/views_1.rst``.
