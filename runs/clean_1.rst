@@ -109,8 +109,14 @@ as steps, but the ECO rounds did not close hold, and sign-off failed:
   rounds left it there. Against the ``uc_sync`` port reference (the top's
   port registers), the capturing flip-flop's clock came 75.1 ps after the
   reference at the fast corner in clean-2's first round, and 44.5 ps in
-  clean-1's. The top's tree was built on the new views' clock arrivals; why
-  it moved this flip-flop was not traced.
+  clean-1's. In sign-off's netlists at the fast corner (``sta``, ``func``),
+  clean-2's tree has one more delay buffer at the root of the register
+  tree (``delaybuf_8_core_clk``, about 14 ps), as the top balances its
+  registers against the partitions' longer insertion in the new views; the
+  reference register moved from 285.1 to 301.7 ps. The flip-flop's own
+  leaf, ``clkbuf_leaf_43_core_clk_root_regs``, takes 78.7 ps there against
+  18.2 ps for its leaf in clean-1, so its clock arrives at 370.0 ps against
+  324.9 ps. Why the tree builder made that leaf so slow was not traced.
 - ``electrical``: a 117.7 ps edge (slow) on ``u_beam3/vec_data[86]``
   against the view's 100 ps input limit; the ECO rounds reported one slew
   pin over from the second round on and did not repair it.
