@@ -124,8 +124,9 @@ Open, or met only with a qualification:
   `a2e2852`) read -3.3 to +19.4 ps on the same pins (`runs/views_1.rst`);
   on the worst of them the rest is the view's lumped input capacitance,
   which loads the top's drivers more than flat timing does. A clean run on those views (clean-2)
-  failed the top's sign-off on hold at `uc_sync` (-11.8 ps, fast, shift)
-  and one slew, so that commit was reverted (`runs/clean_1.rst`). Three
+  failed the top's sign-off on hold at `uc_sync` (-11.8 ps, fast, shift;
+  its capture flip-flop landed on a 78.7 ps leaf of the rebuilt tree) and
+  one slew, so that commit was reverted (`runs/clean_1.rst`). Three
   attempts: the transition limit at the partition inputs (flat-3 on), the
   ECO view margin (top-route-5), the derated views (clean-2).
 - **ECO router retry.** `DRT-1231` on a partition pin in the first round
