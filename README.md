@@ -153,10 +153,9 @@ OpenROAD-flow-scripts (`/opt/orfs/flow`), Yosys, Verilator, Icarus Verilog,
 KLayout and Python 3. `signoff` is the project's sign-off, and only SIGNOFF
 PASS counts as signed off.
 
-CI runs in about 16 minutes on this machine (941 s in the last trial from a
-clean clone, of commit 163e373: 13 passed, 0 failed; the later commit
-changes only records, the README and `scripts/partition_inputs.tcl`, which
-CI does not run).
+CI runs in about 15 minutes on this machine (893 s in the last trial from a
+clean clone, of commit 9e15f3b: 13 passed, 0 failed; the later commits
+change only records and the README).
 
 Other targets: `make bench`, `make mutants`, `make place` (partition,
 views and top through placement), `make fourstate`, `make scan-shift`,
