@@ -172,5 +172,6 @@ SDC (a session of its own, not sign-off), worst setup / hold (ps):
 The shift hold miss is the die's ``scan_in[9]`` into ``u_beam0``, where the
 new view asks 21 ps more hold. Flat timing reads +34.1 ps on that path, but
 with its own port reference for the scan ports (a register of ``u_beam3``),
-so the two figures do not compare. A top built on the new views repairs
-it. That is what the clean run of the next commit does (``runs/clean_1.rst``).
+so the two figures do not compare. The top built on the new views by the
+clean run of the next commit (clean-2, ``runs/clean_1.rst``) has no miss
+there; its sign-off failed on hold at ``uc_sync`` instead.
