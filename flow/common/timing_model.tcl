@@ -38,41 +38,132 @@ proc read_lines {file} {
 }
 
 # write_timing_model gives each input one scalar setup and hold value, taken
-# with the SDC's input transition at the port. Written with a sharp edge, the
-# partition's view read setup about 90 ps better than flat timing where the
-# top drove slow edges into a pin (flat-3). So we write the view twice: at
-# the transition limit for setup and everything else, and with a sharp edge
-# for hold, which that makes the tighter. Each data input then carries the
-# limit as its max_transition, which the level above must meet.
-proc write_view_model {name corner file limit_ps} {
-  set sharp_file $file.sharp
-  set edge_file $file.edge
-  set data_inputs [timing_model_data_inputs]
-
-  set_input_transition 0 $data_inputs
-  write_timing_model -library_name ${name}_$corner -cell_name $name $sharp_file
-  set_input_transition $limit_ps $data_inputs
-  write_timing_model -library_name ${name}_$corner -cell_name $name $edge_file
-  set_input_transition 0 $data_inputs
-
-  set sharp [read_lines $sharp_file]
-  set edge [read_lines $edge_file]
-  if {[llength $sharp] != [llength $edge]} {
-    error "timing_model: the two views of $name differ in length ([llength $sharp] and [llength $edge] lines)"
+# with the SDC's input transition at the port, and it sets the SDC's OCV
+# derates aside while it times the block, so that its check values carry no
+# derate; the level above derates only the view's delay arcs. Written once
+# with a sharp edge and without derates, the partition's view read setup
+# about 90 ps better than flat timing where the top drove slow edges into a
+# pin (flat-3); written at the transition limit for setup and a sharp edge for
+# hold, still without derates, it read -17.8 to +33.6 ps off flat timing on
+# the forty worst partition inputs of the release databases.
+#
+# So each check value becomes a table over the input's own transition
+# (constrained_pin_transition), from one write_timing_model run at each of
+# VIEW_CHECK_EDGES (ps, the last at the limit), and each takes the derates
+# back: at every edge the session reads each data input's worst setup and hold
+# slack, rise and fall, with the SDC's derates and with none, and adds the
+# difference to the check values of that input at that edge. The slack of an
+# input's worst path against a register is a constant minus its check value,
+# so the difference is what the derates add to that value. It is read over
+# all clocks that capture the input and added to the arcs of each (in the
+# partition, scan_clk reaches the same flops through the same tree below its
+# root mux). Paths to outputs are set false for that, as the view's
+# input-to-output arcs are delay arcs, which the level above derates itself;
+# the session must end after the view is written. An input with a check arc
+# but no timed path in the SDC stops the view. Every other value (the clocked
+# outputs and the input-to-output arcs) comes from the run at the limit.
+# Each data input then carries the limit as its max_transition, which the
+# level above must meet.
+proc view_input_slacks {data_inputs} {
+  set slacks {}
+  foreach port $data_inputs {
+    set entry {}
+    foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+      lappend entry [get_property $port $property]
+    }
+    dict set slacks [get_full_name $port] $entry
   }
+  return $slacks
+}
+
+proc write_view_model {name corner file limit_ps} {
+  set data_inputs [timing_model_data_inputs]
   set data_names [lmap port $data_inputs {get_full_name $port}]
+  if {[info exists ::env(VIEW_CHECK_EDGES)]} {
+    set edges $::env(VIEW_CHECK_EDGES)
+  } else {
+    set edges [list 5 [expr {$limit_ps / 4.0}] [expr {$limit_ps / 2.0}] [expr {$limit_ps * 0.75}] $limit_ps]
+  }
+  if {[lindex $edges end] != $limit_ps} {
+    error "timing_model: the last check edge ([lindex $edges end] ps) is not the limit ($limit_ps ps)"
+  }
+
+  # One model at each edge, and the slacks with the SDC's derates
+  set_false_path -to [all_outputs]
+  set runs {}
+  set derated {}
+  set index 0
+  foreach edge $edges {
+    set_input_transition $edge $data_inputs
+    set run_file $file.edge$index
+    write_timing_model -library_name ${name}_$corner -cell_name $name $run_file
+    lappend runs [read_lines $run_file]
+    file delete $run_file
+    lappend derated [view_input_slacks $data_inputs]
+    incr index
+  }
+  # and with none
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  set underated {}
+  foreach edge $edges {
+    set_input_transition $edge $data_inputs
+    lappend underated [view_input_slacks $data_inputs]
+  }
+  set_input_transition 0 $data_inputs
+
+  # What the derates add to each check value: slack without less slack with
+  set added {}
+  set untimed {}
+  set largest 0.0
+  foreach pin_name $data_names {
+    set per_edge {}
+    for {set i 0} {$i < [llength $edges]} {incr i} {
+      set with [dict get [lindex $derated $i] $pin_name]
+      set without [dict get [lindex $underated $i] $pin_name]
+      set values {}
+      foreach a $with b $without {
+        if {$a eq "" || $b eq "" || $a eq "INF" || $b eq "INF" || abs($a) > 1e20 || abs($b) > 1e20} {
+          lappend values ""
+        } else {
+          lappend values [expr {$b - $a}]
+          set largest [expr {max($largest, $b - $a)}]
+        }
+      }
+      lappend per_edge $values
+    }
+    dict set added $pin_name $per_edge
+  }
+
+  set last [lindex $runs end]
+  foreach run $runs {
+    if {[llength $run] != [llength $last]} {
+      error "timing_model: the views of $name at the check edges differ in length"
+    }
+  }
+  set template_name ${name}_check_edges
+  set axis [join [lmap edge $edges {format %.3f $edge}] ", "]
   set out {}
   set pin ""
   set timing_type ""
-  set hold_values 0
+  set check_values 0
   set limits 0
   set limited {}
-  for {set i 0} {$i < [llength $edge]} {incr i} {
-    set line [lindex $edge $i]
-    set sharp_line [lindex $sharp $i]
+  set template_written 0
+  for {set i 0} {$i < [llength $last]} {incr i} {
+    set line [lindex $last $i]
     set is_value [regexp {^\s*values\(} $line]
-    if {!$is_value && $line ne $sharp_line} {
-      error "timing_model: the two views of $name differ at line [expr {$i + 1}]: '$line' and '$sharp_line'"
+    foreach run $runs {
+      if {!$is_value && [lindex $run $i] ne $line} {
+        error "timing_model: the views of $name at the check edges differ at line [expr {$i + 1}]: '$line' and '[lindex $run $i]'"
+      }
+    }
+    if {!$template_written && [regexp {^(\s*)lu_table_template\(} $line -> indent]} {
+      lappend out "${indent}lu_table_template($template_name) {"
+      lappend out "${indent}  variable_1 : constrained_pin_transition;"
+      lappend out "${indent}  index_1(\"$axis\");"
+      lappend out "${indent}}"
+      set template_written 1
     }
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
       set timing_type ""
@@ -80,9 +171,29 @@ proc write_view_model {name corner file limit_ps} {
       set pin ""
     }
     regexp {^\s*timing_type\s*:\s*(\w+)} $line -> timing_type
-    if {$is_value && [string match hold_* $timing_type]} {
-      set line $sharp_line
-      incr hold_values
+    # Static inputs, which the level above ties off, keep the run at the limit
+    set is_check [expr {([string match setup_* $timing_type] || [string match hold_* $timing_type])
+      && $pin in $data_names}]
+    if {$is_check && [regexp {^(\s*)(rise|fall)_constraint\(scalar\)\s*\{} $line -> indent rf]} {
+      set line "${indent}${rf}_constraint($template_name) \{"
+      set constraint_rf $rf
+    } elseif {$is_check && $is_value} {
+      set column [expr {([string match hold_* $timing_type] ? 2 : 0) + ($constraint_rf eq "fall" ? 1 : 0)}]
+      set row {}
+      for {set e 0} {$e < [llength $edges]} {incr e} {
+        if {![regexp {values\("\s*([-0-9.eE+]+)\s*"\)} [lindex [lindex $runs $e] $i] -> value]} {
+          error "timing_model: no scalar check value on $pin of $name at line [expr {$i + 1}]"
+        }
+        set more [lindex [dict get $added $pin] $e $column]
+        if {$more eq ""} {
+          lappend untimed $pin
+          set more 0.0
+        }
+        lappend row [format %.5f [expr {$value + $more}]]
+      }
+      regexp {^(\s*)} $line -> indent
+      set line "${indent}values(\"[join $row {, }]\");"
+      incr check_values
     }
     lappend out $line
     if {[regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent] && $pin in $data_names} {
@@ -90,6 +201,13 @@ proc write_view_model {name corner file limit_ps} {
       lappend limited $pin
       incr limits
     }
+  }
+  if {!$template_written} {
+    error "timing_model: no lu_table_template in the view of $name"
+  }
+  if {[llength $untimed]} {
+    set untimed [lsort -unique $untimed]
+    error "timing_model: [llength $untimed] inputs of $name have check arcs but no timed path in the SDC: [lrange $untimed 0 9]"
   }
   if {[llength [lsort -unique $limited]] != [llength $data_names] || $limits != [llength $data_names]} {
     set missing {}
@@ -109,6 +227,6 @@ proc write_view_model {name corner file limit_ps} {
   set stream [open $file w]
   puts -nonewline $stream [join $out "\n"]
   close $stream
-  file delete $sharp_file $edge_file
-  puts "timing_model: $file, setup at a $limit_ps ps input edge, $hold_values hold values from a sharp edge, $limits input limits"
+  puts [format "timing_model: %s, %d check tables over edges of %s ps with up to %.1f ps of derate, %d input limits" \
+    $file $check_values [join $edges /] $largest $limits]
 }

@@ -61,8 +61,9 @@ if {$step eq "sdc"} {
 
 # Timing view and abstract
 # As the partition's abstract (flow/psc_beam/abstract.tcl): the flow mode's
-# SDC without port drivers, the routed parasitics, setup at the input
-# transition limit and hold at a sharp edge.
+# SDC without port drivers, the routed parasitics, and check values as tables
+# over the input edge up to the transition limit, with the SDC's derates. The
+# clock ports keep a sharp edge: the chip's clock edges are not known here.
 if {$step eq "liberty"} {
   set view_corner $::env(VIEW_CORNER)
   set ::env(CORNERS) $view_corner

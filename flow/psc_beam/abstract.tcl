@@ -33,7 +33,17 @@ if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-# Setup at the view's input transition limit, hold at a sharp edge, and the
+# The clock pins at the edges that the top delivers (VIEW_CLOCK_EDGES_<corner>
+# in config.mk), so that the partition's own tree is counted as in flat timing
+set clock_edges $::env(VIEW_CLOCK_EDGES_$view_corner)
+foreach {port edge} $clock_edges {
+  set_input_transition $edge [get_ports $port]
+}
+if {[llength $clock_edges] != 2 * [llength [all_clocks]]} {
+  error "abstract: [llength [all_clocks]] clocks and [expr {[llength $clock_edges] / 2}] clock edges ($clock_edges)"
+}
+
+# Check values as tables over the input edge, with the SDC's derates, and the
 # limit on every data input (flow/common/timing_model.tcl)
 source $::env(PROJECT_FLOW_COMMON)/timing_model.tcl
 write_view_model psc_beam $view_corner $::env(ABSTRACT_DIR)/psc_beam_$view_corner.lib \

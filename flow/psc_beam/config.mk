@@ -58,3 +58,14 @@ export SKIP_REPORT_METRICS = 1
 # transition limit in the views (flow/common/timing_model.tcl); the top's tie
 # nets read up to 422 ps there (top-route-3).
 export VIEW_STATIC_INPUTS = beam_index*
+# The edges (ps) that the top's clock tree delivers at the partition's clock
+# pins at each corner, at which the views are written
+# (flow/psc_beam/abstract.tcl). Read on top-route-5's eco variant, the worst
+# of the eight partitions, max of rise and fall: core_clk 73.5, scan_clk 86.9
+# and lane_rclk 24.4 ps at the slow corner, 49.4, 58.0 and 16.0 at the
+# typical, 36.7, 42.9 and 11.7 at the fast. Written without them, the views
+# counted the partition's own clock tree from a sharp edge, about 17 ps short
+# at the slow corner against flat timing.
+export VIEW_CLOCK_EDGES_slow = core_clk 73.5 scan_clk 86.9 lane_rclk 24.4
+export VIEW_CLOCK_EDGES_typical = core_clk 49.4 scan_clk 58.0 lane_rclk 16.0
+export VIEW_CLOCK_EDGES_fast = core_clk 36.7 scan_clk 42.9 lane_rclk 11.7
