@@ -245,16 +245,11 @@ if {$corner eq "slow" && $mode eq "func"} {
 
 # Clock insertion and skew
 # Taken at the slow corner without the OCV derates, as the tree's targets are
-# nominal. Each clock's sinks are the clock pins of every register that it
-# reaches, flat through all partition copies. Insertion is the latest rising
-# arrival over all of them. Skew is judged over the flip-flops, top and
-# partitions alike: the plan balances the top's registers and the
-# partitions' registers within the target, and clocks each SRAM early on
-# purpose from a buffer of its own (flow/psc_top/sram_clock.tcl), for its
-# input hold, with the read path's setup timed against that early clock by
-# the setup check above. The SRAM clock pins' arrivals and their offset from
-# the flip-flops' earliest are written beside it, and the spread over every
-# sink is given as information.
+# nominal. Each clock's sinks are the clock pins of every register and macro
+# that it reaches, flat through all partition copies, the SRAM clock pins
+# included. Insertion is the latest rising arrival over all of them, and skew
+# the spread over all of them. The flip-flops' own spread and each macro clock
+# pin's offset from the earliest flip-flop are written beside it.
 proc clock_tree {clock insertion_limit skew_limit} {
   global out corner mode
   set sinks [all_registers -clock [get_clocks $clock] -clock_pins]
@@ -311,7 +306,7 @@ proc clock_tree {clock insertion_limit skew_limit} {
   puts $report "flip-flops $flop_count"
   puts $report [format "  latest   %8.1f ps  %s" $flop_latest $flop_latest_pin]
   puts $report [format "  earliest %8.1f ps  %s" $flop_earliest $flop_earliest_pin]
-  puts $report [format "  skew     %8.1f ps" $skew]
+  puts $report [format "  spread   %8.1f ps" $skew]
   puts $report "macro clock pins [llength $macro_lines]"
   foreach line [lsort -real -index 0 $macro_lines] {
     lassign $line arrival name cell
@@ -322,13 +317,16 @@ proc clock_tree {clock insertion_limit skew_limit} {
   close $report
   if {$insertion_limit eq "-"} {
     result INFO "${clock}_insertion_ps" [format %.1f $latest] -
-    result INFO "${clock}_skew_ps" [format %.1f $skew] -
+    result INFO "${clock}_skew_ps" [format %.1f $all_spread] -
   } else {
     result [expr {$latest <= $insertion_limit ? "PASS" : "FAIL"}] "${clock}_insertion_ps" [format %.1f $latest] "<= $insertion_limit"
-    result [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}] "${clock}_skew_ps" [format %.1f $skew] "<= $skew_limit"
+    result [expr {$all_spread <= $skew_limit ? "PASS" : "FAIL"}] "${clock}_skew_ps" [format %.1f $all_spread] "<= $skew_limit"
   }
+  result INFO "${clock}_flop_skew_ps" [format %.1f $skew] -
   if {[llength $macro_lines]} {
-    result INFO "${clock}_skew_with_macros_ps" [format %.1f $all_spread] -
+    set offsets [lmap line $macro_lines {expr {[lindex $line 0] - $flop_earliest}}]
+    result INFO "${clock}_macro_offsets_ps" [format %+.1f..%+.1f [tcl::mathfunc::min {*}$offsets] \
+      [tcl::mathfunc::max {*}$offsets]] -
   }
   result INFO "${clock}_sink_slew_ps" [format %.1f $steepest] -
 }
