@@ -537,17 +537,42 @@ shared as 1% in the partition and 2% in the top.
 
 The partitions' clock pins take the top's ``core_clk`` tree. SRAM clock pins
 are taken off before the tree is built, so that the tree builder does not put
-them on the partitions' macro tree. Each SRAM then gets a clock buffer of its
-own beside its pin (``flow/psc_top/sram_clock.tcl``), fed first from the
-register tree's leaf nearest the pin and then from one level higher up a
-round, until the worst hold slack over the SRAM's inputs, before any repair,
-is at least 20 ps at every corner. Clocked with its registers, the SRAM's
-50 ps input hold took about five hold buffers on each of its 74 input pins
-(3,375 hold buffers in the top after its tree, top-route-2). The SRAM's
-figures come from its typical-only view and are estimates. The earlier
-clock also gives the 218 ps read path more time. It costs the write side
-setup, which has hundreds of ps to spare, and a level that would leave less
-than 100 ps of setup at an SRAM input is not taken.
+them on the partitions' macro tree.
+
+The ``core_clk`` skew target of 100 ps counts every sink of the clock, flat
+through the partitions at the slow corner: the flip-flops of both levels and
+the eight SRAM clock pins. Each SRAM needs 50 ps of hold at its inputs, which
+took about five hold buffers on each of its 74 input pins when the SRAM was
+clocked with its registers (3,375 hold buffers in the top, top-route-2). So
+we schedule the clock inside the window:
+
+- the SRAM clock pins sit at the early end. Each SRAM has a clock buffer of
+  its own beside its pin, fed from the register tree's first net, and delay
+  buffers in front of it bring it up to the start of the window
+  (``flow/psc_top/sram_clock.tcl``, ``flow/psc_top/clock_schedule.tcl``);
+- the 480 registers that launch into the SRAM inputs (address, write data,
+  write enable and chip select) sit at the late end. Each leaf's share of
+  them moves behind a delay buffer of its own at the leaf;
+- the hold that this offset leaves short at the SRAM inputs is repaired in
+  the data path there.
+
+The schedule is built on slow-corner latencies with placement parasitics
+and spans 75 ps, 25 ps less than the window, because the routed tree came
+out 10 ps later than this estimate in clean-1. It is read at both corners,
+since an offset made of delay buffers shrinks at the fast corner while one
+made by a leaf change need not. Scan shares the tree below the root
+multiplexer, so the same offsets hold in shift. The SRAM figures come from
+its typical-only view and are estimates. The earlier SRAM clock gives the
+read path, which has several hundred ps of slack, no less time than before,
+and costs the write side setup, which has hundreds of ps to spare.
+
+The ``uc_sync`` capture register stands beside its port on the east edge.
+Its input budget counts from the core port reference, the register nearest
+the mean ``core_clk`` arrival in func and the mean ``scan_clk`` arrival in
+shift, so the register takes the nearest leaf of the east-edge output
+registers that brings its clock within 20 ps of both references at both
+corners. The CTS stage stops if none does, and each routed variant reads
+the offsets again (``flow/psc_top/eco_check.tcl``).
 
 Each partition input carries a 100 ps transition limit in the partition's
 timing view, at which the view's setup values are written, while its hold

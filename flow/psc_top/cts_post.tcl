@@ -50,12 +50,15 @@ dict for {name original} $::sram_clock_net {
     $name [$leaf_net getName] [expr {$nearest_distance / double($dbu)}] $original]
 }
 
-# Each SRAM on a buffer of its own, fed from higher up the tree
+# Each SRAM on a buffer of its own
 source [file join [file dirname [info script]] sram_clock.tcl]
 
 # Leaves of the register tree, and the partitions' clock pins against the
 # top's registers
 source [file join [file dirname [info script]] clock_balance.tcl]
+
+# SRAMs early, their launch registers late, uc_sync at the port reference
+source [file join [file dirname [info script]] clock_schedule.tcl]
 
 # pclk root delay
 # In shift and capture scan_clk reaches the pclk registers through the pclk
