@@ -16,7 +16,7 @@ ORFS = taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=5 \
   DONT_USE_CELLS="$(ASAP7_DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route final finish eco eco-round handoff check image
+.PHONY: synth floorplan place cts grt route final finish eco eco-round eco-check handoff check image
 
 # OpenROAD sessions of our own with the flow's variables
 FLOW_ENV = $(ORFS) vars >/dev/null && cd $(FLOW_HOME) && . $(OBJECTS)/vars.sh &&
@@ -34,9 +34,15 @@ synth floorplan place cts grt route final finish:
 # variant it reads, reroutes what changed, then runs the flow's own fill,
 # final report and GDS steps. The third round also splits the long nets into
 # the partitions, moves far clock sinks to a nearer leaf and repairs setup
-# into the partitions with a 20 ps margin for the view; the fourth keeps that
+# into the partitions with a margin for the view; the fourth keeps that
 # margin and moves buffers out of detours (eco.tcl, top-route-5). The eco
 # variant's results are the top's final ones.
+#
+# The view margin covers the derated views' optimism against flat timing
+# (3.3 ps at most in views-1, so 5 ps) and the 13 ps by which flat setup of
+# the register write bus into u_beam7 differed between two builds of one
+# commit on two machines.
+VIEW_MARGIN = 18
 ECO_RESULTS = $(WORK_HOME)/results/asap7/psc_top/eco
 VARIANTS = $(WORK_HOME)/results/asap7/psc_top
 VARIANT_LOGS = $(WORK_HOME)/logs/asap7/psc_top
@@ -46,10 +52,11 @@ ECO_VIEW_MARGIN ?= 0
 ECO_STRAIGHTEN ?= 0
 
 eco:
+	$(MAKE) eco-check ECO_CHECK_VARIANT=base ECO_CHECK_STRICT=0
 	$(MAKE) eco-round ECO_FROM=base ECO_TO=eco1
 	$(MAKE) eco-round ECO_FROM=eco1 ECO_TO=eco2
-	$(MAKE) eco-round ECO_FROM=eco2 ECO_TO=eco3 ECO_SPLIT_NETS=1 ECO_CLOCK_SINKS=1 ECO_VIEW_MARGIN=20
-	$(MAKE) eco-round ECO_FROM=eco3 ECO_TO=eco ECO_VIEW_MARGIN=20 ECO_STRAIGHTEN=1
+	$(MAKE) eco-round ECO_FROM=eco2 ECO_TO=eco3 ECO_SPLIT_NETS=1 ECO_CLOCK_SINKS=1 ECO_VIEW_MARGIN=$(VIEW_MARGIN)
+	$(MAKE) eco-round ECO_FROM=eco3 ECO_TO=eco ECO_VIEW_MARGIN=$(VIEW_MARGIN) ECO_STRAIGHTEN=1
 
 eco-round:
 	mkdir -p $(VARIANTS)/$(ECO_TO) $(VARIANT_LOGS)/$(ECO_TO)
@@ -59,6 +66,14 @@ eco-round:
 	test -s $(VARIANTS)/$(ECO_TO)/5_route.odb
 	$(ORFS) FLOW_VARIANT=$(ECO_TO) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(MAKE) eco-check ECO_CHECK_VARIANT=$(ECO_TO) ECO_CHECK_STRICT=1
+
+# Slew and capacitance pins and the uc_sync clock of a routed variant; an ECO
+# round fails on a pin over its slew limit.
+eco-check:
+	$(FLOW_ENV) RESULTS_DIR=$(VARIANTS)/$(ECO_CHECK_VARIANT) ECO_CHECK_STRICT=$(ECO_CHECK_STRICT) \
+	  ECO_CHECK_REPORT=$(VARIANT_LOGS)/$(ECO_CHECK_VARIANT)/eco_check.rpt \
+	  $(SESSION) -log $(VARIANT_LOGS)/$(ECO_CHECK_VARIANT)/eco_check.log $(CURDIR)/eco_check.tcl
 
 # Hand-off views from the signed-off database (the eco variant), in
 # HANDOFF_DIR/psc_top. The flow's variables are written beside the views, so

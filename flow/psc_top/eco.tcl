@@ -168,7 +168,16 @@ note "$split_index clock nets split"
 # buffer of the same tree that stands nearest it. The leaves of a tree are
 # balanced against each other (clock_balance.tcl), so the move shortens the
 # wire and changes the pin's arrival by no more than the leaves' spread.
+# The schedule's groups keep their own buffers (clock_schedule.tcl): a pin
+# moves only between leaves of the register tree, never off or onto the
+# SRAM launch registers' or the SRAMs' buffers, and the uc_sync capture
+# register stays on the leaf chosen for it.
 set clock_sink_moves 0
+set sync_cells [get_fanout -from [get_ports uc_sync] -flat -endpoints_only -only_cells]
+if {[llength $sync_cells] != 1} {
+  error "eco: [llength $sync_cells] registers sample uc_sync, one expected"
+}
+set sync_register [sta::sta_to_db_inst [lindex $sync_cells 0]]
 if {[info exists ::env(ECO_CLOCK_SINKS)] && $::env(ECO_CLOCK_SINKS)} {
   set far_limit [expr {30 * [$block getDbUnitsPerMicron]}]
   set leaf_buffers [dict create]
@@ -189,6 +198,7 @@ if {[info exists ::env(ECO_CLOCK_SINKS)] && $::env(ECO_CLOCK_SINKS)} {
     lassign [box_centre [[$driver getInst] getBBox]] driver_x driver_y
     foreach iterm [$net getITerms] {
       if {[[$iterm getMTerm] getName] ne "CLK" || [$iterm getIoType] ne "INPUT"} continue
+      if {[$iterm getInst] eq $sync_register} continue
       lassign [box_centre [$iterm getBBox]] x y
       set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
       if {$distance <= $far_limit} continue
@@ -253,6 +263,41 @@ foreach cell [get_cells -filter "ref_name == psc_beam"] {
     incr partition_buffers
   }
 }
+
+# Partition inputs over the view's transition limit
+# repair_design left u_beam3/vec_data[86] at 117.6 ps against the view's
+# 100 ps through three rounds of clean-2, so every partition input pin whose
+# edge comes within 10% of the limit gets a buffer of its own beside it.
+set view_stream [open [file join $::env(BEAM_VIEWS) psc_beam_slow.lib]]
+set view_text [read $view_stream]
+close $view_stream
+if {![regexp {direction : input;\s*max_transition : ([0-9.]+);} $view_text -> view_transition]} {
+  error "eco: no input max_transition in the partition's slow view"
+}
+set input_buffers 0
+foreach cell [get_cells -filter "ref_name == psc_beam"] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= 0.9 * $view_transition} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set db_net [$iterm getNet]
+    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} continue
+    set name [new_name eco_input_buffer_$input_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] $name]
+    set new_net [odb::dbNet_create $block ${name}_out]
+    [$buffer findITerm A] connect $db_net
+    [$buffer findITerm Y] connect $new_net
+    $iterm connect $new_net
+    set box [$iterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend split_touched $db_net $new_net
+    note [format "partition input %s: %.1f ps against the view's %.0f ps, buffered by %s" \
+      [get_full_name $pin] $slew $view_transition $name]
+    incr input_buffers
+  }
+}
+note "$input_buffers partition inputs buffered at the pin"
 
 # Long nets into several partitions: the register bus from the APB bridge
 # fans out to the copies over nets of 50 to 100 fF, with edges of up to
@@ -498,9 +543,9 @@ global_route -end_incremental
 
 # The router can stop with DRT-1231 on a pin that it finds no access point
 # for, on a net that the round did not touch (u_deskew_buffer5's vector
-# register in top-route-3). The router's messages are kept, the pin's cell is
-# read from them, the wires of every net on that cell are taken out, and the
-# router runs again, at most five times.
+# register in top-route-3). The router's messages are kept, the pin is read
+# from them, its net's wires are taken out, and the router runs again, at
+# most five times.
 proc route_eco {route_args} {
   set block [ord::get_db_block]
   for {set attempt 0} {$attempt < 6} {incr attempt} {
@@ -527,32 +572,39 @@ proc route_eco {route_args} {
     if {$inst eq "NULL"} {
       error "eco: DRT-1231 on $pin_name, whose cell is not found"
     }
-    # A second stop on the same pin clears the cell's neighbours within 3 um too
-    set cells [list $inst]
-    if {[info exists last_pin] && $last_pin eq $pin_name} {
-      set box [$inst getBBox]
-      set reach [expr {3 * [$block getDbUnitsPerMicron]}]
-      foreach other [$block getInsts] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] > [$box xMin] - $reach && [$other_box xMin] < [$box xMax] + $reach
-            && [$other_box yMax] > [$box yMin] - $reach && [$other_box yMin] < [$box yMax] + $reach
-            && ![[$other getMaster] isBlock]} {
-          lappend cells $other
-        }
+    # Only the failing pin's net is taken out. A second stop on the same pin
+    # ends the round, with the pin's neighbourhood in the report.
+    set term_name [string range $pin_name [expr {[string last / $pin_name] + 1}] end]
+    set iterm [$inst findITerm $term_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: DRT-1231 on $pin_name, whose net is not found"
+    }
+    set net [$iterm getNet]
+    set box [$inst getBBox]
+    set reach [expr {3 * [$block getDbUnitsPerMicron]}]
+    set new_cells {}
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] > [$box xMin] - $reach && [$other_box xMin] < [$box xMax] + $reach
+          && [$other_box yMax] > [$box yMin] - $reach && [$other_box yMin] < [$box yMax] + $reach
+          && (![dict exists $::existing [$other getName]]
+              || [dict get $::existing [$other getName]] ne [[$other getMaster] getName])} {
+        lappend new_cells [$other getName]
       }
+    }
+    note [format "DRT-1231 on %s (%s at %.2f %.2f um), net %s %s by this round; new or resized cells within 3 um: %s" \
+      $pin_name [[$inst getMaster] getName] [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] \
+      [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}] [$net getName] \
+      [expr {[dict exists $::changed_nets [$net getName]] ? "touched" : "not touched"}] \
+      [expr {[llength $new_cells] ? [join $new_cells ", "] : "none"}]]
+    if {[info exists last_pin] && $last_pin eq $pin_name} {
+      error "eco: DRT-1231 on $pin_name again after its net was routed anew"
     }
     set last_pin $pin_name
-    set cleared 0
-    foreach cell $cells {
-      foreach iterm [$cell getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr cleared
-        }
-      }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
-    note "DRT-1231 on $pin_name: $cleared nets of [llength $cells] cells taken out, routing again"
+    note "DRT-1231 on $pin_name: net [$net getName] taken out, routing again"
   }
 }
 
