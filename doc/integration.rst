@@ -287,13 +287,19 @@ way, so it has the same properties:
   ``pg_pin`` groups.
 * The SRAM (``fakeram_256x64``) has a typical view only, which is read at
   every corner with a 10% derate in place of 5%.
-* The views are written without OCV derates, so the arcs hold the block's
-  internal clock and data delays at their nominal values, and a chip that
-  applies its 5% derate to its own paths leaves them without it. At the
-  partition's inputs the top's own run, through the partition's view, read
-  setup up to 17.8 ps better than flat timing (flat-7), which the top's last
-  two ECO rounds covered with a 20 ps margin at the partitions' clock pins
-  (``flow/psc_top/eco.tcl``).
+* Each check value is a table over the input edge, from 5 to 100 ps, and
+  carries what the block's OCV derates add to it, read as the difference of
+  each input's worst slack with and without them (``write_timing_model``
+  alone sets the derates aside). The partition's clock pins are read at the
+  edges that the top's tree delivers there (``VIEW_CLOCK_EDGES_*`` in
+  ``flow/psc_beam/config.mk``), so the partition's own tree is counted as in
+  flat timing; the top's own view keeps a sharp clock edge, since the chip's
+  edges are not known. On flat-9's netlists these views read 3.3 ps better
+  to 19.4 ps worse than flat timing at the forty worst partition inputs
+  (views-1), where views without the derates read 17.8 ps better to 33.6 ps
+  worse. The top's last two ECO rounds repair with an 18 ps margin at the
+  partitions' clock pins (``flow/psc_top/Makefile``), which covers that
+  optimism and the spread of the register write bus between builds.
 
 Every timing and power figure of the top rests on the partition's abstract
 and on the SRAM's typical view, so these are estimates. So is the static drop,

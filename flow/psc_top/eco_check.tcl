@@ -27,17 +27,19 @@ if {[llength $sync_cells] != 1} {
   error "eco_check: [llength $sync_cells] registers sample uc_sync, one expected"
 }
 set sync_pin [get_pins -of_objects [lindex $sync_cells 0] -filter "name == CLK"]
-set reference [lindex [at_mean_arrival core_clk] end]
-foreach corner {slow fast} {
-  set times {}
-  foreach pin [list $sync_pin $reference] {
-    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    lappend times [sta::time_sta_ui [dict get $found core_clk $corner]]
+foreach clock {core_clk scan_clk} {
+  set reference [lindex [at_mean_arrival $clock] end]
+  foreach corner {slow fast} {
+    set times {}
+    foreach pin [list $sync_pin $reference] {
+      set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      lappend times [sta::time_sta_ui [dict get $found $clock $corner]]
+    }
+    lassign $times sync_time reference_time
+    puts $report [format "uc_sync capture %s: %s %.1f ps, reference %s %.1f ps, offset %+.1f ps (%s)" \
+      [get_full_name $sync_pin] $clock $sync_time [get_full_name $reference] $reference_time \
+      [expr {$sync_time - $reference_time}] $corner]
   }
-  lassign $times sync_time reference_time
-  puts $report [format "uc_sync capture %s: core_clk %.1f ps, reference %s %.1f ps, offset %+.1f ps (%s)" \
-    [get_full_name $sync_pin] $sync_time [get_full_name $reference] $reference_time \
-    [expr {$sync_time - $reference_time}] $corner]
 }
 close $report
 puts [exec cat $::env(ECO_CHECK_REPORT)]
