@@ -16,14 +16,15 @@ set ::cs_block [ord::get_db_block]
 set ::cs_window 100.0
 set ::cs_sram_master BUFx4_ASAP7_75t_L
 
-# Room between the estimate and the routed tree: clean-1's latest sink moved
-# 10 ps later from this stage to flat timing of the signed-off netlists, so
-# the schedule spans 25 ps less than the window.
-set ::cs_guard 25.0
+# Room between the estimate and the routed tree: with 25 ps, top-route-6's
+# routed base spread over 99.6 ps in flat timing where this stage had 77.6,
+# so the schedule spans 35 ps less than the window.
+set ::cs_guard 35.0
 
-# The late group stops this far under the latest sink, since the last buffer
-# of a group can pass its target by half its own delay.
-set ::cs_late_below 7.0
+# The late group stops this far under the latest sink. Its delay buffers
+# came out 24 ps slower routed than estimated in top-route-6, where the
+# group ended 7 ps under the latest sink and set the insertion at 583.1 ps.
+set ::cs_late_below 15.0
 
 proc cs_latency {pin clock corner} {
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
