@@ -216,7 +216,8 @@ in ``runs/``.
        view.
      - minor
      - Counts corrected, and the SRAM's figures are marked as estimates.
-     - ``flow/psc_top/sram_clock.tcl`` report at every corner (top-route-3).
+     - ``flow/psc_top/sram_clock.tcl`` report at every corner (top-route-3),
+       ``flow/psc_top/clock_schedule.tcl`` from top-route-6.
    * - DR25
      - The plan did not say from which registers the top's port budgets
        count.
@@ -224,6 +225,55 @@ in ``runs/``.
      - Each interface counts from the registers behind its ports ('Port
        references' in the plan), and flat timing prints each reference.
      - Sign-off port budget check; flat timing (flat-5, flat-6, flat-9).
+   * - DR26
+     - The derated views lengthen the partitions' insertion, and the
+       rebuilt tree put the ``uc_sync`` capture register 68.3 ps after the
+       core port reference on a leaf of 78.7 ps at the fast corner. Hold
+       missed by 11.8 ps in shift at the fast corner (clean-2). The plan
+       assumed that every offset shrinks at the fast corner.
+     - serious
+     - The register takes the nearest east-edge output register leaf that
+       brings it within 20 ps of both modes' references at both corners,
+       read after the tree and on every routed variant; the schedule is read
+       at both corners.
+     - ``clock_schedule.tcl`` at the tree and ``eco_check.tcl`` on the base
+       variant (top-route-6); the top's sign-off and flat timing, hold at
+       the fast corner in both modes (flat-10).
+   * - DR27
+     - Nothing repaired the nets into the partitions against the views'
+       100 ps limit, and clean-2 failed ``electrical`` on
+       ``u_beam3/vec_data[86]`` (117.7 ps) from its second ECO round on.
+     - serious
+     - Every partition input within 10% of the limit is buffered beside
+       its pin, each round mends its own routed slew, and a round that
+       leaves a pin over stops.
+     - ``eco_check.tcl`` after every round and the top's sign-off
+       ``electrical`` (top-route-6).
+   * - DR28
+     - Clean-2 failed ``record`` on its changed hold figure.
+     - minor
+     - ``runs/signoff.csv`` is recorded again from the release 1.1
+       databases before the clean run.
+     - The top's and partition's ``record`` in the release 1.1 sign-off.
+   * - DR29
+     - The third ECO round moves far clock sinks to the nearest leaf. With
+       late launch leaves such a move can take an SRAM input's offset away,
+       and the window was judged only after the rounds.
+     - minor
+     - A sink moves only between leaves of the register tree, never onto
+       or off the launch registers' or the SRAMs' buffers, and the window
+       is read again on the final database.
+     - Flat timing's skew over every sink on the final netlists (flat-10).
+   * - DR30
+     - A view may be 5 ps optimistic, but nothing in the top's sign-off
+       covered that; flat-7 read +12.5 ps through the view and -3.2 ps
+       flat.
+     - minor
+     - The top's repair keeps a margin at the partitions' clock pins of at
+       least the views' optimism, 18 ps with the register write bus's
+       spread between builds.
+     - Flat timing of the release 1.1 build and the forty worst partition
+       inputs through the view and flat (flat-10).
 
 The readings of the revised floorplan found sound: the partition core of
 184.032 x 22.68 um, the 24.96 um pitch (130 steps of 0.192 um), the die of

@@ -14,6 +14,54 @@ We compared the digests of the two builds and then ran the top's
 global-route stage alone on this machine, ten times, from clean-1's own
 ``4_cts.odb``.
 
+Figures of the two builds
+-------------------------
+
+The second machine's ``make signoff`` ended with ``signoff: 12 passed, 0
+failed`` in 14,771 s, with SIGNOFF PASS at both levels under
+``--release``. Its figures, as handed over, against clean-1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - clean-1
+     - second machine
+   * - psc_beam setup / hold, sign-off
+     - +4.436 / +6.888 ps
+     - +4.436 / +6.888 ps
+   * - psc_top setup, func, slow / typical
+     - +15.8 / +105.1 ps
+     - +15.6 / +103.0 ps
+   * - psc_top hold, worst (shift, fast)
+     - +9.9 ps
+     - +9.2 ps
+   * - psc_top placed cells / hold buffers
+     - 12,513 / 886
+     - 12,506 / 885
+   * - hold buffers of the global-route repair (base)
+     - 101
+     - 102
+   * - first ECO round, before: setup / hold / slew pins
+     - -13.3 / -0.3 ps / 7
+     - -14.3 / +0.1 ps / 8
+   * - flat setup / hold, func, slow
+     - +18.0 / +14.8 ps
+     - +5.1 / +14.8 ps
+   * - flat setup / hold, shift, slow and fast
+     - +421.4 / +14.8 ps, +651.1 / +6.0 ps
+     - +425.9 / +14.8 ps, +651.6 / +7.8 ps
+   * - ``core_clk`` insertion / skew over the flip-flops / over every sink
+     - 552.7 / 60.9 / 170.6 ps
+     - 550.8 / 59.4 / 169.3 ps
+   * - lane clocks, Gray buses
+     - 267.7 / 11.4 ps, 179.0 / 32.5 ps
+     - the same
+
+The worst flat path of both builds is the register write bus from
+``u_apb_bridge.req_wdata[0]`` through ten top buffers into ``u_beam7`` and
+288 ps of decode to ``u_registers.sf_blocks[7]``, which moved by 13 ps.
+
 Digests of the two builds
 -------------------------
 
