@@ -119,9 +119,10 @@ Clocks
      - the chip's 1.1 GHz core clock
      - 909 ps
      - 552.7 ps
-     - 60.9 ps over the flip-flops of top and partitions; the SRAMs'
-       clock pins 43.8 to 109.7 ps before the earliest flip-flop, on
-       purpose (below)
+     - 170.6 ps over every sink, against 100: the flip-flops of top and
+       partitions spread over 60.9 ps, and the SRAMs' clock pins come 43.8
+       to 109.7 ps before the earliest flip-flop. Release 1.1's schedule
+       read 64.2 ps on its routed base (top-route-6), not yet signed off
    * - ``lane_rclk0`` to ``lane_rclk7``
      - the recovered clock of each lane's PHY
      - 3199.6 ps (312.5 MHz + 100 ppm)
@@ -138,13 +139,15 @@ Clocks
      - 685.1 ps
      - 101.8 ps over the flip-flops
 
-Insertion is the latest arrival at any flip-flop of the clock, counted from
-the clock pin, and skew is the spread of the flip-flops' arrivals, both flat
-through the partitions at the slow corner without OCV derates (flat-9). The
+Insertion is the latest arrival at any sink of the clock, counted from
+the clock pin, and skew is the spread of the arrivals over every sink, the
+SRAM clock pins included, both flat through the partitions at the slow
+corner without OCV derates (flat-9 and flat-10 for release 1.0). The
 specification limits ``core_clk`` and every lane clock to 595 ps of
-insertion, and their skew to 100 ps and 80 ps. Each SRAM is clocked early
-from a buffer of its own (``flow/psc_top/sram_clock.tcl``), for its input
-hold, and sign-off times its paths with that early clock. All four kinds of
+insertion, and their skew to 100 ps and 80 ps. In release 1.1 the SRAM
+clock pins sit at the early end of that window and the registers that
+launch into the SRAM inputs at its late end (``flow/psc_top/clock_schedule.tcl``).
+All four kinds of
 clock are asynchronous to each other, and every crossing between them is
 inside the block.
 

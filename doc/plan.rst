@@ -552,13 +552,15 @@ we schedule the clock inside the window:
   (``flow/psc_top/sram_clock.tcl``, ``flow/psc_top/clock_schedule.tcl``);
 - the 480 registers that launch into the SRAM inputs (address, write data,
   write enable and chip select) sit at the late end. Each leaf's share of
-  them moves behind a delay buffer of its own at the leaf;
+  them that lies more than half a delay buffer (about 12 ps) early moves
+  behind a delay buffer of its own at the leaf;
 - the hold that this offset leaves short at the SRAM inputs is repaired in
   the data path there.
 
 The schedule is built on slow-corner latencies with placement parasitics
-and spans 75 ps, 25 ps less than the window, because the routed tree came
-out 10 ps later than this estimate in clean-1. It is read at both corners,
+and spans at most 65 ps, 35 ps less than the window, because the routed
+base of top-route-6's first try spread over 22 ps more than this estimate
+(99.6 ps against 77.6). It is read at both corners,
 since an offset made of delay buffers shrinks at the fast corner while one
 made by a leaf change need not. Scan shares the tree below the root
 multiplexer, so the same offsets hold in shift. The SRAM figures come from

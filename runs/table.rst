@@ -371,3 +371,43 @@ estimates.
      - 0
      - 1,753
      - ``clean_1.rst``
+   * - repeat-1
+     - psc_top, global-route stage only
+     - clean-1's ``4_cts.odb`` sixteen times: two outcomes (101 or 102 hold buffers), none chosen by a setting
+     - -85.5 or -83.3 at the start of repair
+     - not read
+     - not read
+     - 0
+     - not routed
+     - not read
+     - ``repeat_1.rst``
+   * - flat-10
+     - flat, slow, ``func``
+     - skew over every sink: release 1.0 170.6 ps (FAIL), top-route-6 base 99.6 and 64.2 ps
+     - 1.4 (top-route-6 base)
+     - not read
+     - 14.8 (slow)
+     - not applicable
+     - not applicable
+     - not applicable
+     - ``flat_10.rst``
+   * - top-route-6, first try
+     - psc_top
+     - schedule at a 25 ps guard; routed base 99.6 ps over every sink, 583.1 ps insertion; first ECO round left 37 slew pins
+     - -27.8 (base)
+     - not read
+     - -10.6 (base)
+     - 0
+     - not read
+     - not read
+     - ``top_route_6.rst``
+   * - top-route-6, second try
+     - psc_top
+     - schedule at a 35 ps guard; routed base 64.2 ps over every sink, 559.8 ps insertion; first ECO round closed slew; second round crashed in detailed routing
+     - 1.4 (base)
+     - not read
+     - -14.8 (base)
+     - 0
+     - 2 (first ECO round)
+     - not read
+     - ``top_route_6.rst``

@@ -1,0 +1,237 @@
+top-route-6: the core_clk schedule and the derated views
+========================================================
+
+Release 1.1 rebuilds the top from its clock tree on, with the partition's
+derated views (commit ``b1008eb``) and the schedule of
+``flow/psc_top/clock_schedule.tcl``: every ``core_clk`` sink inside the
+100 ps window, the SRAM clock pins at its early end and the 480 registers
+that launch into the SRAM inputs at its late end. The partition's layout is
+clean-1's. The top's placement is clean-2's, which the derated views give
+(``3_place.odb`` came out byte for byte the same, ``af95afeb...``).
+
+Each try ran the top's flow from the tree to the routed base variant
+(``make -C flow/psc_top finish``) on cores 0 to 4, and then the ECO rounds
+(``make -C flow/psc_top eco``), in a clone of the commit named, with
+``build/`` on its own folder.
+
+First try
+---------
+
+The schedule at the tree, with placement parasitics (``4_1_cts.log``), at
+a 25 ps guard under the window and the late group's target 7 ps under the
+latest sink:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Slow (ps)
+     - Fast (ps)
+   * - top registers
+     - 508.1 to 542.3
+     - 305.7 to 336.9
+   * - SRAM launch registers
+     - 523.1 to 559.3
+     - 316.0 to 346.8
+   * - SRAM clock pins
+     - 481.8 to 494.6
+     - 275.5 to 293.4
+   * - partitions' registers (pin plus view)
+     - 500.3 to 542.1
+     - 285.1 to 321.6
+   * - every sink
+     - 77.6 spread
+     - 71.2 spread
+
+Three earlier runs of the stage were stopped. The first ended on a fault
+in the script. In the second the SRAM buffers were moved up the tree after
+the leaves had been balanced, and their long wires on the tree's first net
+moved every register 17 to 25 ps later, so the schedule's own check
+stopped the stage at a 98.1 ps spread. The SRAM buffers now hang on that
+net before the balance. In the third every launch group took a 25 ps
+buffer although most lagged its target by less than 12 ps, which put the
+latest sink at 565.4 ps, 23 ps after the other registers, and we stopped
+it. A group within half a buffer of its target now stays as it is.
+
+The routed base variant read, in flat timing at the slow corner
+(``scripts/flat_timing.tcl``, one session on the flow's own ``6_final.v``
+and SPEF):
+
+.. code-block:: text
+
+   PASS core_clk_insertion_ps             583.1  limit <= 595
+   PASS core_clk_skew_ps                   99.6  limit <= 100
+   INFO core_clk_flop_skew_ps              71.2  limit -
+   INFO core_clk_macro_offsets_ps    -28.4..-14.2  limit -
+
+The SRAMs moved 2 ps from the estimate, the launch registers 24 ps: the
+latest sink was ``u_deskew_buffer6.pair[25]``, behind its leaf's delay
+buffer. Both figures passed with no room for the ECO rounds, so the next
+try widens the guard to 35 ps and sets the late group's target 15 ps under
+the latest sink.
+
+The ``uc_sync`` capture register took ``clknet_leaf_49`` (the nearest
+output register leaf, ``clknet_leaf_43``, read +20.4 ps against the
+``scan_clk`` reference). Routed, ``eco_check.tcl`` read it 5.1 and 5.4 ps
+before the ``core_clk`` reference (slow, fast) and 9.2 and 7.9 ps before
+the ``scan_clk`` reference.
+
+The first ECO round repaired to +14.7 ps of setup and +4.5 ps of hold
+before placement, with one slew pin over, but once routed its own check
+found 37 pins over their slew limit and stopped the round:
+
+.. code-block:: text
+
+   u_beam2/reg_wdata[21]                 100.0  261.9 -161.9 (VIOLATED)
+   u_beam2/vec_data[169]                 100.0  245.8 -145.8 (VIOLATED)
+   u_beam0/vec_data[176]                 100.0  237.0 -137.0 (VIOLATED)
+
+On ``u_beam2/vec_data[169]`` the base variant's net was driven by a
+``BUFx5`` (``place6066``) over 412 um of wire. The round's
+``repair_design`` (141 slew violations within its 20% margin, 127 buffers
+in 140 nets) had put a ``BUFx2`` repeater (``wire9227``) in front of it, and
+the rerouted net was 783 um long. The new nets carry no extracted
+parasitics during the repair, so the weak repeaters looked sufficient. The
+round now extracts its own routes, buffers every partition input over its
+limit beside the pin and gives any other slow net's driver a larger
+buffer, routes again, and repeats that twice at most before its check.
+Static partition inputs (``beam_index``), which the view gives no limit,
+are no longer buffered.
+
+Second try
+----------
+
+Commit ``905dd56``, with the 35 ps guard and the late group's target 15 ps
+under the latest sink. Only the launch groups more than half a buffer early
+took a delay buffer (four of 62), and the SRAMs were brought up to the
+window's start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks, at the tree
+     - Slow (ps)
+     - Fast (ps)
+   * - top registers
+     - 508.1 to 542.3
+     - 305.7 to 336.9
+   * - SRAM launch registers
+     - 514.8 to 552.6
+     - 308.8 to 338.1
+   * - SRAM clock pins
+     - 491.6 to 507.3
+     - 287.2 to 298.1
+   * - partitions' registers
+     - 500.3 to 542.1
+     - 285.1 to 321.6
+   * - every sink
+     - 61.0 spread
+     - 53.0 spread
+
+The SRAM input hold before any repair was +1.8 to +16.2 ps at the worst
+corner. The routed base variant, in flat timing at the slow corner (one
+session on ``6_final.v`` and its SPEF, the partition's sign-off netlist and
+SPEFs of clean-2):
+
+.. code-block:: text
+
+   PASS setup_wns_ps                        1.4  limit >= 0
+   PASS hold_wns_ps                        14.8  limit >= 0
+   PASS core_clk_insertion_ps             559.8  limit <= 595
+   PASS core_clk_skew_ps                   64.2  limit <= 100
+   INFO core_clk_flop_skew_ps              48.3  limit -
+   INFO core_clk_macro_offsets_ps    -15.9..+1.9  limit -
+   PASS lane_rclk0_skew_ps                 11.4  limit <= 80
+
+At the fast corner func hold read +7.8 ps, and shift hold -9.7 ps on 29
+endpoints, which the ECO rounds are there to repair. ``eco_check.tcl`` on
+the base read the ``uc_sync`` capture register (``clknet_leaf_49``) 3.7
+and 3.9 ps before the ``core_clk`` reference and 8.1 and 6.9 ps before the
+``scan_clk`` reference (slow, fast).
+
+Hold buffers of the base variant by the first endpoint behind them
+(``scripts/hold_buffers.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - clean-1 base
+     - clean-2 base
+     - top-route-6 base
+   * - other registers
+     - 869
+     - 1,092
+     - 1,109
+   * - SRAM inputs
+     - 0
+     - 0
+     - 107
+   * - SRAM launch registers
+     - not a group
+     - not a group
+     - 58
+   * - partition inputs
+     - 3
+     - 1
+     - 0
+   * - total
+     - 872
+     - 1,093
+     - 1,274
+
+The derated views account for about 220 of the new ones (clean-2 has the
+release 1.0 tree on the same views): their early derate shortens the
+partitions' clock-to-output, so the top's registers behind partition
+outputs need more hold delay. The schedule adds the rest, at the SRAM
+inputs, whose clock now lies within the window, and at the four launch
+groups that moved late.
+
+The first ECO round buffered 27 partition inputs beside their pins and
+repaired to +10.3 ps of setup and +8.0 ps of hold on its estimate. Routed,
+28 pins were over their slew limit; one mending pass buffered all 28 beside
+their pins and left none over, and the round's check passed:
+
+.. code-block:: text
+
+   28 slew pins over after routing, pass 1
+   0 slew pins over after routing and 1 slew passes
+   0 slew and 0 capacitance pins over their limits
+
+The round's final report read -73.8 ps of setup, on ``u_beam6/reg_wdata[8]``
+behind the new ``BUFx4`` at its pin, which drives the view's 25.1 fF pin
+with a 65.5 ps edge (70.8 ps of delay, and 116.7 ps of setup time in the
+view at that edge). The second round's repair brought setup back to
++7.4 ps on its estimate. The mending pass's routing also ended with two
+spacing violations on M2 against ``u_deskew_buffer2.u_sram.u_ram``
+(``net9286``), which the round does not check.
+
+The second round then stopped: OpenROAD crashed (segmentation fault) in
+its detailed routing, three times out of three on the first round's
+database, twice before the first routing iteration and once in the
+router's initialization for the antenna repair's second routing. A plain incremental
+route of that database in a session of its own passed the same
+initialization. Two more runs of the second round, one without its
+partition output buffering and one without its partition input buffering
+(a switch in a scratch copy of ``eco.tcl``, not committed), routed through
+and then crashed after the router's own report:
+
+.. code-block:: text
+
+   Error: checkConnectivity break, net scan_in[7]
+   Segmentation fault
+
+``scan_in[7]`` runs from its port on the north edge to its port buffer
+``input846``, and the first round's database holds it routed as in the base
+variant. Neither kind of partition buffering is therefore the trigger. What
+breaks that net in the second round was not found, so the ECO rounds of
+release 1.1 are not closed.
+
+Not done
+~~~~~~~~
+
+- The third and fourth ECO rounds, sign-off of the top, flat timing of the
+  final netlists and the forty worst partition inputs through the view.
+- A partition input buffer stronger than ``BUFx4``, which the first round's
+  setup loss calls for.
+- Checking the router's violations in each round.

@@ -14,37 +14,60 @@ deskew read.
 ![Routed top psc_top: eight partitions, the band with two SRAM columns, M1 to M7](doc/images/psc_top_routed.png)
 
 The picture is the routed GDS of release 1.0's top (top-route-5, `eco`
-variant), drawn by `scripts/gds_image.py` (`make images`). The routed
+variant; release 1.1 has no routed final top yet), drawn by `scripts/gds_image.py` (`make images`). The routed
 partition (beam-route-3) and placed pictures are in `doc/images/`. All are
 generated files.
 
 ## Status
 
-Release 1.0. Both levels are signed off under the release bars, and one
-`make signoff` from a clean checkout of commit `7c26e21` rebuilt them
-(clean-1, `runs/clean_1.rst`):
+Release 1.0 (commit `7c26e21`) is the last signed-off release. Both levels
+passed sign-off under the release bars, and one `make signoff` from a clean
+checkout rebuilt them (clean-1, `runs/clean_1.rst`):
 
     SIGNOFF PASS psc_top: 30 passed; ...    (signoff run signoff/psc_top.toml --release)
     SIGNOFF PASS psc_beam: 27 passed; ...   (signoff run signoff/psc_beam.toml --release)
     signoff: 12 passed, 0 failed            (make signoff, 3 h 26 min)
 
-Flat timing across both levels, the scan shift checks, the four-state check,
-the layout figures and the hand-off read-back pass in the same run.
-`signoff/pending` holds one row of the project's own, which no sign-off
-check reads: the partition's views against flat timing (below). With that
-row in place, `signoff run signoff/psc_beam.toml --release` on clean-1's
-databases gave the same SIGNOFF PASS (27 checks).
+Release 1.1 is in progress on the main branch and is not signed off. It
+counts every `core_clk` sink in the 100 ps skew window, the SRAM clock pins
+included, and closes the top on partition views that carry the OCV derates.
+Flat timing now judges the skew over every sink, and release 1.0's
+netlists fail it (170.6 ps, flat-10). The top's new clock schedule met the
+window on its routed base variant (64.2 ps over every sink, 559.8 ps
+insertion, top-route-6), but the ECO rounds are not closed: the second
+round crashed in OpenROAD's detailed router three times out of three
+(`runs/top_route_6.rst`). `make signoff` of the main branch is therefore
+expected to stop in the top's second ECO round. The RTL has been frozen
+since commit `aa42890`.
 
-The figures below are those of clean-1. It rebuilt the databases of the
-first release run (`runs/release_1_0.rst`: top-route-5 `eco` and
-beam-route-3, built stage by stage with the design and flow of commit
-`a3b07f0`) exactly, and printed the same figures. The design, flow,
-constraint, script and sign-off files of the main branch are those of
-`7c26e21`; later commits change records and documents, and add and revert
-one change to the views (clean-2). The RTL has been frozen since commit
-`aa42890`. Figures of the top rest on the partition's timing views, and
-every figure that involves the SRAM rests on its typical-only view, so they
-are estimates.
+### Rebuilds
+
+On one machine a rebuild of one commit has so far repeated exactly:
+clean-1 rebuilt release 1.0's databases byte for byte. The top's
+global-route stage can, however, give one of two databases from the same
+input, on this machine too (repeat-1, `runs/repeat_1.rst`), and a second
+machine of the same kind rebuilt `02b9cfd` with the other one. From there
+its top differed within these figures, and its partition repeated exactly:
+
+| Figure | clean-1 | second machine |
+| --- | --- | --- |
+| Top setup, func, slow / typical | +15.8 / +105.1 ps | +15.6 / +103.0 ps |
+| Top hold, worst (shift, fast) | +9.9 ps | +9.2 ps |
+| Top placed cells / hold buffers | 12,513 / 886 | 12,506 / 885 |
+| Flat setup / hold, func, slow | +18.0 / +14.8 ps | +5.1 / +14.8 ps |
+| Flat setup / hold, shift, slow and fast | +421.4 / +14.8, +651.1 / +6.0 ps | +425.9 / +14.8, +651.6 / +7.8 ps |
+| `core_clk` insertion / skew (flip-flops, every sink) | 552.7 / 60.9 / 170.6 ps | 550.8 / 59.4 / 169.3 ps |
+
+Neither glibc's FMA and AVX2 code paths, address randomization nor a single
+timing thread decides which of the two databases the stage gives. The
+register write bus into the far partitions, whose flat setup moved by 13 ps
+between the two builds, gets an 18 ps repair margin in release 1.1's last
+two ECO rounds; its effect on flat timing is not measured yet.
+
+The figures below are those of release 1.0 (clean-1), unless a row names
+a release 1.1 run. Figures of the top rest on the partition's timing views,
+and every figure that involves the SRAM rests on its typical-only view, so
+they are estimates.
 
 ## Targets and results
 
@@ -62,11 +85,11 @@ are estimates.
 | Top setup / hold, shift | 0 ps or better | slow +685.4 / +20.8 ps, typical +773.5 / +16.8 ps, fast +817.6 / +9.9 ps (estimate) | top-route-5 `eco` |
 | Flat setup / hold, func | 0 ps or better | slow +18.0 / +14.8 ps, fast +153.5 / +7.8 ps | flat-9, clean-1 |
 | Flat setup / hold, shift | 0 ps or better | slow +421.4 / +14.8 ps, fast +651.1 / +6.0 ps | flat-9, clean-1 |
-| `core_clk` insertion / skew, flat, slow | 595 / 100 ps at most | 552.7 ps / 60.9 ps over the 18,797 flip-flops; the SRAM clock pins 43.8 to 109.7 ps earlier, on purpose (170.6 ps over every sink) | flat-9, clean-1 |
+| `core_clk` insertion / skew over every sink, flat, slow | 595 / 100 ps at most | release 1.0: 552.7 / 170.6 ps, missed (flip-flops alone 60.9 ps, the SRAM clock pins 43.8 to 109.7 ps earlier); release 1.1 routed base before its ECO rounds: 559.8 / 64.2 ps (flip-flops 48.3 ps, SRAMs -15.9 to +1.9 ps from the earliest flip-flop), not signed off | flat-9 and flat-10 (clean-1), flat-10 (top-route-6 base) |
 | Lane clock insertion / skew, flat, slow | 595 / 80 ps at most | 267.2 to 267.7 ps / 11.4 ps | flat-9, clean-1 |
 | Gray buses, flat, slow | 500 ps, 150 ps spread | all 16 pass: 179.0 ps worst, 32.5 ps widest spread (`runs/gray_buses_slow.rpt`) | flat-9, clean-1 |
 | Static drop | 1% partition, 2% top | 0.43% partition, 1.56% top (10.9 mV; feed points under an assumed chip M8 grid, estimate) | beam-route-3, top-route-5 `eco` |
-| DRC markers beyond a stock block's | none | partition 0, top 0 | clean-1 |
+| DRC markers beyond a stock block's | none | partition 0, top 0; sign-off drew 105 of the top's 525 windows, the rest were not checked | clean-1 |
 | Partition utilization | 58% at the start | 58.0% synthesized, 73.8% routed | beam-route-3 |
 | Top utilization of its own area | 52% at the start | 52.0% synthesized, 58.4% routed (own cells and SRAMs over the core less the partitions) | top-route-5 `eco` |
 | Channels between partitions | 12 um at most | 1.20 um, free of top cells | top-route-5 `eco` |
@@ -82,7 +105,7 @@ are estimates.
 
 Closed:
 - Specification (`doc/interface.rst`, `doc/plan.rst`), review table
-  (`doc/design_review.rst`, DR1 to DR25) and the acceptance run
+  (`doc/design_review.rst`, DR1 to DR30) and the acceptance run
   (`doc/acceptance.rst`), with its figure on RTL and on the final netlist.
 - Full RTL of both levels, a bit-exact reference model, and an eleven-run
   self-checking testbench written from the specification, with an extra
@@ -92,47 +115,54 @@ Closed:
   with a written reason for every exception. Every port budget counts from
   the registers behind its ports, and flat timing prints each reference.
 - The outline from both starting utilizations, with the die goals met.
-- Both levels routed and signed off under the release bars; flat timing in
-  both modes at both corners, the clock targets and the Gray buses met.
-- One `make signoff` from a clean checkout rebuilds both levels, signs them
-  off and runs every own check (clean-1: 12 of 12 steps, the release
-  figures repeated exactly).
+- Release 1.0: both levels routed and signed off under the release bars;
+  flat timing in both modes at both corners, the lane clock targets and
+  the Gray buses met.
+- Release 1.0: one `make signoff` from a clean checkout of `7c26e21`
+  rebuilt both levels, signed them off and ran every own check (clean-1:
+  12 of 12 steps, the release figures repeated exactly).
+- Release 1.1 so far: the partition's derated views, the top's `core_clk`
+  schedule (every sink within 64.2 ps on the routed base), the `uc_sync`
+  capture register within 10 ps of both port references, routed, and a
+  first ECO round that closed its own routed slew (top-route-6).
 - Hand-off views of both levels (`make handoff`) written from the
   signed-off databases and read back (`scripts/handoff_check.sh`), and the
   integration notes (`doc/integration.rst`).
 - Own checks, each shown failing on a bad input under `tests/cases/`:
   four-state reset simulation, scan shift simulation, floorplan and scan
   targets, SLVT share, utilization and channels, flat timing (port
-  reference, Gray bits, clock insertion and flip-flop skew), and the
-  hand-off read-back.
+  reference, Gray bits, clock insertion, and skew over every sink, which
+  release 1.0's netlists fail), and the hand-off read-back.
 
 Open, or met only with a qualification:
-- **SRAM clock and the skew target.** The `core_clk` skew target is judged
-  over the flip-flops, as the plan balances top and partition registers.
-  The SRAMs are clocked early on purpose for their input hold, up to
-  109.7 ps before the earliest flip-flop; over every sink the spread is
-  170.6 ps. If the target is meant to include macro clock pins, it is
-  missed.
+- **Release 1.1 not closed.** The clock schedule, the derated views and
+  the ECO rounds' slew checks are in the flow, but the top's second ECO
+  round crashed in detailed routing on the first round's database, whose
+  mending pass had also left two M2 spacing violations
+  (`runs/top_route_6.rst`). The rounds, the top's sign-off, flat timing of
+  final netlists, the views against flat timing, `runs/signoff.csv` from
+  release 1.1 databases and the clean `make signoff` of release 1.1 are
+  not done.
+- **`core_clk` skew over every sink.** Release 1.0 misses it (170.6 ps).
+  Release 1.1's schedule meets it on its routed base (64.2 ps), which is
+  not a signed-off database.
+- **Partition input buffers.** The first ECO round's `BUFx4` beside a
+  partition pin drives the view's 25 fF pin with a 65 ps edge and cost
+  73.8 ps of setup on the register write bus before the next round's
+  repair; a stronger buffer is not tried yet.
 - **Timing views against flat timing.** Not within "a few ps". The
-  release views carry no OCV derate in their setup and hold values (the
-  view writer sets the derates aside), and count the partition's clock tree
-  from a sharp edge where the top delivers 73.5 ps (slow). Flat minus view
-  runs from -17.8 to +33.6 ps (median -4.1 ps) on the forty worst partition
-  inputs (`runs/flat_7.rst`); the last two ECO rounds repair with a 20 ps
-  margin at the partitions' clock pins instead. Views with the derates,
-  check tables over the input edge and the top's clock edges (commit
-  `a2e2852`) read -3.3 to +19.4 ps on the same pins (`runs/views_1.rst`);
-  on the worst of them the rest is the view's lumped input capacitance,
-  which loads the top's drivers more than flat timing does. A clean run on those views (clean-2)
-  failed the top's sign-off on hold at `uc_sync` (-11.8 ps, fast, shift;
-  its capture flip-flop landed on a 78.7 ps leaf of the rebuilt tree) and
-  one slew, so that commit was reverted (`runs/clean_1.rst`). Three
-  attempts: the transition limit at the partition inputs (flat-3 on), the
-  ECO view margin (top-route-5), the derated views (clean-2).
-- **ECO router retry.** `DRT-1231` on a partition pin in the first round
-  made the retry take out the wires of all 418 nets of `u_beam5`; the
-  rerouted vector broadcast then broke slew, which the second round
-  mended. The cause of the stop was not found.
+  release 1.0 views carry no OCV derate in their setup and hold values and
+  count the partition's clock tree from a sharp edge; flat minus view runs
+  from -17.8 to +33.6 ps on the forty worst partition inputs
+  (`runs/flat_7.rst`). The derated views of release 1.1 read -3.3 to
+  +19.4 ps on flat-9's netlists (`runs/views_1.rst`); on a top closed on
+  them they have not been measured yet.
+- **Rebuilds across machines.** The top's global-route stage gives one of
+  two databases from the same input (repeat-1); the cause was not found.
+- **ECO router retry.** `DRT-1231` on a partition pin in release 1.0's
+  first round made the retry take out the wires of all 418 nets of
+  `u_beam5`. The retry now takes out only the failing pin's net; it has not
+  been needed since, and the cause of the stop was not found.
 - **Limits.** `cells = 48000` and `cells = 28000` in the locked limits are
   twice the planned 24,000 and 14,000. The locked limits give no shift-mode
   budgets for the functional ports; `psc_top.toml` adds them.
