@@ -223,9 +223,19 @@ and then crashed after the router's own report:
 
 ``scan_in[7]`` runs from its port on the north edge to its port buffer
 ``input846``, and the first round's database holds it routed as in the base
-variant. Neither kind of partition buffering is therefore the trigger. What
-breaks that net in the second round was not found, so the ECO rounds of
-release 1.1 are not closed.
+variant. The second round does not touch that net, and none of its new or
+resized cells stands within 6 um of the port (a probe of the round's edits,
+stopped before routing). Neither kind of partition buffering is therefore the trigger.
+
+The first round's database itself is the more likely cause. A plain
+incremental route of it in a session of its own, with no edits, stood at
+658,366 violations at 90% of the router's first iteration, as did the
+second-round run without either buffering step; the first round's own
+first routing, from the base variant, stood at 2,440 there. The
+first round is the only one that ran the mending pass, which routes a
+second time in the same session after extracting its parasitics there.
+Moving that pass into a session of its own is the next step. The ECO
+rounds of release 1.1 are not closed.
 
 Not done
 ~~~~~~~~

@@ -16,7 +16,7 @@ ORFS = taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=5 \
   DONT_USE_CELLS="$(ASAP7_DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route final finish eco eco-round eco-check handoff check image
+.PHONY: synth floorplan place cts grt route final finish eco eco-round eco-check eco-mend handoff check image
 
 # OpenROAD sessions of our own with the flow's variables
 FLOW_ENV = $(ORFS) vars >/dev/null && cd $(FLOW_HOME) && . $(OBJECTS)/vars.sh &&
@@ -66,7 +66,21 @@ eco-round:
 	test -s $(VARIANTS)/$(ECO_TO)/5_route.odb
 	$(ORFS) FLOW_VARIANT=$(ECO_TO) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(MAKE) eco-check ECO_CHECK_VARIANT=$(ECO_TO) ECO_CHECK_STRICT=0
+	if ! head -n 1 $(VARIANT_LOGS)/$(ECO_TO)/eco_check.rpt | grep -q '^0 slew'; then \
+	  $(MAKE) eco-mend ECO_MEND_VARIANT=$(ECO_TO); fi
 	$(MAKE) eco-check ECO_CHECK_VARIANT=$(ECO_TO) ECO_CHECK_STRICT=1
+
+# A round's routed result that is over a slew limit is mended in a session
+# of its own, in place: pins over their limit get buffers, and the variant's
+# fill, report and GDS are made again.
+eco-mend:
+	$(FLOW_ENV) RESULTS_DIR=$(VARIANTS)/$(ECO_MEND_VARIANT) ECO_FROM=$(VARIANTS)/$(ECO_MEND_VARIANT) ECO_MEND=1 \
+	  ECO_SPLIT_NETS=0 ECO_CLOCK_SINKS=0 ECO_VIEW_MARGIN=0 ECO_STRAIGHTEN=0 \
+	  ECO_OUT=$(VARIANTS)/$(ECO_MEND_VARIANT) ECO_REPORT=$(VARIANT_LOGS)/$(ECO_MEND_VARIANT)/eco_mend.rpt \
+	  $(SESSION) -log $(VARIANT_LOGS)/$(ECO_MEND_VARIANT)/eco_mend.log $(CURDIR)/eco.tcl
+	$(ORFS) FLOW_VARIANT=$(ECO_MEND_VARIANT) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Slew and capacitance pins and the uc_sync clock of a routed variant; an ECO
 # round fails on a pin over its slew limit.

@@ -43,6 +43,12 @@ set cap_margin 20
 set block [ord::get_db_block]
 set report [open $::env(ECO_REPORT) w]
 
+# A mending round (ECO_MEND=1) reads a round's own routed result and only
+# buffers the pins over their slew limit, since a second routing in the
+# session that routed it left a database that the next round's router could
+# not take (top-route-6).
+set mend [expr {[info exists ::env(ECO_MEND)] && $::env(ECO_MEND)}]
+
 # A new cell's name, with the round's variant appended where an earlier
 # round has taken it
 proc new_name {base} {
@@ -278,17 +284,20 @@ set limited_pins [dict create]
 foreach {match name} [regexp -all -inline {pin\("([^"]+)"\)\s*\{\s*direction : input;\s*max_transition} $view_text] {
   dict set limited_pins $name 1
 }
+# A BUFx4 drove the view's 25 fF pin with a 65 ps edge and cost 73.8 ps of
+# setup on the register write bus in top-route-6.
+set input_buffer BUFx12f_ASAP7_75t_L
 set input_buffers 0
 foreach cell [get_cells -filter "ref_name == psc_beam"] {
   foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
     if {![dict exists $limited_pins [get_property $pin lib_pin_name]]} continue
     set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= 0.9 * $view_transition} continue
+    if {$slew eq "" || $slew <= ($mend ? 1.0 : 0.9) * $view_transition} continue
     set iterm [sta::sta_to_db_pin $pin]
     set db_net [$iterm getNet]
     if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} continue
     set name [new_name eco_input_buffer_$input_buffers]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $input_buffer] $name]
     set new_net [odb::dbNet_create $block ${name}_out]
     [$buffer findITerm A] connect $db_net
     [$buffer findITerm Y] connect $new_net
@@ -499,74 +508,110 @@ if {[info exists ::env(ECO_STRAIGHTEN)] && $::env(ECO_STRAIGHTEN)} {
 }
 note "$straightened buffers moved out of detours"
 
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+if {$mend} {
+  # Other pins over their limit: the net's driver, if a buffer, becomes a BUFx12f
+  proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 1
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+      if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        lappend pins $name
+      }
+    }
+    return $pins
+  }
+  set upsized 0
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin] || [get_property $pin direction] ne "input"} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+    set driver [[$net getFirstOutput] getInst]
+    set driver_master [[$driver getMaster] getName]
+    if {![regexp {^BUFx} $driver_master] || $driver_master eq "BUFx12f_ASAP7_75t_L"} {
+      note [format "slew pin %s: %.1f ps, driver %s (%s) left as it is" $name [get_property $pin slew_max] \
+        [$driver getName] $driver_master]
+      continue
+    }
+    note [format "slew pin %s: %.1f ps, driver %s from %s to BUFx12f_ASAP7_75t_L" $name \
+      [get_property $pin slew_max] [$driver getName] $driver_master]
+    $driver setPlacementStatus PLACED
+    $driver swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    incr upsized
+  }
+  note "$upsized drivers upsized for slew"
+} else {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
-# Slew pins that repair_design leaves
-# The first round of top-route-6 kept wire9196/A at 364 ps against 320.
-# Each such pin gets a repeater of its own halfway along the wire from its
-# driver.
-proc slew_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -digits 1
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-      lappend pins $name
+  # Slew pins that repair_design leaves
+  # The first round of top-route-6 kept wire9196/A at 364 ps against 320.
+  # Each such pin gets a repeater of its own halfway along the wire from its
+  # driver.
+  proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 1
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+      if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        lappend pins $name
+      }
+    }
+    return $pins
+  }
+  # Pins as report_check_types names them: a partition's bus pins by their
+  # full names, since get_pins reads the brackets as a pattern
+  set partition_pins [dict create]
+  foreach cell [get_cells -filter "ref_name == psc_beam"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      dict set partition_pins [get_full_name $pin] $pin
     }
   }
-  return $pins
-}
-# Pins as report_check_types names them: a partition's bus pins by their
-# full names, since get_pins reads the brackets as a pattern
-set partition_pins [dict create]
-foreach cell [get_cells -filter "ref_name == psc_beam"] {
-  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-    dict set partition_pins [get_full_name $pin] $pin
+  proc violator_pin {name} {
+    global partition_pins
+    if {[dict exists $partition_pins $name]} {
+      return [dict get $partition_pins $name]
+    }
+    return [get_pins -quiet $name]
   }
-}
-proc violator_pin {name} {
-  global partition_pins
-  if {[dict exists $partition_pins $name]} {
-    return [dict get $partition_pins $name]
+  set repeaters 0
+  foreach name [slew_violators] {
+    set pin [violator_pin $name]
+    if {![llength $pin] || [get_property $pin direction] ne "input"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set slew [get_property $pin slew_max]
+    set driver_box [$driver getBBox]
+    set load_box [$iterm getBBox]
+    set x [expr {([$driver_box xMin] + [$driver_box xMax] + [$load_box xMin] + [$load_box xMax]) / 4}]
+    set y [expr {([$driver_box yMin] + [$driver_box yMax] + [$load_box yMin] + [$load_box yMax]) / 4}]
+    set buffer_name [new_name eco_repeater_$repeaters]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] $buffer_name]
+    set new_net [odb::dbNet_create $block ${buffer_name}_out]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    $iterm connect $new_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend split_touched $net $new_net
+    note [format "slew pin %s: %.1f ps after repair_design, repeater %s at %.1f %.1f um" $name \
+      $slew $buffer_name [expr {$x / double([$block getDbUnitsPerMicron])}] \
+      [expr {$y / double([$block getDbUnitsPerMicron])}]]
+    incr repeaters
   }
-  return [get_pins -quiet $name]
-}
-set repeaters 0
-foreach name [slew_violators] {
-  set pin [violator_pin $name]
-  if {![llength $pin] || [get_property $pin direction] ne "input"} continue
-  set iterm [sta::sta_to_db_pin $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set slew [get_property $pin slew_max]
-  set driver_box [$driver getBBox]
-  set load_box [$iterm getBBox]
-  set x [expr {([$driver_box xMin] + [$driver_box xMax] + [$load_box xMin] + [$load_box xMax]) / 4}]
-  set y [expr {([$driver_box yMin] + [$driver_box yMax] + [$load_box yMin] + [$load_box yMax]) / 4}]
-  set buffer_name [new_name eco_repeater_$repeaters]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] $buffer_name]
-  set new_net [odb::dbNet_create $block ${buffer_name}_out]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $new_net
-  $iterm connect $new_net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  lappend split_touched $net $new_net
-  note [format "slew pin %s: %.1f ps after repair_design, repeater %s at %.1f %.1f um" $name \
-    $slew $buffer_name [expr {$x / double([$block getDbUnitsPerMicron])}] \
-    [expr {$y / double([$block getDbUnitsPerMicron])}]]
-  incr repeaters
-}
-note "$repeaters repeaters for slew pins that repair_design left"
-if {$repeaters} {
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-}
+  note "$repeaters repeaters for slew pins that repair_design left"
+  if {$repeaters} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  }
 
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+}
 figures "after repair, before placement"
 if {[llength $view_margin_pins]} {
   unset_clock_uncertainty -setup $view_margin_pins
@@ -689,111 +734,6 @@ if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
 
-# Slew against the round's own routes
-# The repairs' new nets carry no extracted parasitics until they are routed.
-# The first round of top-route-6 left 37 pins over their slew limit once
-# routed, most of them partition inputs behind BUFx2 repeaters that
-# repair_design had added, so the round extracts its routes, mends every pin
-# over and routes again, twice at most. A partition input gets a buffer
-# beside it, any other pin's driver a larger buffer.
-define_process_corner -ext_model_index 0 X
-set round_spef [file join $::env(ECO_OUT) eco_round.spef]
-proc read_round_parasitics {} {
-  global round_spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $round_spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $round_spef
-  }
-}
-set mend_pass 0
-read_round_parasitics
-set violators [slew_violators]
-while {[llength $violators] && $mend_pass < 2} {
-  note "[llength $violators] slew pins over after routing, pass [expr {$mend_pass + 1}]"
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  global_route -start_incremental
-  set touched {}
-  set mended 0
-  foreach name $violators {
-    set pin [violator_pin $name]
-    if {![llength $pin] || [get_property $pin direction] ne "input"} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-    set slew [get_property $pin slew_max]
-    if {[[[$iterm getInst] getMaster] getName] eq "psc_beam"} {
-      set buffer_name [new_name eco_mend_buffer_${mend_pass}_$mended]
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] $buffer_name]
-      set new_net [odb::dbNet_create $block ${buffer_name}_out]
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $new_net
-      $iterm connect $new_net
-      set box [$iterm getBBox]
-      $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-      $buffer setPlacementStatus PLACED
-      lappend touched $net $new_net
-      note [format "routed slew %s: %.1f ps, buffered beside the pin by %s" $name $slew $buffer_name]
-      incr mended
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set driver_inst [$driver getInst]
-    set driver_master [[$driver_inst getMaster] getName]
-    if {![regexp {^BUFx} $driver_master] || $driver_master eq "BUFx12f_ASAP7_75t_L"} {
-      note [format "routed slew %s: %.1f ps, driver %s (%s) left as it is" $name $slew [$driver_inst getName] $driver_master]
-      continue
-    }
-    $driver_inst setPlacementStatus PLACED
-    $driver_inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-    foreach driver_iterm [$driver_inst getITerms] {
-      if {[$driver_iterm getNet] ne "NULL" && [[$driver_iterm getNet] getSigType] ni {POWER GROUND}} {
-        lappend touched [$driver_iterm getNet]
-      }
-    }
-    note [format "routed slew %s: %.1f ps, driver %s from %s to BUFx12f_ASAP7_75t_L" $name $slew \
-      [$driver_inst getName] $driver_master]
-    incr mended
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-      foreach inst_iterm [$inst getITerms] {
-        set inst_net [$inst_iterm getNet]
-        if {$inst_net ne "NULL" && [$inst_net getSigType] ni {POWER GROUND}} {
-          lappend touched $inst_net
-        }
-      }
-    }
-  }
-  foreach touched_net [lsort -unique $touched] {
-    if {[$touched_net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$touched_net getWire]
-    }
-  }
-  global_route -end_incremental
-  route_eco $route_args
-  check_antennas
-  if {![design_is_routed]} {
-    error "eco: the design has unrouted nets after the slew pass"
-  }
-  incr mend_pass
-  read_round_parasitics
-  set violators [slew_violators]
-}
-note "[llength $violators] slew pins over after routing and $mend_pass slew passes"
-file delete $round_spef
 
 filler_placement $::env(FILL_CELLS)
 global_connect
