@@ -67,8 +67,12 @@ eco-round:
 	$(ORFS) FLOW_VARIANT=$(ECO_TO) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(MAKE) eco-check ECO_CHECK_VARIANT=$(ECO_TO) ECO_CHECK_STRICT=0
-	if ! head -n 1 $(VARIANT_LOGS)/$(ECO_TO)/eco_check.rpt | grep -q '^0 slew'; then \
-	  $(MAKE) eco-mend ECO_MEND_VARIANT=$(ECO_TO); fi
+	for pass in 1 2; do \
+	  if ! head -n 1 $(VARIANT_LOGS)/$(ECO_TO)/eco_check.rpt | grep -q '^0 slew'; then \
+	    $(MAKE) eco-mend ECO_MEND_VARIANT=$(ECO_TO) && \
+	    $(MAKE) eco-check ECO_CHECK_VARIANT=$(ECO_TO) ECO_CHECK_STRICT=0 || exit 1; \
+	  fi; \
+	done
 	$(MAKE) eco-check ECO_CHECK_VARIANT=$(ECO_TO) ECO_CHECK_STRICT=1
 
 # A round's routed result that is over a slew limit is mended in a session

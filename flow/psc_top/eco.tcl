@@ -52,10 +52,15 @@ set mend [expr {[info exists ::env(ECO_MEND)] && $::env(ECO_MEND)}]
 # A new cell's name, with the round's variant appended where an earlier
 # round has taken it
 proc new_name {base} {
-  if {[[ord::get_db_block] findInst $base] eq "NULL"} {
+  set block [ord::get_db_block]
+  if {[$block findInst $base] eq "NULL"} {
     return $base
   }
-  return ${base}_[file tail $::env(ECO_OUT)]
+  set name ${base}_[file tail $::env(ECO_OUT)]
+  for {set pass 1} {[$block findInst $name] ne "NULL"} {incr pass} {
+    set name ${base}_[file tail $::env(ECO_OUT)]_$pass
+  }
+  return $name
 }
 proc note {text} {
   global report
@@ -531,8 +536,25 @@ if {$mend} {
     set driver [[$net getFirstOutput] getInst]
     set driver_master [[$driver getMaster] getName]
     if {![regexp {^BUFx} $driver_master] || $driver_master eq "BUFx12f_ASAP7_75t_L"} {
-      note [format "slew pin %s: %.1f ps, driver %s (%s) left as it is" $name [get_property $pin slew_max] \
-        [$driver getName] $driver_master]
+      # A strong driver already: a repeater halfway along the wire
+      set iterm [sta::sta_to_db_pin $pin]
+      set driver_box [[$net getFirstOutput] getBBox]
+      set load_box [$iterm getBBox]
+      set x [expr {([$driver_box xMin] + [$driver_box xMax] + [$load_box xMin] + [$load_box xMax]) / 4}]
+      set y [expr {([$driver_box yMin] + [$driver_box yMax] + [$load_box yMin] + [$load_box yMax]) / 4}]
+      set slew [get_property $pin slew_max]
+      set buffer_name [new_name eco_repeater_$upsized]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $buffer_name]
+      set new_net [odb::dbNet_create $block ${buffer_name}_out]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new_net
+      $iterm connect $new_net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend split_touched $net $new_net
+      note [format "slew pin %s: %.1f ps, driver %s (%s), repeater %s halfway" $name $slew \
+        [$driver getName] $driver_master $buffer_name]
+      incr upsized
       continue
     }
     note [format "slew pin %s: %.1f ps, driver %s from %s to BUFx12f_ASAP7_75t_L" $name \
