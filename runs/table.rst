@@ -411,3 +411,13 @@ estimates.
      - 2 (first ECO round)
      - not read
      - ``top_route_6.rst``
+   * - top-route-6, third try
+     - psc_top
+     - the second try's base; mending in a session of its own; ECO rounds one and two pass their checks (0 slew pins, no router violation)
+     - 10.1 (second round)
+     - not read
+     - 1.2 (second round)
+     - 0
+     - 0
+     - not read
+     - ``top_route_6.rst``

@@ -237,11 +237,75 @@ second time in the same session after extracting its parasitics there.
 Moving that pass into a session of its own is the next step. The ECO
 rounds of release 1.1 are not closed.
 
+Third try: mending in a session of its own
+------------------------------------------
+
+Commits ``ed65270`` and ``c78c8ca``, from the second try's routed base. The
+round no longer routes twice. After its final report, ``eco_check.tcl``
+reads the round's own SPEF, and while a slew pin is over, ``eco.tcl`` runs
+again on the same variant with ``ECO_MEND=1``, twice at most: partition
+inputs over the view's limit get a ``BUFx12f`` beside the pin, other slow
+nets' buffer drivers become ``BUFx12f`` or, if already strong, get a
+repeater halfway, and no timing repair runs. The partition input buffers
+of the round itself are ``BUFx12f`` too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - First round
+     - Setup (ps)
+     - Hold (ps)
+     - Slew pins over
+     - Router violations
+   * - before, the base variant
+     - +1.4
+     - -10.2
+     - 12
+     - not read
+   * - routed
+     - -20.4
+     - +1.4
+     - 32
+     - not read
+   * - after the first mending pass
+     - -20.0
+     - +1.3
+     - 2
+     - 0
+   * - after the second mending pass
+     - -20.0
+     - +1.3
+     - 0
+     - 0
+
+The ``BUFx12f`` at the partition inputs took the round's setup loss from
+73.8 to 20.4 ps. The first mending pass (28 partition inputs buffered, one
+driver upsized) left ``place7248/A`` at 361.8 ps, whose driver it had made a
+``BUFx12f``, and ``u_beam3/vec_data[175]`` at 112.2 ps once rerouted; the
+repeater rule and the second pass were added for that, and ran on the same
+variant (``make -C flow/psc_top eco-mend ECO_MEND_VARIANT=eco1``). The
+second pass left no pin over, so the first round passes its strict check.
+The ``uc_sync`` capture register read 3.6 and 3.8 ps before the
+``core_clk`` reference and 8.1 and 6.9 ps before the ``scan_clk``
+reference (slow, fast).
+
+The second round then ran through on the first round's mended database:
+its repair reached +10.1 ps of setup and +8.0 ps of hold on its estimate,
+the router ended with no violation, and the routed result had no slew pin
+over, so no mending pass was needed. Its final report read +10.1 ps of
+setup and +1.2 ps of hold, and ``eco_check.tcl`` the ``uc_sync`` capture
+register 3.6 and 3.8 ps before the ``core_clk`` reference and 8.1 and
+6.9 ps before the ``scan_clk`` reference (slow, fast). The crash of the
+second try did not come back.
+
 Not done
 ~~~~~~~~
 
 - The third and fourth ECO rounds, sign-off of the top, flat timing of the
-  final netlists and the forty worst partition inputs through the view.
-- A partition input buffer stronger than ``BUFx4``, which the first round's
-  setup loss calls for.
-- Checking the router's violations in each round.
+  final netlists in both modes at both corners, and the forty worst
+  partition inputs through the view.
+- ``eco_check.tcl`` does not read the router's violations. The second
+  try's first round ended with two, which nothing stopped.
+- The first round's mending passes were run by hand on the variant
+  (``make eco-mend``); the whole chain of ``make -C flow/psc_top eco`` with
+  the two passes inside ``eco-round`` has not been run in one go.

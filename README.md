@@ -34,10 +34,12 @@ included, and closes the top on partition views that carry the OCV derates.
 Flat timing now judges the skew over every sink, and release 1.0's
 netlists fail it (170.6 ps, flat-10). The top's new clock schedule met the
 window on its routed base variant (64.2 ps over every sink, 559.8 ps
-insertion, top-route-6), but the ECO rounds are not closed: the second
-round crashed in OpenROAD's detailed router three times out of three
-(`runs/top_route_6.rst`). `make signoff` of the main branch is therefore
-expected to stop in the top's second ECO round. The RTL has been frozen
+insertion, top-route-6), but the ECO rounds are not closed. In the second
+try the second round crashed in OpenROAD's detailed router on every run, on
+a database that the first round had routed twice in one session. The
+mending of a round's routed slew now runs in a session of its own (third
+try, `runs/top_route_6.rst`): its first round closed its routed slew in two mending passes and the second round routed through with +10.1 ps of setup and no slew pin over. The third and fourth rounds, the sign-off and flat timing of a final release 1.1 top have not been run. `make signoff` of the main branch
+has not been run and is not expected to pass yet. The RTL has been frozen
 since commit `aa42890`.
 
 ### Rebuilds
@@ -64,8 +66,10 @@ register write bus into the far partitions, whose flat setup moved by 13 ps
 between the two builds, gets an 18 ps repair margin in release 1.1's last
 two ECO rounds; its effect on flat timing is not measured yet.
 
-The figures below are those of release 1.0 (clean-1), unless a row names
-a release 1.1 run. Figures of the top rest on the partition's timing views,
+The figures below are those of release 1.0 (clean-1, commit `7c26e21`),
+unless a row names a release 1.1 run. Release 1.1's figures come from
+top-route-6: its routed base from commit `905dd56`, its first two ECO
+rounds from commit `c78c8ca`. Figures of the top rest on the partition's timing views,
 and every figure that involves the SRAM rests on its typical-only view, so
 they are estimates.
 
@@ -136,20 +140,21 @@ Closed:
 
 Open, or met only with a qualification:
 - **Release 1.1 not closed.** The clock schedule, the derated views and
-  the ECO rounds' slew checks are in the flow, but the top's second ECO
-  round crashed in detailed routing on the first round's database, whose
-  mending pass had also left two M2 spacing violations
-  (`runs/top_route_6.rst`). The rounds, the top's sign-off, flat timing of
-  final netlists, the views against flat timing, `runs/signoff.csv` from
-  release 1.1 databases and the clean `make signoff` of release 1.1 are
-  not done.
+  the ECO rounds' slew checks are in the flow. In the second try the top's
+  second ECO round crashed in detailed routing on a first-round database
+  that had been routed twice in one session. The third try mends in a
+  session of its own, and its first two rounds pass their checks. Rounds
+  three and four, the top's sign-off, flat timing of the final netlists,
+  the views against flat timing, `runs/signoff.csv` from release 1.1
+  databases and the clean `make signoff` of release 1.1 are not done
+  (`runs/top_route_6.rst`).
 - **`core_clk` skew over every sink.** Release 1.0 misses it (170.6 ps).
   Release 1.1's schedule meets it on its routed base (64.2 ps), which is
   not a signed-off database.
-- **Partition input buffers.** The first ECO round's `BUFx4` beside a
-  partition pin drives the view's 25 fF pin with a 65 ps edge and cost
-  73.8 ps of setup on the register write bus before the next round's
-  repair; a stronger buffer is not tried yet.
+- **Partition input buffers.** A `BUFx4` beside a partition pin drove the
+  view's 25 fF pin with a 65 ps edge and cost the first ECO round 73.8 ps
+  of setup on the register write bus; with `BUFx12f` the round lost
+  20.4 ps, which the later rounds' repair has to win back.
 - **Timing views against flat timing.** Not within "a few ps". The
   release 1.0 views carry no OCV derate in their setup and hold values and
   count the partition's clock tree from a sharp edge; flat minus view runs
