@@ -188,9 +188,9 @@ OpenROAD-flow-scripts (`/opt/orfs/flow`), Yosys, Verilator, Icarus Verilog,
 KLayout and Python 3. `signoff` is the project's sign-off, and only SIGNOFF
 PASS counts as signed off.
 
-CI runs in about 15 minutes on this machine (893 s in the last trial from a
-clean clone, of commit 9e15f3b: 13 passed, 0 failed; the later commits
-change only records and the README).
+CI runs in about 15 to 20 minutes on this machine (1,044 s in the last
+trial from a clean clone, of commit `dc44882`: 13 passed, 0 failed; the
+later commit changes only the README).
 
 Other targets: `make bench`, `make mutants`, `make place` (partition,
 views and top through placement), `make fourstate`, `make scan-shift`,
