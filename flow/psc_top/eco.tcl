@@ -429,12 +429,19 @@ if {[info exists ::env(ECO_VIEW_MARGIN)] && $::env(ECO_VIEW_MARGIN) > 0} {
 # than the round's margin, and that stands more than 5 um outside the box of
 # its driver and its loads, moves to their centroid; detailed placement
 # then legalizes it and both its nets are routed again.
-set straightened 0
+# The buffers are chosen here, on the slack before the repair, and moved
+# after it, so that the repair, which builds its buffer trees from the
+# global routes, never reads the route of a net whose pin has moved.
+set detour_candidates {}
 if {[info exists ::env(ECO_STRAIGHTEN)] && $::env(ECO_STRAIGHTEN)} {
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {5 * $dbu}]
   proc iterm_centre {iterm} {
     set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  proc bterm_centre {bterm} {
+    set box [$bterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
   set macro_boxes {}
@@ -444,26 +451,25 @@ if {[info exists ::env(ECO_STRAIGHTEN)] && $::env(ECO_STRAIGHTEN)} {
       lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  set moves {}
-  foreach inst [$block getInsts] {
-    if {![regexp {^(BUFx|INVx)} [[$inst getMaster] getName]]} continue
+  # How far a buffer stands outside the box of its driver and loads, and the
+  # centroid of those pins; empty if it is no buffer on data nets or has
+  # fewer than two other pins
+  proc detour_of {inst} {
+    if {![regexp {^(BUFx|INVx)} [[$inst getMaster] getName]]} { return {} }
     set input [$inst findITerm A]
     set output [$inst findITerm Y]
-    if {$input eq "NULL" || $output eq "NULL"} continue
+    if {$input eq "NULL" || $output eq "NULL"} { return {} }
     set in_net [$input getNet]
     set out_net [$output getNet]
-    if {$in_net eq "NULL" || $out_net eq "NULL"} continue
-    if {[$in_net getSigType] eq "CLOCK" || [$out_net getSigType] eq "CLOCK"} continue
-    set slack [get_property [get_pins [$inst getName]/Y] slack_max]
-    if {$slack eq "" || $slack eq "INF" || $slack > $setup_margin} continue
+    if {$in_net eq "NULL" || $out_net eq "NULL"} { return {} }
+    if {[$in_net getSigType] eq "CLOCK" || [$out_net getSigType] eq "CLOCK"} { return {} }
     set points {}
     set driver [$in_net getFirstOutput]
     if {$driver ne "NULL"} {
       lappend points [iterm_centre $driver]
     } else {
       foreach bterm [$in_net getBTerms] {
-        set box [$bterm getBBox]
-        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        lappend points [bterm_centre $bterm]
       }
     }
     foreach iterm [$out_net getITerms] {
@@ -472,46 +478,27 @@ if {[info exists ::env(ECO_STRAIGHTEN)] && $::env(ECO_STRAIGHTEN)} {
       }
     }
     foreach bterm [$out_net getBTerms] {
-      set box [$bterm getBBox]
-      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      lappend points [bterm_centre $bterm]
     }
-    if {[llength $points] < 2} continue
+    if {[llength $points] < 2} { return {} }
     set xs [lmap point $points {lindex $point 0}]
     set ys [lmap point $points {lindex $point 1}]
     lassign [iterm_centre $output] x y
     set outside [expr {max(0, [tcl::mathfunc::min {*}$xs] - $x, $x - [tcl::mathfunc::max {*}$xs]) \
       + max(0, [tcl::mathfunc::min {*}$ys] - $y, $y - [tcl::mathfunc::max {*}$ys])}]
-    if {$outside <= $reach} continue
     set centre_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
     set centre_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    # A centroid over a partition or an SRAM is left alone
-    set covered 0
-    foreach macro $macro_boxes {
-      lassign $macro x0 y0 x1 y1
-      if {$centre_x > $x0 && $centre_x < $x1 && $centre_y > $y0 && $centre_y < $y1} {
-        set covered 1
-      }
-    }
-    if {$covered} {
-      note [format "detour: %s left where it is, its centroid lies over a macro" [$inst getName]]
-      continue
-    }
-    lappend moves [list $inst $in_net $out_net $slack $outside $centre_x $centre_y]
+    return [list $outside $centre_x $centre_y $in_net $out_net]
   }
-  foreach move $moves {
-    lassign $move inst in_net out_net slack outside centre_x centre_y
-    lassign [$inst getLocation] old_x old_y
-    $inst setPlacementStatus PLACED
-    $inst setLocation $centre_x $centre_y
-    lappend split_touched $in_net $out_net
-    note [format "detour: %s (%s, slack %.1f ps) %.1f um outside its nets' box, moved from %.1f %.1f to %.1f %.1f um" \
-      [$inst getName] [[$inst getMaster] getName] $slack [expr {$outside / double($dbu)}] \
-      [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] \
-      [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
-    incr straightened
+  foreach inst [$block getInsts] {
+    set detour [detour_of $inst]
+    if {![llength $detour] || [lindex $detour 0] <= $reach} continue
+    set slack [get_property [get_pins [$inst getName]/Y] slack_max]
+    if {$slack eq "" || $slack eq "INF" || $slack > $setup_margin} continue
+    lappend detour_candidates [list [$inst getName] $slack]
   }
+  note "[llength $detour_candidates] buffers in detours with less than $setup_margin ps of setup slack"
 }
-note "$straightened buffers moved out of detours"
 
 if {$mend} {
   # Other pins over their limit: the net's driver, if a buffer, becomes a BUFx12f
@@ -632,8 +619,60 @@ if {$mend} {
   }
 
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+  # The setup repair builds the trees of the nets on its paths from their
+  # global routes, which this session loads from the stored guides. In
+  # top-route-6's fourth round it stopped on net7544 of the register write
+  # bus into u_beam7 (RSZ-0074, "found route to 1 pins, expected 2"), with
+  # rebuffering and without, with the net kept out by dont_touch and with
+  # the net marked for rerouting. The round then repairs setup by upsizing
+  # and Vt swaps alone, and says so.
+  if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_pin_swap} message]} {
+    if {$message ne "RSZ-0074"} {
+      error "eco: setup repair stopped: $message"
+    }
+    note "setup repair stopped on a net whose global route it could not read (RSZ-0074); repaired again by upsizing and Vt swaps alone"
+    repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,vt_swap"
+  }
 }
+# Buffers in detours, chosen before the repair, move to the centroid of
+# their driver and loads if they still stand more than 5 um outside it
+set straightened 0
+foreach candidate $detour_candidates {
+  lassign $candidate name slack
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    note "detour: $name was removed by the repair"
+    continue
+  }
+  set detour [detour_of $inst]
+  if {![llength $detour] || [lindex $detour 0] <= $reach} {
+    note "detour: $name no longer stands outside its nets' box"
+    continue
+  }
+  lassign $detour outside centre_x centre_y in_net out_net
+  # A centroid over a partition or an SRAM is left alone
+  set covered 0
+  foreach macro $macro_boxes {
+    lassign $macro x0 y0 x1 y1
+    if {$centre_x > $x0 && $centre_x < $x1 && $centre_y > $y0 && $centre_y < $y1} {
+      set covered 1
+    }
+  }
+  if {$covered} {
+    note [format "detour: %s left where it is, its centroid lies over a macro" $name]
+    continue
+  }
+  lassign [$inst getLocation] old_x old_y
+  $inst setPlacementStatus PLACED
+  $inst setLocation $centre_x $centre_y
+  lappend split_touched $in_net $out_net
+  note [format "detour: %s (%s, slack %.1f ps before the repair) %.1f um outside its nets' box, moved from %.1f %.1f to %.1f %.1f um" \
+    $name [[$inst getMaster] getName] $slack [expr {$outside / double($dbu)}] \
+    [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] \
+    [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
+  incr straightened
+}
+note "$straightened buffers moved out of detours"
 figures "after repair, before placement"
 if {[llength $view_margin_pins]} {
   unset_clock_uncertainty -setup $view_margin_pins
