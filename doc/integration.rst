@@ -9,9 +9,12 @@ copies of the hardened partition ``psc_beam`` and eight SRAMs, joined by the
 top's own logic and power grid. The ports and registers are specified in
 ``interface.rst``, and the design is explained in ``plan.rst``.
 
-Layout figures on this page are release 1.0's: beam-route-3 and
-top-route-5 (its ``eco`` variant), both signed off, and flat-9, the flat
-timing of the two (``runs/top_route_5.rst``, ``runs/flat_7.rst``). Every
+The clock table and the port registers' arrivals are release 1.1's:
+flat-11, the flat timing of top-route-6's ``eco`` variant with the
+partition of beam-route-3 (``runs/flat_11.rst``). The other layout figures
+on this page are release 1.0's: beam-route-3 and top-route-5 (its ``eco``
+variant), both signed off, and flat-9, the flat timing of the two
+(``runs/top_route_5.rst``, ``runs/flat_7.rst``). Every
 timing and power figure of the top rests on the partition's views and on the
 SRAM's typical-only view, so those figures are estimates.
 
@@ -118,11 +121,11 @@ Clocks
    * - ``core_clk``
      - the chip's 1.1 GHz core clock
      - 909 ps
-     - 552.7 ps
-     - 170.6 ps over every sink, against 100: the flip-flops of top and
-       partitions spread over 60.9 ps, and the SRAMs' clock pins come 43.8
-       to 109.7 ps before the earliest flip-flop. Release 1.1's schedule
-       read 64.2 ps on its routed base (top-route-6), not yet signed off
+     - 561.0 ps
+     - 64.4 ps over every sink: the flip-flops of top and partitions
+       spread over 48.3 ps, and the SRAMs' clock pins lie 16.0 ps before
+       to 1.8 ps after the earliest flip-flop (release 1.0: 552.7 ps and
+       170.6 ps, the SRAMs 43.8 to 109.7 ps early)
    * - ``lane_rclk0`` to ``lane_rclk7``
      - the recovered clock of each lane's PHY
      - 3199.6 ps (312.5 MHz + 100 ppm)
@@ -131,18 +134,20 @@ Clocks
    * - ``pclk``
      - the chip's APB clock
      - 10 ns
-     - 565.2 ps
-     - 8.5 ps
+     - 621.4 ps
+     - 4.8 ps
    * - ``scan_clk``
      - the tester, in test mode only
      - 10 ns
-     - 685.1 ps
-     - 101.8 ps over the flip-flops
+     - 763.9 ps
+     - 155.3 ps over every sink (no target; the SRAMs' clock pins 10.4 to
+       28.2 ps after the earliest flip-flop)
 
 Insertion is the latest arrival at any sink of the clock, counted from
 the clock pin, and skew is the spread of the arrivals over every sink, the
 SRAM clock pins included, both flat through the partitions at the slow
-corner without OCV derates (flat-9 and flat-10 for release 1.0). The
+corner without OCV derates (flat-11, release 1.1's top-route-6 ``eco``
+variant; flat-9 and flat-10 for release 1.0). The
 specification limits ``core_clk`` and every lane clock to 595 ps of
 insertion, and their skew to 100 ps and 80 ps. In release 1.1 the SRAM
 clock pins sit at the early end of that window and the registers that
@@ -152,10 +157,11 @@ clock are asynchronous to each other, and every crossing between them is
 inside the block.
 
 The port budgets below count from the mean arrival at the registers behind
-each interface's ports, which flat-9 gives as: ``core_clk`` 532.8 ps (the
-257 port registers of ``uc_sync`` and ``beam_sym``), ``pclk`` 587.8 ps (the
-79 APB port registers), and each lane clock 269.6 to 270.0 ps (the 60 lane
-registers of its partition).
+each interface's ports, which flat-11 gives as: ``core_clk`` 558.4 ps (the
+257 port registers of ``uc_sync`` and ``beam_sym``), ``pclk`` 649.7 ps (the
+79 APB port registers), and each lane clock 269.6 to 270.1 ps (the 60 lane
+registers of its partition). In release 1.0 (flat-9) they were 532.8 ps,
+587.8 ps and 269.6 to 270.0 ps.
 
 Port budgets
 ------------

@@ -18,17 +18,17 @@ psc_beam,wire_length_um,104570
 psc_top,bench_cycles_per_symbol,4
 psc_top,bench_first_sosf_cycle,1693
 psc_top,bench_latency_cycles,12
-psc_top,cell_area_um2,1724.67
+psc_top,cell_area_um2,1776.03
 psc_top,core_area_um2,48336.6
 psc_top,die_area_um2,48814.6
 psc_top,die_aspect_ratio,1.2
 psc_top,excepted_endpoints,254
 psc_top,exceptions,12
-psc_top,hold_slack_ns,0.009908
+psc_top,hold_slack_ns,0.008182
 psc_top,max_delays_ns,0.909
 psc_top,period_ns,0.909
-psc_top,power_mw,139.306
-psc_top,setup_slack_ns,0.015789
+psc_top,power_mw,139.513
+psc_top,setup_slack_ns,0.014994
 psc_top,synth_cells,8063
 psc_top,timed_endpoints,15549
-psc_top,wire_length_um,216497
+psc_top,wire_length_um,213881

@@ -298,14 +298,163 @@ register 3.6 and 3.8 ps before the ``core_clk`` reference and 8.1 and
 6.9 ps before the ``scan_clk`` reference (slow, fast). The crash of the
 second try did not come back.
 
-Not done
-~~~~~~~~
+Rounds three and four
+~~~~~~~~~~~~~~~~~~~~~
 
-- The third and fourth ECO rounds, sign-off of the top, flat timing of the
-  final netlists in both modes at both corners, and the forty worst
-  partition inputs through the view.
+The third round (``ECO_SPLIT_NETS=1 ECO_CLOCK_SINKS=1 ECO_VIEW_MARGIN=18``)
+moved 16 register clock pins that stood 44.1 to 51.4 um from their leaf
+buffer to a nearer leaf of the register tree (2.0 to 5.8 um), buffered no
+partition input and split no net. With the 18 ps view margin at the eight
+partitions' ``core_clk`` pins its repair started at -7.9 ps and reached
++5.8 ps (+11.2 ps without the margin) on its estimate. It routed with no
+violation and no slew pin over; its final report read +16.4 ps of setup
+and +1.3 ps of hold.
+
+The fourth round (``ECO_VIEW_MARGIN=18 ECO_STRAIGHTEN=1``) stopped in its
+setup repair on each of five runs from the third round's database:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+   'wire7545/Y' and net 'net7544' at grid (193515, 112575): found route to
+   1 pins, expected 2
+
+``net7544`` belongs to the register write bus into ``u_beam7``. Its stored
+guides hold the driver's GCell on M2 only, and the driver's pin is on M1.
+The five runs were:
+
+1. the round as committed in ``c78c8ca``;
+2. the detour buffers chosen before the repair but moved after it;
+3. a second repair without rebuffering (``-skip_buffering``) after the
+   error;
+4. the net and its three cells under dont_touch after the error;
+5. the net's driver pin connected again after the error, so that the
+   global router would route the net anew.
+
+Each stopped on the same pin and net. Run 6 (commit ``a8415d8``) repairs
+again with ``-sequence "sizeup,vt_swap"`` after the error. That repair
+changed one cell's Vt and left setup at +6.2 ps with the margin (+16.4 ps
+without it). The round then moved two buffers out of detours:
+``place5966`` by 37.6 um, and ``place6079`` by 51.4 um, which had stood
+26.2 um outside its nets' box. It routed with no violation and no slew pin
+over, and its final report read +16.5 ps of setup and +1.3 ps of hold.
+``DRT-1231`` did not occur in any round of the third try.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup, final report (ps)
+     - Hold, final report (ps)
+     - Slew pins over
+     - Router violations
+     - ``uc_sync`` to core / scan reference, slow (ps)
+   * - 1 (after two mending passes)
+     - -20.0
+     - +1.3
+     - 0
+     - 0
+     - -3.6 / -8.1
+   * - 2
+     - +10.1
+     - +1.2
+     - 0
+     - 0
+     - -3.6 / -8.1
+   * - 3
+     - +16.4
+     - +1.3
+     - 0
+     - 0
+     - -3.6 / -7.5
+   * - 4 (``eco``)
+     - +16.5
+     - +1.3
+     - 0
+     - 0
+     - -3.6 / -7.5
+
+At the fast corner ``uc_sync`` read -3.8 ps against the ``core_clk``
+reference and -6.6 ps against the ``scan_clk`` reference.
+
+Sign-off of the fourth round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/psc_top.toml --record -j 6`` on the ``eco`` variant
+first failed only ``levels``, since this build had no sign-off run of the
+partition of its own. Its power then lacked the partitions' 75.5 mW
+(64.0 mW in place of 139.5 mW). ``signoff run signoff/psc_beam.toml
+--release`` then passed in the same build (27 passed), and the top's
+record run again passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS psc_beam: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS psc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+It wrote the top's rows of ``runs/signoff.csv``. Figures of that run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+   * - ``func``, slow
+     - +15.0 (``uc_sync`` to ``u_slot_timer.strobe``)
+     - +32.1
+   * - ``func``, typical
+     - +101.6
+     - +20.9
+   * - ``func``, fast
+     - +146.5
+     - +8.2 (``u_deskew_buffer5.pair_low[22]`` to ``u_deskew_buffer7.vec_symbol[0]``)
+   * - ``shift``, slow
+     - +722.4
+     - +18.4
+   * - ``shift``, typical
+     - +803.8
+     - +14.5
+   * - ``shift``, fast
+     - +844.6
+     - +8.2
+
+- Cells: 12,947 placed, 7,194 logic cells, cell area 1,776.0 um2 (release
+  1.0: 12,513 and 1,724.7 um2). SLVT 7.1% (``scripts/layout_figures.tcl``).
+- Static drop: 1.45% VDD, 1.56% VSS (10.9 mV), with the feed points under
+  the assumed chip M8 grid (estimate).
+- Power: 139.5 mW on the workload, of which 132.4 mW are the SRAMs and
+  the partitions as their views and own runs state (estimate).
+- Slew: 80.4 ps at the worst pin (``u_beam3/vec_data[102]``, limit
+  100 ps). Clock slew: 35.1 ps (limit 60 ps). ``core_clk`` port skew:
+  18.3 ps at the slow corner (limit 45.5 ps).
+- DRC: the deck ran on 105 of the die's 525 windows, and no marker was
+  judged (67,146 markers in 17 rules that stock blocks break too).
+
+Hold buffers of the final database by the first endpoint behind them
+(``scripts/hold_buffers.tcl``): 1,347 in all, against 886 in release 1.0.
+Of these, 1,182 sit before other registers, 107 before SRAM inputs and 58
+before the SRAM launch registers. The rounds added 73 to the base's 1,274,
+all before other registers (release 1.0's rounds added 16, from 872 to 888
+by the same script). Of the 461 more than release 1.0, about 220 come from
+the derated views (clean-2's base), 165 from the schedule (at the SRAM
+inputs and the launch registers) and 73 from the rounds.
+
+Flat timing of these netlists passed in both modes at both corners
+(flat-11, ``runs/flat_11.rst``): every ``core_clk`` sink within 64.4 ps
+at 561.0 ps of insertion. The scan shift simulation of the routed
+netlists passed at both levels (``scripts/scan_shift_check.sh``: 16
+chains of the partition, 136 of the top).
+
+Not done in this try
+~~~~~~~~~~~~~~~~~~~~
+
 - ``eco_check.tcl`` does not read the router's violations. The second
-  try's first round ended with two, which nothing stopped.
-- The first round's mending passes were run by hand on the variant
-  (``make eco-mend``); the whole chain of ``make -C flow/psc_top eco`` with
-  the two passes inside ``eco-round`` has not been run in one go.
+  try's first round ended with two, which nothing stopped. Sign-off's DRC
+  judges the final GDS, on the windows that it draws.
+- The fourth round's setup repair ran by upsizing and Vt swaps alone
+  after RSZ-0074. The cause in OpenROAD's resizer was not traced further.
+- The whole chain of ``make -C flow/psc_top eco`` ran in one go only in
+  clean-3 (``runs/clean_3.rst``). In this try each round was started by
+  hand, with the arguments that the ``eco`` target gives, and the first
+  round's second mending pass by ``make eco-mend``.

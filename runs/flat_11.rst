@@ -1,0 +1,118 @@
+flat-11: release 1.1's top, flat, in both modes at both corners
+================================================================
+
+``scripts/flat_timing.sh`` (commit ``a8415d8``) on the sign-off netlist and
+SPEFs of top-route-6's ``eco`` variant (third try, fourth round), with the
+partition's sign-off netlist and SPEFs of clean-2, whose partition layout
+is release 1.0's. The views that the top was closed on are the derated
+views of ``b1008eb`` (byte for byte those of clean-3). One ``sta`` session
+for each mode and corner, without the OCV derates. The run passed:
+``flat_timing: PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+     - Release 1.0 (flat-9, clean-1): setup / hold (ps)
+   * - ``func``, slow
+     - +16.5
+     - +14.8
+     - +18.0 / +14.8
+   * - ``func``, fast
+     - +150.3
+     - +7.8
+     - +153.5 / +7.8
+   * - ``shift``, slow
+     - +449.1
+     - +14.8
+     - +421.4 / +14.8
+   * - ``shift``, fast
+     - +675.5
+     - +3.5
+     - +651.1 / +6.0
+
+The worst ``func`` setup path at the slow corner lies in the top
+(``u_regs.issue_beam[1]`` to ``u_apb_bridge.resp_rdata[17]``, +16.5 ps),
+and the worst into a partition is the register bus into ``u_beam7``
+(``u_apb_bridge.req_addr[4]`` to ``u_beam7/u_registers.reg_rdata[0]``,
++26.9 ps). In release 1.0 the register write bus into ``u_beam7`` was the
+worst path (+18.0 ps on clean-1, +5.1 ps on the second machine). The
+worst write-bus pin now reads +33.1 ps flat (``u_beam7/reg_wdata[0]``,
+table below), more than the 13 ps by which that bus moved between the two
+builds of release 1.0.
+
+Clocks at the slow corner, in ``func``:
+
+.. code-block:: text
+
+   PASS core_clk_insertion_ps             561.0  limit <= 595
+   PASS core_clk_skew_ps                   64.4  limit <= 100
+   INFO core_clk_flop_skew_ps              48.3  limit -
+   INFO core_clk_macro_offsets_ps    -16.0..+1.8  limit -
+   INFO core_clk_sink_slew_ps              65.6  limit -
+   PASS lane_rclk0_insertion_ps           267.2  limit <= 595
+   PASS lane_rclk0_skew_ps                 11.4  limit <= 80
+
+Over the 18,805 ``core_clk`` sinks the latest is
+``u_deskew_buffer2.pair[15]`` (561.0 ps), the earliest
+``u_deskew_buffer1.u_sram.u_ram/clk`` (496.6 ps). The eight SRAM clock
+pins lie 16.0 ps before to 1.8 ps after the earliest flip-flop. All eight
+lane clocks read 267.2 to 267.7 ps and 11.4 ps. The 16 Gray buses pass
+(179.0 ps worst, 32.5 ps widest spread), as in release 1.0. The script
+judges clock insertion and skew at the slow corner only. The tree's
+spread at the fast corner was read after the tree (53.0 ps, second try,
+``runs/top_route_6.rst``). It was not read on the final database.
+
+The partition's views against flat timing
+-----------------------------------------
+
+``scripts/partition_inputs.tcl``: the view side on the top's sign-off
+netlist and slow SPEF with the slow view wrote the forty worst partition
+inputs by setup slack. The flat side read the same pins in the slow
+``func`` session of ``flat_timing.tcl``. Flat minus view, in ps:
+
+.. code-block:: text
+
+   pin                              view_slack flat_slack difference  view_edge  flat_edge
+   u_beam7/reg_addr[4]                    26.3       26.9        0.6       37.4       89.4
+   u_beam7/reg_wdata[16]                  30.1       48.4       18.3       34.1       76.7
+   u_beam7/reg_addr[5]                    35.0       31.9       -3.1       66.0      100.0
+   u_beam7/reg_wdata[0]                   36.2       33.1       -3.1       25.8       71.8
+   u_beam7/reg_addr[6]                    38.8       33.3       -5.5       27.1      106.4
+   u_beam0/vec_data[19]                   46.0       38.0       -8.0       47.8       49.7
+   u_beam7/vec_data[18]                   46.5       39.4       -7.1       32.8       34.5
+   u_beam0/slot_start                     50.5       41.0       -9.5       46.5       46.8
+   u_beam1/slot_start                     53.9       44.9       -9.0       41.6       41.7
+   u_beam7/vec_data[19]                   55.5       48.0       -7.5       36.6       38.5
+   u_beam7/vec_data[22]                   62.4       55.8       -6.6       33.5       36.3
+
+(eleven of the forty rows; all forty are in the run's
+``partition_pins.txt.flat``, not committed.) Over the forty pins the
+difference runs from -9.5 to +18.3 ps. Seven pins are more than 5 ps
+optimistic in the view: ``u_beam0/slot_start`` and ``u_beam1/slot_start``
+(-9.5 and -9.0 ps), four ``vec_data`` pins (-8.0 to -6.6 ps) and
+``u_beam7/reg_addr[6]`` (-5.5 ps). So the target of at least -5 ps is
+missed, and ``partition_views:flat_match`` stays in ``signoff/pending``
+with this figure.
+
+On the six ``slot_start`` and ``vec_data`` pins the edge at the pin is the
+same in both sessions (within 2.8 ps). So the view's table over the input
+edge does not explain their difference, and the optimism lies in the
+partition's side of the path. The cause was not traced in this run. On the
+register bus pins the flat edge at the pin is 40 to 140 ps slower than in
+the view: flat timing sees the wire inside the partition, and the view
+sees a lumped pin capacitance. Both effects were named in views-1
+(``runs/views_1.rst``).
+
+Inputs
+------
+
+- Top: ``build/signoff/psc_top/layout/final.v`` and
+  ``parasitics/SS.spef`` and ``FF.spef`` of the sign-off run
+  ``signoff run signoff/psc_top.toml --record`` on top-route-6's ``eco``
+  variant, copied aside before the next run.
+- Partition: clean-2's ``build/signoff/psc_beam`` netlist and SPEFs.
+- The flow's figures are not sign-off figures. Every figure that involves
+  an SRAM rests on its typical-only view, so those are estimates.
