@@ -236,9 +236,12 @@ in ``runs/``.
        brings it within 20 ps of both modes' references at both corners,
        read after the tree and on every routed variant; the schedule is read
        at both corners.
-     - ``clock_schedule.tcl`` at the tree and ``eco_check.tcl`` on the base
-       variant (top-route-6); the top's sign-off and flat timing, hold at
-       the fast corner in both modes (flat-10).
+     - ``clock_schedule.tcl`` at the tree and ``eco_check.tcl`` on every
+       routed variant (top-route-6: -3.6 / -3.8 ps to the core reference,
+       -7.5 / -6.6 ps to the scan reference, slow / fast, on the final
+       variant); the top's sign-off and flat timing, hold at the fast
+       corner in both modes (flat-11: +7.8 ps in ``func``, +3.5 ps in
+       ``shift``).
    * - DR27
      - Nothing repaired the nets into the partitions against the views'
        100 ps limit, and clean-2 failed ``electrical`` on
@@ -248,13 +251,15 @@ in ``runs/``.
        its pin, each round mends its own routed slew, and a round that
        leaves a pin over stops.
      - ``eco_check.tcl`` after every round and the top's sign-off
-       ``electrical`` (top-route-6).
+       ``electrical`` (top-route-6, third try: 0 pins over after each
+       round, 80.4 ps at the worst pin at sign-off).
    * - DR28
      - Clean-2 failed ``record`` on its changed hold figure.
      - minor
      - ``runs/signoff.csv`` is recorded again from the release 1.1
        databases before the clean run.
-     - The top's and partition's ``record`` in the release 1.1 sign-off.
+     - The top's and partition's ``record`` in the release 1.1 sign-off
+       (top-route-6 recorded the top's rows; clean-3 compares them).
    * - DR29
      - The third ECO round moves far clock sinks to the nearest leaf. With
        late launch leaves such a move can take an SRAM input's offset away,
@@ -263,7 +268,8 @@ in ``runs/``.
      - A sink moves only between leaves of the register tree, never onto
        or off the launch registers' or the SRAMs' buffers, and the window
        is read again on the final database.
-     - Flat timing's skew over every sink on the final netlists (flat-10).
+     - Flat timing's skew over every sink on the final netlists (flat-11:
+       64.4 ps after the third round's 16 sink moves).
    * - DR30
      - A view may be 5 ps optimistic, but nothing in the top's sign-off
        covered that; flat-7 read +12.5 ps through the view and -3.2 ps
@@ -273,7 +279,9 @@ in ``runs/``.
        least the views' optimism, 18 ps with the register write bus's
        spread between builds.
      - Flat timing of the release 1.1 build and the forty worst partition
-       inputs through the view and flat (flat-10).
+       inputs through the view and flat (flat-11: flat setup +16.5 ps, the
+       views -9.5 to +18.3 ps against flat, so the 5 ps is missed and
+       stays pending).
 
 The readings of the revised floorplan found sound: the partition core of
 184.032 x 22.68 um, the 24.96 um pitch (130 steps of 0.192 um), the die of

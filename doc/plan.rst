@@ -560,7 +560,8 @@ we schedule the clock inside the window:
 The schedule is built on slow-corner latencies with placement parasitics
 and spans at most 65 ps, 35 ps less than the window, because the routed
 base of top-route-6's first try spread over 22 ps more than this estimate
-(99.6 ps against 77.6). It is read at both corners,
+(99.6 ps against 77.6). The final database of its third try read 64.4 ps
+over every sink at 561.0 ps of insertion (flat-11). It is read at both corners,
 since an offset made of delay buffers shrinks at the fast corner while one
 made by a leaf change need not. Scan shares the tree below the root
 multiplexer, so the same offsets hold in shift. The SRAM figures come from

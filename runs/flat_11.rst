@@ -98,13 +98,40 @@ missed, and ``partition_views:flat_match`` stays in ``signoff/pending``
 with this figure.
 
 On the six ``slot_start`` and ``vec_data`` pins the edge at the pin is the
-same in both sessions (within 2.8 ps). So the view's table over the input
-edge does not explain their difference, and the optimism lies in the
-partition's side of the path. The cause was not traced in this run. On the
-register bus pins the flat edge at the pin is 40 to 140 ps slower than in
-the view: flat timing sees the wire inside the partition, and the view
-sees a lumped pin capacitance. Both effects were named in views-1
-(``runs/views_1.rst``).
+same in both sessions (within 2.8 ps), so the view's table over the input
+edge does not explain their difference. The paths through
+``u_beam0/slot_start`` were read in both sessions (``report_checks
+-through``, one flat ``sta`` session at the slow corner in ``func`` and one
+view session). The data arrives at the pin at 887.6 ps in the view and
+887.8 ps flat. The difference lies in the capture clock at the partition's
+``core_clk`` pin:
+
+.. code-block:: text
+
+   view:  clock_balance_core_clk_pin_0/Y  BUFx4   21.1 fF   50.6 ps  1145.2
+          u_beam0/core_clk                          wire     1.8 ps  1147.1
+   flat:  clock_balance_core_clk_pin_0/Y  BUFx4   21.0 fF   38.9 ps  1133.6
+          u_beam0/u_core_clock_mux.u_mux/A1         wire    27.5 ps  1161.0  (slew 115.1 ps)
+
+The partition's ``core_clk`` pin feeds its clock multiplexer over about
+26 ps of wire inside the partition. The view gives that wire's
+capacitance as the pin's, so the top's ``BUFx4`` drives it as a lumped
+21 fF load, 11.7 ps slower than the same driver into the wire's RC in
+flat timing. The view's own setup value is computed from the pin
+inward, so it holds the wire's delay again. The capture clock therefore
+arrives about 10 ps later through the view than flat, and a setup path
+captured behind that pin reads about that much better (-9.5 ps here;
+``u_beam1/slot_start`` reads -9.0 ps). This part was reasoned from the
+two reports; the view's internal clock latency was not read on its own,
+and only ``u_beam0``'s paths were read in full. On the register bus pins
+the flat edge at the internal loads is 40 to 140 ps slower than the
+view's, which makes the view pessimistic there; their spread of -5.5 to
++18.3 ps is consistent with the two effects together.
+
+A view that is at most 5 ps optimistic needs either the partition's clock
+multiplexer beside its ``core_clk`` pin, so that the internal wire is
+short, or a view written with the top's clock driver at the pin. Neither
+is done in release 1.1.
 
 Inputs
 ------

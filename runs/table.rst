@@ -413,11 +413,21 @@ estimates.
      - ``top_route_6.rst``
    * - top-route-6, third try
      - psc_top
-     - the second try's base; mending in a session of its own; ECO rounds one and two pass their checks (0 slew pins, no router violation)
-     - 10.1 (second round)
-     - not read
-     - 1.2 (second round)
+     - the second try's base; mending in a session of its own; four ECO rounds with 0 slew pins and no router violation; the fourth repairs by upsizing and Vt swaps after RSZ-0074; SIGNOFF PASS (29 checks, ``--record``)
+     - 15.0 (sign-off, slow)
+     - 0.0
+     - 8.2 (sign-off, fast)
      - 0
-     - 0
-     - not read
+     - 0 (105 of 525 windows drawn)
+     - 1,776
      - ``top_route_6.rst``
+   * - flat-11
+     - flat, both modes and corners
+     - top-route-6's final netlists: PASS; ``core_clk`` 561.0 ps insertion, 64.4 ps over every sink; views -9.5 to +18.3 ps against flat (missed)
+     - 16.5 (slow, ``func``)
+     - not read
+     - 3.5 (fast, ``shift``)
+     - not applicable
+     - not applicable
+     - not applicable
+     - ``flat_11.rst``

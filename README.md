@@ -13,34 +13,40 @@ deskew read.
 
 ![Routed top psc_top: eight partitions, the band with two SRAM columns, M1 to M7](doc/images/psc_top_routed.png)
 
-The picture is the routed GDS of release 1.0's top (top-route-5, `eco`
-variant; release 1.1 has no routed final top yet), drawn by `scripts/gds_image.py` (`make images`). The routed
-partition (beam-route-3) and placed pictures are in `doc/images/`. All are
-generated files.
+The picture is the routed GDS of release 1.1's top (top-route-6, third
+try, `eco` variant), drawn by `scripts/gds_image.py` (`make images`). The
+routed partition (beam-route-3) and placed pictures are in `doc/images/`.
+All are generated files.
 
 ## Status
 
-Release 1.0 (commit `7c26e21`) is the last signed-off release. Both levels
-passed sign-off under the release bars, and one `make signoff` from a clean
-checkout rebuilt them (clean-1, `runs/clean_1.rst`):
+Release 1.0 (commit `7c26e21`) is the last release that one `make
+signoff` from a clean checkout has signed off at both levels under the
+release bars (clean-1, `runs/clean_1.rst`):
 
     SIGNOFF PASS psc_top: 30 passed; ...    (signoff run signoff/psc_top.toml --release)
     SIGNOFF PASS psc_beam: 27 passed; ...   (signoff run signoff/psc_beam.toml --release)
     signoff: 12 passed, 0 failed            (make signoff, 3 h 26 min)
 
-Release 1.1 is in progress on the main branch and is not signed off. It
-counts every `core_clk` sink in the 100 ps skew window, the SRAM clock pins
-included, and closes the top on partition views that carry the OCV derates.
-Flat timing now judges the skew over every sink, and release 1.0's
-netlists fail it (170.6 ps, flat-10). The top's new clock schedule met the
-window on its routed base variant (64.2 ps over every sink, 559.8 ps
-insertion, top-route-6), but the ECO rounds are not closed. In the second
-try the second round crashed in OpenROAD's detailed router on every run, on
-a database that the first round had routed twice in one session. The
-mending of a round's routed slew now runs in a session of its own (third
-try, `runs/top_route_6.rst`): its first round closed its routed slew in two mending passes and the second round routed through with +10.1 ps of setup and no slew pin over. The third and fourth rounds, the sign-off and flat timing of a final release 1.1 top have not been run. `make signoff` of the main branch
-has not been run and is not expected to pass yet. The RTL has been frozen
-since commit `aa42890`.
+Release 1.1 counts every `core_clk` sink in the 100 ps skew window, the
+SRAM clock pins included, and closes the top on partition views that carry
+the OCV derates. Release 1.0's netlists fail that window (170.6 ps,
+flat-10). The RTL has been frozen since commit `aa42890`.
+
+Release 1.1's top was built stage by stage and signed off in its third
+try (top-route-6, `runs/top_route_6.rst`):
+
+    SIGNOFF PASS psc_beam: 27 passed; ...   (signoff run signoff/psc_beam.toml --release)
+    SIGNOFF PASS psc_top: 29 passed; ...    (signoff run signoff/psc_top.toml --record)
+
+Its flat timing passes in both modes at both corners (flat-11,
+`runs/flat_11.rst`). Every `core_clk` sink lies within 64.4 ps, at
+561.0 ps of insertion. The partition's views still read up to 9.5 ps
+better than flat timing, against the 5 ps allowed, which stays open in
+`signoff/pending`.
+
+One `make signoff` of release 1.1 from a clean checkout (clean-3,
+`runs/clean_3.rst`) is running; its result is not in yet.
 
 ### Rebuilds
 
@@ -64,14 +70,20 @@ Neither glibc's FMA and AVX2 code paths, address randomization nor a single
 timing thread decides which of the two databases the stage gives. The
 register write bus into the far partitions, whose flat setup moved by 13 ps
 between the two builds, gets an 18 ps repair margin in release 1.1's last
-two ECO rounds; its effect on flat timing is not measured yet.
+two ECO rounds. In flat-11 its worst pin reads +33.1 ps
+(`u_beam7/reg_wdata[0]`), and the worst path into any partition +26.9 ps
+(release 1.0: +18.0 ps on clean-1, +5.1 ps on the second machine).
 
-The figures below are those of release 1.0 (clean-1, commit `7c26e21`),
-unless a row names a release 1.1 run. Release 1.1's figures come from
-top-route-6: its routed base from commit `905dd56`, its first two ECO
-rounds from commit `c78c8ca`. Figures of the top rest on the partition's timing views,
-and every figure that involves the SRAM rests on its typical-only view, so
-they are estimates.
+The figures below are release 1.1's where a row names top-route-6 or
+flat-11, and release 1.0's (clean-1, commit `7c26e21`) otherwise. The
+top's release 1.1 figures come from top-route-6's third try: its routed
+base from commit `905dd56`, ECO rounds one and two from commit `c78c8ca`,
+rounds three and four from commit `a8415d8`, and sign-off and flat timing
+of the `eco` variant (figures recorded in `runs/signoff.csv` at commit
+`f7f596c`). Its partition is release 1.0's layout (beam-route-3) with
+the derated views. Figures of the top rest on the partition's timing
+views, and every figure that involves the SRAM rests on its typical-only
+view, so they are estimates.
 
 ## Targets and results
 
@@ -81,29 +93,29 @@ they are estimates.
 | Deskew read to east port | 14 cycles at most | 12 on every symbol of every run | clean-1, sign-off bench |
 | First SOSF, lanes 400 symbols apart at +-100 ppm | 100,000 cycles at most | 1,693 on RTL and on the final netlist (`doc/acceptance.rst`) | release and clean-1, bench and gate-level runs |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 27 checks | clean-1 (as beam-route-3) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 30 checks | clean-1 (as top-route-5 `eco`) |
+| Top sign-off | SIGNOFF PASS | release 1.1: SIGNOFF PASS, 29 checks (`--record`, not yet under `--release`); release 1.0: SIGNOFF PASS under the release bars, 30 checks | top-route-6 `eco`; clean-1 |
 | Die | at most 50,000 um2, 1.19 to 1.21 | 242.028 x 201.69 um, 48,815 um2, 1.200 | clean-1 |
 | Partition setup / hold, func | 0 ps or better | slow +4.4 / +14.8 ps, typical +138.4 / +12.2 ps, fast +208.0 / +7.8 ps | beam-route-3 |
 | Partition setup / hold, shift | 0 ps or better | slow +275.2 / +13.2 ps, typical +345.8 / +10.9 ps, fast +383.8 / +6.9 ps | beam-route-3 |
-| Top setup / hold, func | 0 ps or better | slow +15.8 / +32.1 ps, typical +105.1 / +19.8 ps, fast +151.4 / +9.9 ps (estimate) | top-route-5 `eco` |
-| Top setup / hold, shift | 0 ps or better | slow +685.4 / +20.8 ps, typical +773.5 / +16.8 ps, fast +817.6 / +9.9 ps (estimate) | top-route-5 `eco` |
-| Flat setup / hold, func | 0 ps or better | slow +18.0 / +14.8 ps, fast +153.5 / +7.8 ps | flat-9, clean-1 |
-| Flat setup / hold, shift | 0 ps or better | slow +421.4 / +14.8 ps, fast +651.1 / +6.0 ps | flat-9, clean-1 |
-| `core_clk` insertion / skew over every sink, flat, slow | 595 / 100 ps at most | release 1.0: 552.7 / 170.6 ps, missed (flip-flops alone 60.9 ps, the SRAM clock pins 43.8 to 109.7 ps earlier); release 1.1 routed base before its ECO rounds: 559.8 / 64.2 ps (flip-flops 48.3 ps, SRAMs -15.9 to +1.9 ps from the earliest flip-flop), not signed off | flat-9 and flat-10 (clean-1), flat-10 (top-route-6 base) |
-| Lane clock insertion / skew, flat, slow | 595 / 80 ps at most | 267.2 to 267.7 ps / 11.4 ps | flat-9, clean-1 |
-| Gray buses, flat, slow | 500 ps, 150 ps spread | all 16 pass: 179.0 ps worst, 32.5 ps widest spread (`runs/gray_buses_slow.rpt`) | flat-9, clean-1 |
-| Static drop | 1% partition, 2% top | 0.43% partition, 1.56% top (10.9 mV; feed points under an assumed chip M8 grid, estimate) | beam-route-3, top-route-5 `eco` |
-| DRC markers beyond a stock block's | none | partition 0, top 0; sign-off drew 105 of the top's 525 windows, the rest were not checked | clean-1 |
+| Top setup / hold, func | 0 ps or better | slow +15.0 / +32.1 ps, typical +101.6 / +20.9 ps, fast +146.5 / +8.2 ps (estimate) | top-route-6 `eco` |
+| Top setup / hold, shift | 0 ps or better | slow +722.4 / +18.4 ps, typical +803.8 / +14.5 ps, fast +844.6 / +8.2 ps (estimate) | top-route-6 `eco` |
+| Flat setup / hold, func | 0 ps or better | slow +16.5 / +14.8 ps, fast +150.3 / +7.8 ps (release 1.0: +18.0 / +14.8, +153.5 / +7.8 ps) | flat-11 (top-route-6 `eco`); flat-9 |
+| Flat setup / hold, shift | 0 ps or better | slow +449.1 / +14.8 ps, fast +675.5 / +3.5 ps (release 1.0: +421.4 / +14.8, +651.1 / +6.0 ps) | flat-11 (top-route-6 `eco`); flat-9 |
+| `core_clk` insertion / skew over every sink, flat, slow | 595 / 100 ps at most | release 1.1: 561.0 / 64.4 ps (flip-flops 48.3 ps, SRAM clock pins -16.0 to +1.8 ps from the earliest flip-flop); release 1.0: 552.7 / 170.6 ps, missed (flip-flops 60.9 ps, SRAMs 43.8 to 109.7 ps early) | flat-11 (top-route-6 `eco`); flat-10 (clean-1) |
+| Lane clock insertion / skew, flat, slow | 595 / 80 ps at most | 267.2 to 267.7 ps / 11.4 ps | flat-11 (top-route-6 `eco`), as in flat-9 |
+| Gray buses, flat, slow | 500 ps, 150 ps spread | all 16 pass: 179.0 ps worst, 32.5 ps widest spread (`runs/gray_buses_slow.rpt`, flat-9) | flat-11 and flat-9 |
+| Static drop | 1% partition, 2% top | 0.43% partition, 1.56% top (10.9 mV; feed points under an assumed chip M8 grid, estimate) | beam-route-3, top-route-6 `eco` |
+| DRC markers beyond a stock block's | none | partition 0, top 0; sign-off drew 105 of the top's 525 windows, the rest were not checked | beam-route-3, top-route-6 `eco` |
 | Partition utilization | 58% at the start | 58.0% synthesized, 73.8% routed | beam-route-3 |
-| Top utilization of its own area | 52% at the start | 52.0% synthesized, 58.4% routed (own cells and SRAMs over the core less the partitions) | top-route-5 `eco` |
-| Channels between partitions | 12 um at most | 1.20 um, free of top cells | top-route-5 `eco` |
-| SLVT share | 32% of cells at most | partition 11.3%, top 7.4% | beam-route-3, top-route-5 `eco` |
-| Scan chains | 300 flops at most, one clock domain each | partition: 16 chains of 194 to 199; top: 8 own chains of 84 to 242; all 136 shift-simulated on the routed netlists | beam-route-3, top-route-5 `eco` |
+| Top utilization of its own area | 52% at the start | 52.0% synthesized, 58.8% routed (own cells and SRAMs over the core less the partitions) | top-route-6 `eco` |
+| Channels between partitions | 12 um at most | 1.20 um, free of top cells | top-route-6 `eco` |
+| SLVT share | 32% of cells at most | partition 11.3%, top 7.1% | beam-route-3, top-route-6 `eco` |
+| Scan chains | 300 flops at most, one clock domain each | partition: 16 chains of 194 to 199; top: 8 own chains of 84 to 242; all 136 shift-simulated on the routed netlists | beam-route-3, top-route-6 `eco` |
 | Line and branch coverage | 90% | partition 100% and 100%, top 99.5% and 99.3% | release, clean-1 |
 | Mutants | 26 of 30 and 14 of 20 caught | partition 29 of 30 and 20 of 20, top 29 of 30 by its own bench (30 with the extra bench) and 20 of 20 | release, clean-1 |
 | Partition size | 24,000 cells planned | 16,000 synthesized, 19,930 placed | beam-route-3 |
-| Top size | 14,000 cells planned | 8,063 synthesized, 12,513 placed (886 hold buffers, against 3,933 in top-route-2) | top-route-5 `eco` |
-| Power, func workload | none set | partition 9.44 mW, top 139.3 mW, of which 132.4 mW SRAMs (estimate) | beam-route-3, top-route-5 `eco` |
+| Top size | 14,000 cells planned | 8,063 synthesized, 12,947 placed (1,347 hold buffers, against 886 in release 1.0) | top-route-6 `eco` |
+| Power, func workload | none set | partition 9.44 mW, top 139.5 mW, of which 132.4 mW SRAMs and partitions (estimate) | beam-route-3, top-route-6 `eco` |
 
 ## Closed and open
 
@@ -125,10 +137,13 @@ Closed:
 - Release 1.0: one `make signoff` from a clean checkout of `7c26e21`
   rebuilt both levels, signed them off and ran every own check (clean-1:
   12 of 12 steps, the release figures repeated exactly).
-- Release 1.1 so far: the partition's derated views, the top's `core_clk`
-  schedule (every sink within 64.2 ps on the routed base), the `uc_sync`
-  capture register within 10 ps of both port references, routed, and a
-  first ECO round that closed its own routed slew (top-route-6).
+- Release 1.1, built stage by stage (top-route-6, third try): the
+  partition's derated views, the top's `core_clk` schedule (every sink
+  within 64.4 ps, 561.0 ps of insertion), the `uc_sync` capture register
+  within 8 ps of both port references, four ECO rounds with no slew pin
+  over and no router violation, the top's sign-off (SIGNOFF PASS, 29
+  checks, `--record`) and flat timing in both modes at both corners
+  (flat-11). `runs/signoff.csv` holds the top's figures from that run.
 - Hand-off views of both levels (`make handoff`) written from the
   signed-off databases and read back (`scripts/handoff_check.sh`), and the
   integration notes (`doc/integration.rst`).
@@ -139,35 +154,42 @@ Closed:
   release 1.0's netlists fail), and the hand-off read-back.
 
 Open, or met only with a qualification:
-- **Release 1.1 not closed.** The clock schedule, the derated views and
-  the ECO rounds' slew checks are in the flow. In the second try the top's
-  second ECO round crashed in detailed routing on a first-round database
-  that had been routed twice in one session. The third try mends in a
-  session of its own, and its first two rounds pass their checks. Rounds
-  three and four, the top's sign-off, flat timing of the final netlists,
-  the views against flat timing, `runs/signoff.csv` from release 1.1
-  databases and the clean `make signoff` of release 1.1 are not done
-  (`runs/top_route_6.rst`).
-- **`core_clk` skew over every sink.** Release 1.0 misses it (170.6 ps).
-  Release 1.1's schedule meets it on its routed base (64.2 ps), which is
-  not a signed-off database.
+- **Release 1.1 from a clean checkout.** Not yet passed: clean-3 is
+  running.
+- **ECO setup repair.** In the fourth round OpenROAD's `repair_timing`
+  stopped on `RSZ-0074` on one net of the register write bus. It did so
+  with rebuffering and without, with the net under dont_touch, and with
+  the net marked for rerouting. The round now repairs again by upsizing
+  and Vt swaps alone and says so; the cause in the resizer was not traced.
+- **ECO router check.** `eco_check.tcl` reads slew, capacitance and the
+  `uc_sync` clock, not the router's violations; sign-off's DRC reads the
+  final GDS on the windows it draws.
 - **Partition input buffers.** A `BUFx4` beside a partition pin drove the
   view's 25 fF pin with a 65 ps edge and cost the first ECO round 73.8 ps
   of setup on the register write bus; with `BUFx12f` the round lost
-  20.4 ps, which the later rounds' repair has to win back.
-- **Timing views against flat timing.** Not within "a few ps". The
-  release 1.0 views carry no OCV derate in their setup and hold values and
-  count the partition's clock tree from a sharp edge; flat minus view runs
-  from -17.8 to +33.6 ps on the forty worst partition inputs
-  (`runs/flat_7.rst`). The derated views of release 1.1 read -3.3 to
-  +19.4 ps on flat-9's netlists (`runs/views_1.rst`); on a top closed on
-  them they have not been measured yet.
+  20.4 ps, which the later rounds won back (+16.5 ps in the fourth
+  round's final report).
+- **Timing views against flat timing.** Missed: at least -5 ps is asked,
+  and release 1.1's derated views read -9.5 to +18.3 ps (flat minus view)
+  on the forty worst partition inputs of top-route-6's final netlists.
+  Seven pins are more than 5 ps optimistic. On six of them (`slot_start`
+  and `vec_data` pins) the edge at the pin is the same within 2.8 ps in
+  both sessions. On `u_beam0/slot_start` the capture clock arrives about
+  10 ps later through the view: the view lumps the 26 ps wire from the
+  partition's `core_clk` pin to its clock multiplexer into the pin's
+  capacitance, so the top's clock driver reads 11.7 ps slower, while the
+  view's setup value holds the wire's delay again (flat-11,
+  `runs/flat_11.rst`). The partition's clock multiplexer beside its pin,
+  or a view written with the top's driver, would remove it. Release
+  1.0's views read -17.8 to +33.6 ps (`runs/flat_7.rst`). The row
+  `partition_views:flat_match` stays in `signoff/pending`.
 - **Rebuilds across machines.** The top's global-route stage gives one of
   two databases from the same input (repeat-1); the cause was not found.
 - **ECO router retry.** `DRT-1231` on a partition pin in release 1.0's
   first round made the retry take out the wires of all 418 nets of
-  `u_beam5`. The retry now takes out only the failing pin's net; it has not
-  been needed since, and the cause of the stop was not found.
+  `u_beam5`. The retry now takes out only the failing pin's net. It was
+  not needed in any round of release 1.1's top-route-6, and the cause of
+  the stop was not found.
 - **Limits.** `cells = 48000` and `cells = 28000` in the locked limits are
   twice the planned 24,000 and 14,000. The locked limits give no shift-mode
   budgets for the functional ports; `psc_top.toml` adds them.
@@ -175,7 +197,8 @@ Open, or met only with a qualification:
   bench, which a release does not count. The scrambler restart's reset term
   is equivalent (no test can catch it; reasoned, not proved).
 - **Clock slew.** The SDC sets no clock-path slew limit; sign-off's own
-  60 ps clock slew check passes (35.7 ps at the top's worst).
+  60 ps clock slew check passes (35.1 ps at the top's worst, top-route-6
+  `eco`).
 
 ## Use
 
@@ -188,9 +211,9 @@ OpenROAD-flow-scripts (`/opt/orfs/flow`), Yosys, Verilator, Icarus Verilog,
 KLayout and Python 3. `signoff` is the project's sign-off, and only SIGNOFF
 PASS counts as signed off.
 
-CI runs in about 15 to 20 minutes on this machine (1,044 s in the last
-trial from a clean clone, of commit `dc44882`: 13 passed, 0 failed; the
-later commit changes only the README).
+CI runs in about 15 to 20 minutes on this machine (1,032 s in the last
+trial from a clean clone, of commit `f7f596c` on ten cores: 13 passed, 0
+failed; the later commits change only records and documents).
 
 Other targets: `make bench`, `make mutants`, `make place` (partition,
 views and top through placement), `make fourstate`, `make scan-shift`,
