@@ -61,9 +61,20 @@ Over the 18,805 ``core_clk`` sinks the latest is
 pins lie 16.0 ps before to 1.8 ps after the earliest flip-flop. All eight
 lane clocks read 267.2 to 267.7 ps and 11.4 ps. The 16 Gray buses pass
 (179.0 ps worst, 32.5 ps widest spread), as in release 1.0. The script
-judges clock insertion and skew at the slow corner only. The tree's
-spread at the fast corner was read after the tree (53.0 ps, second try,
-``runs/top_route_6.rst``). It was not read on the final database.
+judges clock insertion and skew at the slow corner only. At the fast
+corner, ``scripts/clock_spread.tcl`` (information only, sourced as
+``FLAT_CASE`` in a fast session of each mode on the same netlists) read:
+
+.. code-block:: text
+
+   fast func core_clk: 18805 sinks, insertion 350.3 ps, every sink 60.7 ps, flip-flops 55.2 ps,
+     macro offsets -5.6, -5.1, -3.2, -0.2, -0.0, +1.4, +4.6, +5.0 ps
+   fast shift scan_clk: 26845 sinks, insertion 458.0 ps, every sink 90.0 ps, flip-flops 90.0 ps,
+     macro offsets +2.2, +2.7, +4.7, +7.6, +7.8, +9.2, +12.4, +12.8 ps
+
+In ``shift`` at the slow corner ``scan_clk`` read 763.9 ps of insertion
+and 155.3 ps over every sink, with the SRAMs 10.4 to 28.2 ps after the
+earliest flip-flop; the specification sets no target for ``scan_clk``.
 
 The partition's views against flat timing
 -----------------------------------------
