@@ -63,8 +63,9 @@ Figures
    * - RTL
      - 1,693
      - sign-off's ``bench`` group of psc_top, release 1.0
-       (``runs/release_1_0.rst``), and again in clean-1
-       (``runs/clean_1.rst``)
+       (``runs/release_1_0.rst``), again in clean-1
+       (``runs/clean_1.rst``), and in release 1.1's clean-3
+       (``runs/clean_3.rst``)
    * - Final netlist of the top (top-route-5 ``eco``), partitions as RTL,
        three random starts and all ones
      - 1,693
@@ -73,6 +74,10 @@ Figures
        (``gatesim/final/run.test=acceptance.*.log``), in the release run
        and again in clean-1, which rebuilt that netlist from a clean
        checkout
+   * - Final netlist of release 1.1's top (top-route-6 ``eco``), the same
+       four runs
+     - 1,693
+     - sign-off's ``gatesim`` group of psc_top in clean-3, release 1.1
 
 Sign-off's gate-level runs take each netlist with cells from Liberty and no
 delay, so the figure does not depend on the layout. The partition's final

@@ -431,3 +431,13 @@ estimates.
      - not applicable
      - not applicable
      - ``flat_11.rst``
+   * - clean-3
+     - both levels
+     - release 1.1 from a clean checkout (``77b44c8``, two fast-forwards during the run), 12 of 12 steps; SIGNOFF PASS at both levels under ``--release``; top-route-6 repeated byte for byte
+     - 15.0 (top, sign-off, slow)
+     - 0.0
+     - 8.2 (top, sign-off, fast)
+     - 0
+     - 0 (105 of 525 windows drawn)
+     - 1,776 (top)
+     - ``clean_3.rst``

@@ -20,38 +20,35 @@ All are generated files.
 
 ## Status
 
-Release 1.0 (commit `7c26e21`) is the last release that one `make
-signoff` from a clean checkout has signed off at both levels under the
-release bars (clean-1, `runs/clean_1.rst`):
+Release 1.1 is commit `77b44c8`. One `make signoff` from a clean checkout
+built both levels, signed them off under the release bars and ran every
+own check (clean-3, `runs/clean_3.rst`):
 
-    SIGNOFF PASS psc_top: 30 passed; ...    (signoff run signoff/psc_top.toml --release)
     SIGNOFF PASS psc_beam: 27 passed; ...   (signoff run signoff/psc_beam.toml --release)
-    signoff: 12 passed, 0 failed            (make signoff, 3 h 26 min)
+    SIGNOFF PASS psc_top: 30 passed; ...    (signoff run signoff/psc_top.toml --release)
+    signoff: 12 passed, 0 failed            (make signoff, 4 h 21 min)
+
+The clone was fast-forwarded twice while the run went on, each time before
+the steps that read the changed files (`runs/clean_3.rst` lists them). It
+repeated the stage-by-stage build of top-route-6 byte for byte, to the
+final database.
 
 Release 1.1 counts every `core_clk` sink in the 100 ps skew window, the
 SRAM clock pins included, and closes the top on partition views that carry
 the OCV derates. Release 1.0's netlists fail that window (170.6 ps,
-flat-10). The RTL has been frozen since commit `aa42890`.
-
-Release 1.1's top was built stage by stage and signed off in its third
-try (top-route-6, `runs/top_route_6.rst`):
-
-    SIGNOFF PASS psc_beam: 27 passed; ...   (signoff run signoff/psc_beam.toml --release)
-    SIGNOFF PASS psc_top: 29 passed; ...    (signoff run signoff/psc_top.toml --record)
-
-Its flat timing passes in both modes at both corners (flat-11,
-`runs/flat_11.rst`). Every `core_clk` sink lies within 64.4 ps, at
-561.0 ps of insertion. The partition's views still read up to 9.5 ps
-better than flat timing, against the 5 ps allowed, which stays open in
-`signoff/pending`.
-
-One `make signoff` of release 1.1 from a clean checkout (clean-3,
-`runs/clean_3.rst`) is running; its result is not in yet.
+flat-10). Release 1.1 passes flat timing in both modes at both corners
+(flat-11, `runs/flat_11.rst`), with every `core_clk` sink within 64.4 ps
+at 561.0 ps of insertion. The partition's views still read up to 9.5 ps
+better than flat timing, against the 5 ps allowed. That row stays open in
+`signoff/pending`, with its cause. The RTL has been frozen since commit
+`aa42890`. Release 1.0 (commit `7c26e21`, clean-1, `runs/clean_1.rst`) is
+the release before.
 
 ### Rebuilds
 
 On one machine a rebuild of one commit has so far repeated exactly:
-clean-1 rebuilt release 1.0's databases byte for byte. The top's
+clean-1 rebuilt release 1.0's databases byte for byte, and clean-3
+release 1.1's top from the same placement on. The top's
 global-route stage can, however, give one of two databases from the same
 input, on this machine too (repeat-1, `runs/repeat_1.rst`), and a second
 machine of the same kind rebuilt `02b9cfd` with the other one. From there
@@ -74,14 +71,15 @@ two ECO rounds. In flat-11 its worst pin reads +33.1 ps
 (`u_beam7/reg_wdata[0]`), and the worst path into any partition +26.9 ps
 (release 1.0: +18.0 ps on clean-1, +5.1 ps on the second machine).
 
-The figures below are release 1.1's where a row names top-route-6 or
-flat-11, and release 1.0's (clean-1, commit `7c26e21`) otherwise. The
-top's release 1.1 figures come from top-route-6's third try: its routed
-base from commit `905dd56`, ECO rounds one and two from commit `c78c8ca`,
-rounds three and four from commit `a8415d8`, and sign-off and flat timing
-of the `eco` variant (figures recorded in `runs/signoff.csv` at commit
-`f7f596c`). Its partition is release 1.0's layout (beam-route-3) with
-the derated views. Figures of the top rest on the partition's timing
+The figures below are release 1.1's (commit `77b44c8`) where a row names
+top-route-6, flat-11 or clean-3, and release 1.0's (clean-1, commit
+`7c26e21`) otherwise; the partition's layout is the same in both releases
+(beam-route-3). The top's release 1.1 figures come from top-route-6's third
+try: its routed base from commit `905dd56`, ECO rounds one and two from
+commit `c78c8ca`, rounds three and four from commit `a8415d8`, and
+sign-off and flat timing of the `eco` variant (figures recorded in
+`runs/signoff.csv` at commit `f7f596c`). clean-3 rebuilt that top byte for
+byte and printed the same sign-off and flat figures. Figures of the top rest on the partition's timing
 views, and every figure that involves the SRAM rests on its typical-only
 view, so they are estimates.
 
@@ -91,17 +89,17 @@ view, so they are estimates.
 | --- | --- | --- | --- |
 | Throughput | 4 core cycles per symbol and beam at most | 4.000 | clean-1, sign-off bench |
 | Deskew read to east port | 14 cycles at most | 12 on every symbol of every run | clean-1, sign-off bench |
-| First SOSF, lanes 400 symbols apart at +-100 ppm | 100,000 cycles at most | 1,693 on RTL and on the final netlist (`doc/acceptance.rst`) | release and clean-1, bench and gate-level runs |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 27 checks | clean-1 (as beam-route-3) |
-| Top sign-off | SIGNOFF PASS | release 1.1: SIGNOFF PASS, 29 checks (`--record`, not yet under `--release`); release 1.0: SIGNOFF PASS under the release bars, 30 checks | top-route-6 `eco`; clean-1 |
-| Die | at most 50,000 um2, 1.19 to 1.21 | 242.028 x 201.69 um, 48,815 um2, 1.200 | clean-1 |
+| First SOSF, lanes 400 symbols apart at +-100 ppm | 100,000 cycles at most | 1,693 on RTL and on the final netlist (`doc/acceptance.rst`) | clean-3 and clean-1, bench and gate-level runs |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 27 checks | clean-3 (as beam-route-3) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 30 checks | clean-3 (as top-route-6 `eco`) |
+| Die | at most 50,000 um2, 1.19 to 1.21 | 242.028 x 201.69 um, 48,815 um2, 1.200 | clean-3 and clean-1 |
 | Partition setup / hold, func | 0 ps or better | slow +4.4 / +14.8 ps, typical +138.4 / +12.2 ps, fast +208.0 / +7.8 ps | beam-route-3 |
 | Partition setup / hold, shift | 0 ps or better | slow +275.2 / +13.2 ps, typical +345.8 / +10.9 ps, fast +383.8 / +6.9 ps | beam-route-3 |
 | Top setup / hold, func | 0 ps or better | slow +15.0 / +32.1 ps, typical +101.6 / +20.9 ps, fast +146.5 / +8.2 ps (estimate) | top-route-6 `eco` |
 | Top setup / hold, shift | 0 ps or better | slow +722.4 / +18.4 ps, typical +803.8 / +14.5 ps, fast +844.6 / +8.2 ps (estimate) | top-route-6 `eco` |
 | Flat setup / hold, func | 0 ps or better | slow +16.5 / +14.8 ps, fast +150.3 / +7.8 ps (release 1.0: +18.0 / +14.8, +153.5 / +7.8 ps) | flat-11 (top-route-6 `eco`); flat-9 |
 | Flat setup / hold, shift | 0 ps or better | slow +449.1 / +14.8 ps, fast +675.5 / +3.5 ps (release 1.0: +421.4 / +14.8, +651.1 / +6.0 ps) | flat-11 (top-route-6 `eco`); flat-9 |
-| `core_clk` insertion / skew over every sink, flat, slow | 595 / 100 ps at most | release 1.1: 561.0 / 64.4 ps (flip-flops 48.3 ps, SRAM clock pins -16.0 to +1.8 ps from the earliest flip-flop); release 1.0: 552.7 / 170.6 ps, missed (flip-flops 60.9 ps, SRAMs 43.8 to 109.7 ps early) | flat-11 (top-route-6 `eco`); flat-10 (clean-1) |
+| `core_clk` insertion / skew over every sink, flat, slow | 595 / 100 ps at most | release 1.1: 561.0 / 64.4 ps (flip-flops 48.3 ps, SRAM clock pins -16.0 to +1.8 ps from the earliest flip-flop; at the fast corner 350.3 / 60.7 ps, SRAMs -5.6 to +5.0 ps, information); release 1.0: 552.7 / 170.6 ps, missed (flip-flops 60.9 ps, SRAMs 43.8 to 109.7 ps early) | flat-11 (top-route-6 `eco`); flat-10 (clean-1) |
 | Lane clock insertion / skew, flat, slow | 595 / 80 ps at most | 267.2 to 267.7 ps / 11.4 ps | flat-11 (top-route-6 `eco`), as in flat-9 |
 | Gray buses, flat, slow | 500 ps, 150 ps spread | all 16 pass: 179.0 ps worst, 32.5 ps widest spread (`runs/gray_buses_slow.rpt`, flat-9) | flat-11 and flat-9 |
 | Static drop | 1% partition, 2% top | 0.43% partition, 1.56% top (10.9 mV; feed points under an assumed chip M8 grid, estimate) | beam-route-3, top-route-6 `eco` |
@@ -136,17 +134,19 @@ Closed:
   the Gray buses met.
 - Release 1.0: one `make signoff` from a clean checkout of `7c26e21`
   rebuilt both levels, signed them off and ran every own check (clean-1:
-  12 of 12 steps, the release figures repeated exactly).
-- Release 1.1, built stage by stage (top-route-6, third try): the
-  partition's derated views, the top's `core_clk` schedule (every sink
-  within 64.4 ps, 561.0 ps of insertion), the `uc_sync` capture register
-  within 8 ps of both port references, four ECO rounds with no slew pin
-  over and no router violation, the top's sign-off (SIGNOFF PASS, 29
-  checks, `--record`) and flat timing in both modes at both corners
-  (flat-11). `runs/signoff.csv` holds the top's figures from that run.
+  12 of 12 steps, the release figures repeated exactly). Release 1.0's
+  netlists miss the `core_clk` window over every sink (170.6 ps).
+- Release 1.1 (commit `77b44c8`): the partition's derated views, the
+  top's `core_clk` schedule (every sink within 64.4 ps, 561.0 ps of
+  insertion), the `uc_sync` capture register within 8 ps of both port
+  references, four ECO rounds with no slew pin over and no router
+  violation, and flat timing in both modes at both corners (top-route-6,
+  flat-11). `runs/signoff.csv` was recorded from top-route-6's databases.
+  One `make signoff` from a clean checkout passed 12 of 12 steps with
+  SIGNOFF PASS at both levels under `--release` (clean-3).
 - Hand-off views of both levels (`make handoff`) written from the
-  signed-off databases and read back (`scripts/handoff_check.sh`), and the
-  integration notes (`doc/integration.rst`).
+  signed-off databases and read back (`scripts/handoff_check.sh`, 11 views
+  a level, clean-3), and the integration notes (`doc/integration.rst`).
 - Own checks, each shown failing on a bad input under `tests/cases/`:
   four-state reset simulation, scan shift simulation, floorplan and scan
   targets, SLVT share, utilization and channels, flat timing (port
@@ -154,8 +154,9 @@ Closed:
   release 1.0's netlists fail), and the hand-off read-back.
 
 Open, or met only with a qualification:
-- **Release 1.1 from a clean checkout.** Not yet passed: clean-3 is
-  running.
+- **Release 1.1's clean run.** clean-3 passed, but its clone was
+  fast-forwarded twice during the run (to the fourth round's fix, and to
+  the recorded figures); no file differed that a step had already read.
 - **ECO setup repair.** In the fourth round OpenROAD's `repair_timing`
   stopped on `RSZ-0074` on one net of the register write bus. It did so
   with rebuffering and without, with the net under dont_touch, and with
@@ -224,7 +225,8 @@ then the read-back check). `make signoff` rebuilds both levels from a clean
 checkout to GDS, the top through its four ECO rounds, runs `signoff
 --release` on each, then the own checks (scan shift, flat timing, layout
 figures, four-state simulation) and the hand-off views. It took 3 h 26 min
-in clean-1, and it is not part of CI. Builds go to `build/`.
+in clean-1 and 4 h 21 min in clean-3 (on a machine shared with other
+runs), and it is not part of CI. Builds go to `build/`.
 
 ## Layout of the repository
 
