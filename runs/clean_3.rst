@@ -84,9 +84,10 @@ The first round's mending passes went from 32 slew pins to 2 and then 0,
 and the fourth round's setup repair met RSZ-0074 on ``net7544`` and
 repaired by upsizing and Vt swaps, as in top-route-6.
 
-It repeated top-route-6's third try exactly. The top's routed base
-(``base/6_final.odb``) and final database (``eco/6_final.odb``) are the
-same files, byte for byte, as those of the stage-by-stage build; the
+It repeated top-route-6's third try exactly. The top's placement
+(``3_place.odb``), tree (``4_cts.odb``), routed base (``base/6_final.odb``)
+and final database (``eco/6_final.odb``) are the same files, byte for
+byte, as those of the stage-by-stage build; the
 final SPEF differs in its header's date line, the GDS in its time stamp.
 The partition's views are the same files as those that top-route-6 was
 built on. So the figures of top-route-6 and flat-11 are clean-3's:

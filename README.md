@@ -48,7 +48,8 @@ the release before.
 
 On one machine a rebuild of one commit has so far repeated exactly:
 clean-1 rebuilt release 1.0's databases byte for byte, and clean-3
-release 1.1's top from the same placement on. The top's
+rebuilt release 1.1's top databases (placement, tree, routed base and
+final) byte for byte as the stage-by-stage build had made them. The top's
 global-route stage can, however, give one of two databases from the same
 input, on this machine too (repeat-1, `runs/repeat_1.rst`), and a second
 machine of the same kind rebuilt `02b9cfd` with the other one. From there
