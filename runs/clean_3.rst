@@ -8,7 +8,7 @@ partition on 0 to 5, the top on 6 to 10). Each flow stage runs at a fixed
 thread count (6 for the partition, 5 for the top).
 
 The clone was made at ``baff1bb`` and fast-forwarded twice while the run
-went on, each time before the steps that read the changed files:
+went on, each time before the steps whose flow files changed:
 
 - to ``a8415d8`` (``flow/psc_top/eco.tcl`` only, the fourth ECO round's
   fallback after RSZ-0074) while the partition's sign-off ran, before the

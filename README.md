@@ -29,7 +29,7 @@ own check (clean-3, `runs/clean_3.rst`):
     signoff: 12 passed, 0 failed            (make signoff, 4 h 21 min)
 
 The clone was fast-forwarded twice while the run went on, each time before
-the steps that read the changed files (`runs/clean_3.rst` lists them). It
+the steps whose flow files changed (`runs/clean_3.rst` lists them). It
 repeated the stage-by-stage build of top-route-6 byte for byte, to the
 final database.
 
@@ -157,7 +157,10 @@ Closed:
 Open, or met only with a qualification:
 - **Release 1.1's clean run.** clean-3 passed, but its clone was
   fast-forwarded twice during the run (to the fourth round's fix, and to
-  the recorded figures); no file differed that a step had already read.
+  the recorded figures). No RTL, constraint, flow or script file changed
+  after a step had read it. The partition's sign-off had read
+  `runs/signoff.csv` and `signoff/pending`, which changed afterwards only
+  in the top's rows and in the project row.
 - **ECO setup repair.** In the fourth round OpenROAD's `repair_timing`
   stopped on `RSZ-0074` on one net of the register write bus. It did so
   with rebuffering and without, with the net under dont_touch, and with
@@ -182,7 +185,8 @@ Open, or met only with a qualification:
   capacitance, so the top's clock driver reads 11.7 ps slower, while the
   view's setup value holds the wire's delay again (flat-11,
   `runs/flat_11.rst`). The partition's clock multiplexer beside its pin,
-  or a view written with the top's driver, would remove it. Release
+  or a view written with the top's driver, is expected to remove it; neither
+  was tried. Release
   1.0's views read -17.8 to +33.6 ps (`runs/flat_7.rst`). The row
   `partition_views:flat_match` stays in `signoff/pending`.
 - **Rebuilds across machines.** The top's global-route stage gives one of
