@@ -259,7 +259,8 @@ in ``runs/``.
      - ``runs/signoff.csv`` is recorded again from the release 1.1
        databases before the clean run.
      - The top's and partition's ``record`` in the release 1.1 sign-off
-       (top-route-6 recorded the top's rows; clean-3 compares them).
+       (top-route-6 recorded the top's rows; clean-3's ``record`` passed
+       19 of 19 items at the top and 18 of 18 at the partition).
    * - DR29
      - The third ECO round moves far clock sinks to the nearest leaf. With
        late launch leaves such a move can take an SRAM input's offset away,
