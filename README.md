@@ -217,9 +217,10 @@ OpenROAD-flow-scripts (`/opt/orfs/flow`), Yosys, Verilator, Icarus Verilog,
 KLayout and Python 3. `signoff` is the project's sign-off, and only SIGNOFF
 PASS counts as signed off.
 
-CI runs in about 15 to 20 minutes on this machine (1,032 s in the last
-trial from a clean clone, of commit `f7f596c` on ten cores: 13 passed, 0
-failed; the later commits change only records and documents).
+CI runs in about 15 to 20 minutes on this machine (992 s in the last
+trial from a clean clone, of commit `3b07110`: 13 passed, 0 failed; the
+later commits change only records, documents and the text of the
+project row in `signoff/pending`).
 
 Other targets: `make bench`, `make mutants`, `make place` (partition,
 views and top through placement), `make fourstate`, `make scan-shift`,
