@@ -33,7 +33,11 @@ export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/scripts/scan_stitch.tcl
 export SCAN_CHAIN_LENGTH = 300
 export SCAN_DOMAINS = lane_rclk core_clk
-export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/post_place.tcl
+export POST_DETAIL_PLACE_TCL = $(BEAM_FLOW)/post_place.tcl
+# A buffer beside the core_clk pin (flow/psc_beam/clock_ports.tcl): off in
+# release 1.1, on in the views-2 trial (beam-route-4), whose partition
+# missed sign-off's slew limit on one net (runs/views_2.rst)
+export BEAM_CLOCK_PORT_BUFFER ?= 0
 
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -66,6 +70,14 @@ export VIEW_STATIC_INPUTS = beam_index*
 # typical, 36.7, 42.9 and 11.7 at the fast. Written without them, the views
 # counted the partition's own clock tree from a sharp edge, about 17 ps short
 # at the slow corner against flat timing.
+ifeq ($(BEAM_CLOCK_PORT_BUFFER),1)
+# core_clk into the buffered pin (4.6 fF), read in func through such views
+# on release 1.1's top netlist and SPEFs (views-2)
+export VIEW_CLOCK_EDGES_slow = core_clk 23.3 scan_clk 86.9 lane_rclk 24.4
+export VIEW_CLOCK_EDGES_typical = core_clk 16.2 scan_clk 58.0 lane_rclk 16.0
+export VIEW_CLOCK_EDGES_fast = core_clk 12.5 scan_clk 42.9 lane_rclk 11.7
+else
 export VIEW_CLOCK_EDGES_slow = core_clk 73.5 scan_clk 86.9 lane_rclk 24.4
 export VIEW_CLOCK_EDGES_typical = core_clk 49.4 scan_clk 58.0 lane_rclk 16.0
 export VIEW_CLOCK_EDGES_fast = core_clk 36.7 scan_clk 42.9 lane_rclk 11.7
+endif
