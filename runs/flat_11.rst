@@ -144,6 +144,13 @@ multiplexer beside its ``core_clk`` pin, so that the internal wire is
 short, or a view written with the top's clock driver at the pin. Neither
 is done in release 1.1.
 
+Later trials on the same netlists (views-2, ``runs/views_2.rst``) tested
+this reasoning. A stronger driver at the pin (``BUFx12f``, ``BUFx16f``)
+left the optimism as it was (-11.1 and -10.7 ps), so the driver's delay
+into a lumped load is not its cause. With the wire behind the pin scaled to
+5% of its resistance and capacitance, the view read +0.2 to +27.5 ps, never
+optimistic: the cause is the RC wire behind the ``core_clk`` pin itself.
+
 Inputs
 ------
 

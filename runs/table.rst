@@ -441,3 +441,33 @@ estimates.
      - 0 (105 of 525 windows drawn)
      - 1,776 (top)
      - ``clean_3.rst``
+   * - views-2
+     - flat, slow, ``func``
+     - trials on clean-3's netlists: a stronger driver at each ``core_clk`` pin leaves the view's optimism (-11.1 and -10.7 ps); the wire behind the pin at 5% removes it (+0.2 to +27.5 ps)
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - ``views_2.rst``
+   * - beam-route-4, runs 1 and 2
+     - psc_beam
+     - buffers beside both clock pins: run 1 at the edge, 50 global-route overflows at the pins; run 2 10 um inside, hold repair after the tree stopped at -127.6 ps and global route overflowed (39)
+     - -12.5 (run 2, tree)
+     - not read
+     - -127.6 (run 2, tree)
+     - 50 and 39
+     - not routed
+     - not read
+     - ``views_2.rst``
+   * - beam-route-4
+     - psc_beam
+     - a ``BUFx12f`` beside the ``core_clk`` pin (``BEAM_CLOCK_PORT_BUFFER=1``); SIGNOFF FAIL: 26 checks passed, ``electrical`` missed (41 pins over the 320 ps slew limit, forty on one net, worst 345.9 ps)
+     - 2.3
+     - 0.0
+     - 3.5 (fast, shift)
+     - 0
+     - 0
+     - 3,060
+     - ``views_2.rst``

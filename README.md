@@ -40,7 +40,10 @@ flat-10). Release 1.1 passes flat timing in both modes at both corners
 (flat-11, `runs/flat_11.rst`), with every `core_clk` sink within 64.4 ps
 at 561.0 ps of insertion. The partition's views still read up to 9.5 ps
 better than flat timing, against the 5 ps allowed. That row stays open in
-`signoff/pending`, with its cause. The RTL has been frozen since commit
+`signoff/pending`, with its cause: the wire behind the partition's
+`core_clk` pin. A trial partition with a buffer beside that pin (views-2,
+beam-route-4 and top-route-7, after commit `4787845`) brought the views to
++1.2 to +22.3 ps, but is no release (see "Closed and open"). The RTL has been frozen since commit
 `aa42890`. Release 1.0 (commit `7c26e21`, clean-1, `runs/clean_1.rst`) is
 the release before.
 
@@ -174,21 +177,24 @@ Open, or met only with a qualification:
   of setup on the register write bus; with `BUFx12f` the round lost
   20.4 ps, which the later rounds won back (+16.5 ps in the fourth
   round's final report).
-- **Timing views against flat timing.** Missed: at least -5 ps is asked,
-  and release 1.1's derated views read -9.5 to +18.3 ps (flat minus view)
-  on the forty worst partition inputs of top-route-6's final netlists.
-  Seven pins are more than 5 ps optimistic. On six of them (`slot_start`
-  and `vec_data` pins) the edge at the pin is the same within 2.8 ps in
-  both sessions. On `u_beam0/slot_start` the capture clock arrives about
-  10 ps later through the view: the view lumps the 26 ps wire from the
-  partition's `core_clk` pin to its clock multiplexer into the pin's
-  capacitance, so the top's clock driver reads 11.7 ps slower, while the
-  view's setup value holds the wire's delay again (flat-11,
-  `runs/flat_11.rst`). The partition's clock multiplexer beside its pin,
-  or a view written with the top's driver, is expected to remove it; neither
-  was tried. Release
-  1.0's views read -17.8 to +33.6 ps (`runs/flat_7.rst`). The row
-  `partition_views:flat_match` stays in `signoff/pending`.
+- **Timing views against flat timing.** Missed in release 1.1: at least
+  -5 ps is asked, and release 1.1's derated views read -9.5 to +18.3 ps
+  (flat minus view) on the forty worst partition inputs of top-route-6's
+  final netlists; seven pins are more than 5 ps optimistic (flat-11).
+  Trials on the same netlists (views-2, `runs/views_2.rst`) found the
+  cause: the RC wire (105 um, 2.2 kohm, 20 fF) from the partition's
+  `core_clk` pin to its clock multiplexer, which a view can give only as
+  the pin's capacitance. A stronger top driver at the pin left the
+  optimism (-11.1 and -10.7 ps), so flat-11's first reading of the cause
+  was wrong; the wire scaled to 5% removed it (+0.2 to +27.5 ps). With a
+  `BUFx12f` beside the pin (`BEAM_CLOCK_PORT_BUFFER=1`, beam-route-4) the
+  views read +1.2 to +22.3 ps on top-route-7's routed base, nowhere
+  optimistic. That partition misses sign-off's slew limit on 41 pins (forty
+  on one net, 345.9 ps against 320), and top-route-7 was built from
+  release 1.1's placed top and not rebuilt clean, so neither is a release,
+  and the switch stays off. The row `partition_views:flat_match` stays in
+  `signoff/pending`. Release 1.0's views read -17.8 to +33.6 ps
+  (`runs/flat_7.rst`).
 - **Rebuilds across machines.** The top's global-route stage gives one of
   two databases from the same input (repeat-1); the cause was not found.
 - **ECO router retry.** `DRT-1231` on a partition pin in release 1.0's
@@ -217,8 +223,8 @@ OpenROAD-flow-scripts (`/opt/orfs/flow`), Yosys, Verilator, Icarus Verilog,
 KLayout and Python 3. `signoff` is the project's sign-off, and only SIGNOFF
 PASS counts as signed off.
 
-CI runs in about 15 to 20 minutes on this machine (992 s in the last
-trial from a clean clone, of commit `3b07110`: 13 passed, 0 failed; the
+CI runs in about 15 to 20 minutes on this machine (1,040 s in the last
+trial from a clean clone, of commit `4787845`: 13 passed, 0 failed; the
 later commits change only records, documents and the text of the
 project row in `signoff/pending`).
 
