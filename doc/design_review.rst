@@ -282,7 +282,8 @@ in ``runs/``.
      - Flat timing of the release 1.1 build and the forty worst partition
        inputs through the view and flat (flat-11: flat setup +16.5 ps, the
        views -9.5 to +18.3 ps against flat, so the 5 ps is missed and
-       stays pending).
+       stays pending). The 18 ps margin covers the 9.5 ps. Views-2 traced
+       the optimism to the wire behind the partition's ``core_clk`` pin.
 
 The readings of the revised floorplan found sound: the partition core of
 184.032 x 22.68 um, the 24.96 um pitch (130 steps of 0.192 um), the die of

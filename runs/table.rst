@@ -471,3 +471,13 @@ estimates.
      - 0
      - 3,060
      - ``views_2.rst``
+   * - top-route-7
+     - psc_top
+     - release 1.1's placed top on beam-route-4's views, tree to four ECO rounds; views -0.4 to +23.0 ps against flat on the final netlists (met); sign-off failed ``slack`` (-1.8 ps, one endpoint through the view), ``macros`` (LEF of the placement) and ``clocks`` (73.3 ps slew on one leaf at the typical corner)
+     - -1.8 (sign-off, slow)
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - ``views_2.rst``

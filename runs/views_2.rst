@@ -193,6 +193,84 @@ top-route-6's base: 559.8, 64.2 and 48.3 ps). The latest sink is an SRAM
 launch register, ``u_deskew_buffer2.pair[35]``: the tree step's balance of
 that group added 40 buffers here against 4 in top-route-6.
 
+The ECO rounds of top-route-7 (the top's own figures, through the views,
+at the start of each round and after its repair, before placement; ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Before: setup / hold / slew pins
+     - After repair: setup (without the view margin)
+   * - 1 (base to eco1)
+     - -21.6 / -11.1 / 4
+     - +5.4; the routed result had 41 slew pins, mended to 1 and then 0
+   * - 2 (eco1 to eco2)
+     - -15.6 / -3.0 / 0
+     - +1.5
+   * - 3 (eco2 to eco3; 15 clock sinks moved, 18 ps view margin)
+     - -0.3 / -3.0 / 0
+     - -0.3 (-18.3 with the margin; ``RSZ-0075`` on the write bus drivers)
+   * - 4 (eco3 to eco; 3 buffers out of detours)
+     - +1.2 / -3.1 / 0
+     - +1.2 (-16.8 with the margin)
+
+The hold figures of the rounds count the flow's hold margin; every round
+left its strict check with no slew pin over.
+
+On top-route-7's final netlists (``eco``), the same trial:
+
+.. code-block:: text
+
+   pin                              view_slack flat_slack difference  view_edge  flat_edge
+   u_beam1/slot_start                     34.1       33.7       -0.4       44.2       44.3
+   u_beam0/slot_start                     29.6       29.3       -0.3       51.0       51.2
+   u_beam7/reg_wdata[1]                   13.3       15.0        1.7       39.0      104.6
+   u_beam6/reg_wdata[0]                   32.8       35.2        2.4       23.0       61.4
+   u_beam6/reg_wdata[2]                   19.8       22.5        2.7       26.9       82.0
+   u_beam7/reg_wdata[0]                   37.0       40.2        3.2       27.9       66.8
+   u_beam7/reg_wdata[8]                   32.3       35.7        3.4       59.7      165.7
+   flat minus view over 40 pins: -0.4 to 23.0 ps
+
+(seven of the forty rows.) The view is at most 0.4 ps optimistic, within
+the -5 ps asked, on the two ``slot_start`` pins that read -9.5 and
+-9.0 ps in release 1.1. The slow ``func`` flat session of this trial read
+setup +11.0 ps and hold +16.3 ps, ``core_clk`` 565.2 ps of insertion and
+92.2 ps over every sink (flip-flops 76.7 ps, SRAM clock pins -15.4 to
++7.5 ps from the earliest flip-flop). The fast corner and ``shift`` were
+not run on these netlists.
+
+Sign-off of top-route-7 (``signoff run signoff/psc_top.toml``, not under
+the release bars, with beam-route-4's sign-off in the same build) failed
+three checks:
+
+- ``slack``: setup -1.752 ps at the slow corner in ``func``, one endpoint,
+  ``u_apb_bridge.req_wdata[5]`` to ``u_beam7/reg_wdata[5]``, through the
+  view, which is pessimistic on the register bus pins (flat reads that
+  path's pins 1.7 to 3.4 ps better, above).
+- ``macros``: the partition's LEF differs from the one that the placed top
+  was made with (obstructions 0.037 against 0.043 um from the bottom edge),
+  since the top was placed on release 1.1's views.
+- ``clocks``: clock slew 73.3 ps against 60 at the typical corner on
+  ``u_deskew_buffer2.pair[35]``, an SRAM launch register on a leaf that
+  the tree step's balance gave 40 buffers (top-route-6: 4); the same sink
+  is the latest, which puts the skew over every sink at 92.2 ps against
+  64.4 ps in release 1.1.
+
+What the trial shows, and what a release needs
+----------------------------------------------
+
+The buffered ``core_clk`` pin removes the views' optimism at its cause:
+-0.4 to +23.0 ps on the final netlists, against -9.5 to +18.3 ps in
+release 1.1. It is no release: beam-route-4 misses sign-off's slew limit
+on 41 pins, and top-route-7 misses its setup by 1.8 ps, its clock slew on
+one leaf, and the LEF match, and neither level was rebuilt from a clean
+checkout. A release with ``BEAM_CLOCK_PORT_BUFFER=1`` needs the
+partition's slew repaired on those two nets, the top placed on the new
+views, the SRAM launch group's leaf balanced without the long leaf, and
+a clean ``make signoff``. Until then the switch stays off and the
+project row ``partition_views:flat_match`` stays in ``signoff/pending``.
+
 Commands
 --------
 
@@ -213,5 +291,11 @@ and SPEFs and at ``build/beam_flow/views/psc_beam_slow.lib``:
      scripts/view_trials/run_trial.sh OUT/short
 
 ``*15664`` is net ``core_clk`` in the name map of clean-3's partition SPEF.
-Each trial was run twice, once from working copies of the tools and once
-from the committed ones, with the same figures.
+Trials A and B were run twice, once from working copies of the tools and
+once from the committed ones, with the same figures; the second run of
+trial B read the view written in the first, from the same scaled SPEF
+(compared byte for byte). The routed-base and final trials of top-route-7
+ran from the committed tools. beam-route-4 ran from ``3_5_place_dp`` with
+``clock_ports.tcl`` as in commit ``4787845`` before the switch was added
+(the same steps, always on); top-route-7 ran with the top's flow of
+release 1.1.

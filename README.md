@@ -42,8 +42,9 @@ at 561.0 ps of insertion. The partition's views still read up to 9.5 ps
 better than flat timing, against the 5 ps allowed. That row stays open in
 `signoff/pending`, with its cause: the wire behind the partition's
 `core_clk` pin. A trial partition with a buffer beside that pin (views-2,
-beam-route-4 and top-route-7, after commit `4787845`) brought the views to
-+1.2 to +22.3 ps, but is no release (see "Closed and open"). The RTL has been frozen since commit
+beam-route-4 and top-route-7, with the flow of commit `4787845` and
+`BEAM_CLOCK_PORT_BUFFER=1`) brought the views to -0.4 to +23.0 ps, but
+misses sign-off at both levels and is no release (see "Closed and open"). The RTL has been frozen since commit
 `aa42890`. Release 1.0 (commit `7c26e21`, clean-1, `runs/clean_1.rst`) is
 the release before.
 
@@ -188,11 +189,13 @@ Open, or met only with a qualification:
   optimism (-11.1 and -10.7 ps), so flat-11's first reading of the cause
   was wrong; the wire scaled to 5% removed it (+0.2 to +27.5 ps). With a
   `BUFx12f` beside the pin (`BEAM_CLOCK_PORT_BUFFER=1`, beam-route-4) the
-  views read +1.2 to +22.3 ps on top-route-7's routed base, nowhere
-  optimistic. That partition misses sign-off's slew limit on 41 pins (forty
-  on one net, 345.9 ps against 320), and top-route-7 was built from
-  release 1.1's placed top and not rebuilt clean, so neither is a release,
-  and the switch stays off. The row `partition_views:flat_match` stays in
+  views read +1.2 to +22.3 ps on top-route-7's routed base and -0.4 to
+  +23.0 ps on its final netlists, within the -5 ps asked. It is no release:
+  that partition misses sign-off's slew limit on 41 pins (forty on one
+  net, 345.9 ps against 320); top-route-7, built from release 1.1's placed
+  top, misses its own setup by 1.8 ps through the pessimistic view, the
+  60 ps clock slew on one SRAM launch leaf (73.3 ps) and the LEF match; and
+  neither was rebuilt clean. So the switch stays off. The row `partition_views:flat_match` stays in
   `signoff/pending`. Release 1.0's views read -17.8 to +33.6 ps
   (`runs/flat_7.rst`).
 - **Rebuilds across machines.** The top's global-route stage gives one of
