@@ -44,8 +44,8 @@ better than flat timing, against the 5 ps allowed. That row stays open in
 `core_clk` pin. A trial partition with a buffer beside that pin (views-2,
 beam-route-4 and top-route-7, with the flow of commit `4787845` and
 `BEAM_CLOCK_PORT_BUFFER=1`) brought the views to -0.4 to +23.0 ps, but
-misses sign-off at both levels and is no release (see "Closed and open"). The RTL has been frozen since commit
-`aa42890`. Release 1.0 (commit `7c26e21`, clean-1, `runs/clean_1.rst`) is
+misses sign-off at both levels and is no release (see "Closed and
+open"). The RTL has been frozen since commit `aa42890`. Release 1.0 (commit `7c26e21`, clean-1, `runs/clean_1.rst`) is
 the release before.
 
 ### Rebuilds
@@ -195,8 +195,8 @@ Open, or met only with a qualification:
   net, 345.9 ps against 320); top-route-7, built from release 1.1's placed
   top, misses its own setup by 1.8 ps through the pessimistic view, the
   60 ps clock slew on one SRAM launch leaf (73.3 ps) and the LEF match; and
-  neither was rebuilt clean. So the switch stays off. The row `partition_views:flat_match` stays in
-  `signoff/pending`. Release 1.0's views read -17.8 to +33.6 ps
+  neither was rebuilt clean. So the switch stays off. The row
+  `partition_views:flat_match` stays in `signoff/pending`. Release 1.0's views read -17.8 to +33.6 ps
   (`runs/flat_7.rst`).
 - **Rebuilds across machines.** The top's global-route stage gives one of
   two databases from the same input (repeat-1); the cause was not found.
