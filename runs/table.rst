@@ -473,10 +473,10 @@ estimates.
      - ``views_2.rst``
    * - top-route-7
      - psc_top
-     - release 1.1's placed top on beam-route-4's views, tree to four ECO rounds; views -0.4 to +23.0 ps against flat on the final netlists (met); sign-off failed ``slack`` (-1.8 ps, one endpoint through the view), ``macros`` (LEF of the placement) and ``clocks`` (73.3 ps slew on one leaf at the typical corner)
+     - release 1.1's placed top on beam-route-4's views, tree to four ECO rounds; views -0.4 to +23.0 ps against flat on the final netlists (met); SIGNOFF FAIL, 26 checks passed: ``slack`` (-1.8 ps, one endpoint through the view), ``macros`` (LEF of the placement), ``clocks`` (73.3 ps slew on one leaf at the typical corner) and ``levels`` (beam-route-4) failed
      - -1.8 (sign-off, slow)
      - not read
-     - not read
+     - 3.9 (sign-off)
      - 0
      - not read
      - not read

@@ -241,13 +241,17 @@ setup +11.0 ps and hold +16.3 ps, ``core_clk`` 565.2 ps of insertion and
 not run on these netlists.
 
 Sign-off of top-route-7 (``signoff run signoff/psc_top.toml``, not under
-the release bars, with beam-route-4's sign-off in the same build) failed
-three checks:
+the release bars, with beam-route-4's sign-off in the same build):
+``SIGNOFF FAIL``, 26 checks passed, ``drc`` among them. Hold +3.912 ps,
+139.58 mW, 1,774.6 um2 (top-route-6: +8.2 ps, 139.51 mW, 1,776.0 um2).
+Failed:
 
+- ``levels``: beam-route-4's own sign-off failed (above).
 - ``slack``: setup -1.752 ps at the slow corner in ``func``, one endpoint,
   ``u_apb_bridge.req_wdata[5]`` to ``u_beam7/reg_wdata[5]``, through the
-  view, which is pessimistic on the register bus pins (flat reads that
-  path's pins 1.7 to 3.4 ps better, above).
+  view, which is pessimistic on the register bus pins: flat timing reads
+  +18.7 ps through ``u_beam7/reg_wdata[5]``, 20.5 ps better than the view
+  (-1.8 ps).
 - ``macros``: the partition's LEF differs from the one that the placed top
   was made with (obstructions 0.037 against 0.043 um from the bottom edge),
   since the top was placed on release 1.1's views.
@@ -264,8 +268,8 @@ The buffered ``core_clk`` pin removes the views' optimism at its cause:
 -0.4 to +23.0 ps on the final netlists, against -9.5 to +18.3 ps in
 release 1.1. It is no release: beam-route-4 misses sign-off's slew limit
 on 41 pins, and top-route-7 misses its setup by 1.8 ps, its clock slew on
-one leaf, and the LEF match, and neither level was rebuilt from a clean
-checkout. A release with ``BEAM_CLOCK_PORT_BUFFER=1`` needs the
+one leaf and the LEF match (and ``levels``, through the
+partition), and neither level was rebuilt from a clean checkout. A release with ``BEAM_CLOCK_PORT_BUFFER=1`` needs the
 partition's slew repaired on those two nets, the top placed on the new
 views, the SRAM launch group's leaf balanced without the long leaf, and
 a clean ``make signoff``. Until then the switch stays off and the
