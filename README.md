@@ -226,10 +226,9 @@ OpenROAD-flow-scripts (`/opt/orfs/flow`), Yosys, Verilator, Icarus Verilog,
 KLayout and Python 3. `signoff` is the project's sign-off, and only SIGNOFF
 PASS counts as signed off.
 
-CI runs in about 15 to 20 minutes on this machine (1,040 s in the last
-trial from a clean clone, of commit `4787845`: 13 passed, 0 failed; the
-later commits change only records, documents and the text of the
-project row in `signoff/pending`).
+CI runs in about 15 to 20 minutes on this machine (1,088 s in the last
+trial from a clean clone, of commit `2ddbf1d`: 13 passed, 0 failed; the
+later commits change only records and documents).
 
 Other targets: `make bench`, `make mutants`, `make place` (partition,
 views and top through placement), `make fourstate`, `make scan-shift`,
