@@ -93,6 +93,27 @@ images:
 signoff:
 	scripts/signoff.sh
 
+# Release 1.2: the spectrum ECO on release 1.1's partition (eco/spectrum)
+# The patches go to a copy of the sources; rtl/, model/ and tb/ stay release 1.1's.
+ECO = build/eco/spectrum
+ECO_SRC = $(ECO)/src
+# In release 1.1's order, globbed when the recipe runs, after the patches
+ECO_BEAM_FILES = $$(cd $(ECO_SRC) && LC_ALL=C; for file in rtl/common/*.sv rtl/beam/*.sv; do printf "%s " $(abspath $(ECO_SRC))/$$file; done)
+.PHONY: eco-sources eco-synth eco-bench
+
+eco-sources:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	for patch in eco/spectrum/*.patch; do patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
+
+eco-synth: eco-sources
+	$(MAKE) -C flow/psc_beam synth WORK_HOME=$(abspath $(ECO))/synth VERILOG_FILES="$(ECO_BEAM_FILES)"
+
+eco-bench: eco-sources
+	signoff run signoff/psc_top_spectrum.toml --only lock,design,bench --out $(CI_OUT)/top_spectrum_bench
+	signoff run signoff/psc_beam_spectrum.toml --only lock,design,bench --out $(CI_OUT)/beam_spectrum_bench
+
 # Every landing
 ci:
 	scripts/ci.sh

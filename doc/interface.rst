@@ -42,6 +42,8 @@ Ports
      - ``core_clk``
      - east
      - Precoded symbol of beam k: I in [15:0], Q in [31:16], two's complement.
+       Q is negated while the beam's spectrum is inverted (``SPECTRUM``, new in
+       release 1.2).
    * - ``lane_rclk0`` .. ``lane_rclk7``
      - in
      - 1
@@ -242,7 +244,8 @@ An access completes with ``pslverr`` high, and has no effect, when
 * the address is not mapped,
 * it writes a read-only register,
 * it reads the broadcast region,
-* it writes a coefficient while a swap is armed in a beam it reaches,
+* it writes a coefficient or ``SPECTRUM`` while a swap is armed in a beam it
+  reaches,
 * it writes 0 to ``SF_BLOCKS``,
 * the core is in reset, or the bridge has not yet seen the core out of reset
   (it then completes at once).
@@ -336,7 +339,8 @@ Beam registers
      - ``BEAM_ID``
      - RO
      - k, M
-     - [2:0] beam index k, [11:8] complex multipliers per row M.
+     - [2:0] beam index k, [11:8] complex multipliers per row M, [19:16]
+       ``revision`` (1 from release 1.2, 0 in release 1.1).
    * - 0x04
      - ``WH_ROWS``
      - RW
@@ -381,6 +385,12 @@ Beam registers
      - RW0
      - 0
      - Lane frames started. Saturates.
+   * - 0x24
+     - ``SPECTRUM``
+     - RW
+     - 0
+     - [0] ``invert``: shadow setting, taken on the next coefficient swap.
+       [16] ``invert_active`` (RO): the setting in use. New in release 1.2.
    * - 0x40 + 4j
      - ``COEF_SHADOW[j]``
      - RW
@@ -412,6 +422,35 @@ nothing. The check is made in the core cycle in which the write is carried out,
 so a write in the swap cycle errs, and a write in any later cycle goes into the
 shadow bank. A broadcast coefficient write errs if any beam is armed, and then
 changes no beam.
+
+Spectral inversion
+~~~~~~~~~~~~~~~~~~
+
+New in release 1.2. An up-converter whose local oscillator lies above the
+carrier inverts the spectrum, so each beam can be sent conjugated. While
+``SPECTRUM.invert_active`` is set, beam k's output carries
+
+  I = sat(I), Q = -sat(Q)
+
+where sat(I) and sat(Q) are the precoder's rounded and saturated outputs
+(``plan.rst``, 'Precoder'). sat(Q) lies in -32,752 to 32,767, so its negation
+always fits in 16 bits: 32,767 leaves as -32,767 and -32,752 as 32,752. The
+latency and the slot are those of a beam that is not inverted.
+
+``SPECTRUM.invert`` is double-buffered with the coefficients. A write to it
+goes to the shadow bit only, and changes nothing at the output. The next
+coefficient swap copies it into ``invert_active`` in the same cycle in which
+the active coefficient bank is copied, so the first symbol of the superframe
+(the symbol computed from the vector that takes the swap) is the first one
+sent with the new setting, and every earlier symbol, including the three that
+may still be in the precoder, leaves with the old one. A write while the
+beam is armed errs and changes nothing, and a broadcast write (0xF24) errs if
+any beam is armed, and then changes no beam, as for a coefficient. A
+broadcast write otherwise sets ``invert`` in every beam.
+
+The core reset clears both bits. A beam that has never been written
+therefore behaves as in release 1.1, except that ``BEAM_ID`` reads revision
+1 and offset 0x24 and broadcast offset 0xF24 are mapped.
 
 Start, enable and alignment
 ---------------------------
@@ -494,6 +533,8 @@ Where requests meet
      - Never meet: the read is in slot cycle 0 and the write in slot cycle 2.
    * - Coefficient write and swap
      - As above: the write errs in the swap cycle and goes to the shadow after.
+   * - ``SPECTRUM`` write and swap
+     - As for a coefficient write (new in release 1.2).
    * - Commit while armed
      - No change; the swap still happens once.
    * - Start and a release in the same cycle
