@@ -102,7 +102,7 @@ diff -ruN a/rtl/beam/psc_beam_registers.sv b/rtl/beam/psc_beam_registers.sv
      end else begin
        case (word)
 -        BEAM_ID: read_data = {20'd0, 4'(MULTIPLIERS), 5'd0, beam_index};
-+        BEAM_ID: read_data = {12'd0, REVISION, 4'(MULTIPLIERS), 5'd0, beam_index};
++        BEAM_ID: read_data = {12'd0, REVISION, 4'd0, 4'(MULTIPLIERS), 5'd0, beam_index};
          WH_ROWS: read_data = {19'd0, wh_rows};
          SCRAMBLE: read_data = {14'd0, scramble};
          SF_BLOCKS: read_data = {23'd0, sf_blocks};
