@@ -612,3 +612,135 @@ registers', so that capture paths between the two groups need no hold
 buffers by the hundred. In func the two clocks are unrelated and every APB
 budget counts from the mean ``pclk`` arrival, so the delay costs nothing
 there.
+
+Release 1.2: spectral inversion
+-------------------------------
+
+An up-converter whose local oscillator lies above the carrier inverts the
+spectrum, so the gateway must be able to send each beam conjugated. Release
+1.2 adds that to the partition as a functional ECO on release 1.1's routed
+database (``interface.rst``, 'Spectral inversion'). The top's netlist and
+database do not change. Release 1.1's RTL, scripts and databases stay as
+they are, and ``make`` still rebuilds them.
+
+Logic
+~~~~~
+
+The ECO adds five registers to the partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Loaded
+     - From
+   * - ``u_registers.spectrum_invert``
+     - on a ``SPECTRUM`` write that does not err
+     - ``reg_wdata[0]``
+   * - ``u_precoder.invert_active``
+     - on the swap, with the active bank
+     - ``spectrum_invert``
+   * - ``u_precoder.vector_invert``
+     - with the vector register (E2)
+     - ``spectrum_invert`` on a swap, else ``invert_active``
+   * - ``u_precoder.accumulator_invert``
+     - with the first accumulation (E4 after the vector)
+     - ``vector_invert``
+   * - ``u_precoder.rounded_invert``
+     - with the rounding register (E10)
+     - ``accumulator_invert``
+
+Up to three symbols are in the precoder at once (the 9 cycles from the
+vector register to the output register span three 4-cycle slots), so the
+bit travels with its symbol in a register per stage and is never read from
+``invert_active`` at the output. The output register takes Q negated after
+saturation. The saturated Q lies in -32,752 to 32,767, so its negation
+always fits, and bit 16 of ``pre_sym`` (Q's least significant bit) does not
+change under negation. Each copy of the bit is a register of its own, so
+that no release 1.1 register changes its name.
+
+Besides the five new registers, the patched netlist changes the next state
+of 18 release 1.1 registers: ``pre_sym[31:17]`` (the negation),
+``reg_rdata[0]`` and ``reg_rdata[16]`` (the ``SPECTRUM`` read and
+``BEAM_ID.revision``), and ``reg_error`` (offset 0x24 is mapped, and a write
+while armed errs). ``eco/spectrum/cones.py`` finds them by simulating both
+synthesized netlists on the same 8,192 random values at every port and
+register output. Synthesis maps the whole partition again, so unchanged
+logic comes out with another structure, and only a comparison by function
+finds the registers that really changed. Sign-off's ``equiv`` and ``rtl``
+checks then prove the ECO netlist against the patched RTL.
+
+Stage
+~~~~~
+
+The stage runs on release 1.1's routed partition as ``make`` rebuilds it
+(``eco/spectrum/Makefile``):
+
+#. synthesis of the patched RTL with release 1.1's settings, and the
+   register check: every release 1.1 register name must be in the new
+   netlist, and every output port and every register pin other than D must
+   give the same values;
+#. fill removed;
+#. the fan-in cones of the changed and new registers copied from the new
+   netlist, back to registers, ports and tie cells (registers keep their
+   names, gates and nets get new ones, and synthesis's buffers are left
+   out), and the gates of the old cones that drive nothing removed;
+#. the new registers made scan flops and stitched each into a different
+   ``core_clk`` chain, behind its nearest chain flop, before placement and
+   repair, so that the new scan paths are repaired with the rest (EC1);
+#. the new cells placed with every release 1.1 cell locked;
+#. repair of slew, setup and hold in the flow's SDC, which times both
+   modes' clocks, at both corners, on the new cells and the nets that the
+   ECO touched only;
+#. incremental global and detailed routing of the touched nets, then fill,
+   the flow's final report (extraction) and GDS;
+#. the new cells repaired again on their extracted nets, routed, filled,
+   extracted and written to GDS;
+#. the views, one corner a session, and their comparison with release
+   1.1's.
+
+New logic behind an input port attaches to the net behind the port's first
+cell (its input buffer), never to the port's net, and every port net and
+every release 1.1 cell and untouched net is kept by ``dont_touch`` during the
+repair, so that the partition's view keeps its pins (EC2).
+``eco/spectrum/view_compare.py`` then compares the ECO views with release
+1.1's, pin by pin (capacitance, transition limit and every arc, at the slow
+and fast corners), and fails on any pin that is worse by more than the top's
+slack at that pin in that mode and corner. ``eco/spectrum/top_margins.tcl``
+reads those slacks on release 1.1's signed-off top. The smallest are at the
+register port: 26.3 ps at ``reg_addr[4]`` and 30.1 ps at ``reg_wdata[16]``
+in ``func`` at the slow corner.
+
+Size
+~~~~
+
+The estimate was written before the first run of the stage, from the cones
+that ``cones.py`` found: 244 gates in the copied cones (without synthesis's
+93 buffers), the 5 new flops and about 50 repair buffers and tie cells, so
+300 cells added, and about 100 to 150 gates of the old cones removed. The
+ECO's goal is at most 450 cells added (1.5 times the estimate) and no
+release 1.1 cell moved.
+
+Frozen comparison
+~~~~~~~~~~~~~~~~~
+
+Each ECO configuration compares its final database with release 1.1's of
+its level (``[frozen]`` in ``signoff/psc_beam_spectrum.toml`` and
+``signoff/psc_top_spectrum.toml``). The partition keeps its ports, pins,
+pin order and outline, and its placement and clock tree except for these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Reason
+   * - the five new flops
+     - they are new clock sinks on existing leaves
+   * - the removed gates of the old cones
+     - they drive nothing once the changed registers take their new cones
+   * - filler cells
+     - fill is removed before the ECO's placement and placed again after it
+       (EC6)
+
+The top keeps all of these, and its netlist and base layers too. Only its
+GDS is written again, with the ECO partition's GDS in it.

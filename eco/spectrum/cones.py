@@ -202,6 +202,15 @@ class Netlist:
             stack.pop()
         return self.memo[net]
 
+    def through_buffers(self, net):
+        """The net behind any chain of buffers that ABC put in front of it."""
+        while net in self.driver:
+            instance, _ = self.driver[net]
+            if not self.cells[instance][0].startswith("BUF"):
+                break
+            net = self.inputs_of(instance)["A"]
+        return net
+
     def leaf(self, net):
         """The cone's boundary reference of a net, or None inside the cone."""
         if net in self.inputs:
@@ -269,14 +278,16 @@ def main():
             sys.exit(1)
         changed.append(name)
 
-    # Cones, read back from each D pin to the boundary
+    # Cones, read back from each D pin to the boundary. ABC's buffers are left
+    # out, since they were sized for synthesis's own load estimates, and the
+    # stage's repair buffers the new nets where their placement needs it.
     cone_cells = []
     seen = set()
     destinations = defaultdict(set)
     for register in new + changed:
         stack = [patched.inputs_of(register)["D"]]
         while stack:
-            net = stack.pop()
+            net = patched.through_buffers(stack.pop())
             if patched.leaf(net) is not None:
                 continue
             instance, _ = patched.driver[net]
@@ -291,6 +302,7 @@ def main():
     net_index = {}
 
     def reference(net):
+        net = patched.through_buffers(net)
         leaf = patched.leaf(net)
         if leaf is not None:
             return leaf

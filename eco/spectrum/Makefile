@@ -1,0 +1,89 @@
+# Spectrum ECO on release 1.1's partition, from the project's root:
+# make -C eco/spectrum all (after make eco-synth)
+
+PROJECT_ROOT := $(realpath $(CURDIR)/../..)
+FLOW_HOME ?= /opt/orfs/flow
+BEAM_FLOW = $(PROJECT_ROOT)/flow/psc_beam
+WORK_HOME ?= $(PROJECT_ROOT)/build/beam_flow
+ECO_WORK = $(PROJECT_ROOT)/build/eco/spectrum
+CPUS ?= 0-5
+
+include $(PROJECT_ROOT)/flow/common/asap7.mk
+
+RELEASE = $(WORK_HOME)/results/asap7/psc_beam/base
+ROUTED = $(WORK_HOME)/results/asap7/psc_beam/spectrum_route
+FINAL = $(WORK_HOME)/results/asap7/psc_beam/spectrum
+LOGS = $(WORK_HOME)/logs/asap7/psc_beam
+OBJECTS = $(WORK_HOME)/objects/asap7/psc_beam/base
+PATCHED_NETLIST = $(ECO_WORK)/synth/results/asap7/psc_beam/base/1_2_yosys.v
+STAGE = $(ECO_WORK)/stage
+VIEWS = $(ECO_WORK)/views
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+ORFS = taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(BEAM_FLOW)/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=6 \
+  DONT_USE_CELLS="$(ASAP7_DONT_USE)"
+FLOW_ENV = $(ORFS) vars >/dev/null && cd $(FLOW_HOME) && . $(OBJECTS)/vars.sh &&
+OPENROAD = taskset -c $(CPUS) openroad -no_init -no_splash -exit -threads 6
+
+.PHONY: all cones place routed views
+
+all: views
+
+# Changed and new registers, by function, and their cones
+cones: $(STAGE)/cones.tcl
+$(STAGE)/cones.tcl: $(PATCHED_NETLIST) $(RELEASE)/1_2_yosys.v $(CURDIR)/cones.py
+	mkdir -p $(STAGE)
+	python3 $(CURDIR)/cones.py --release $(RELEASE)/1_2_yosys.v --patched $(PATCHED_NETLIST) \
+	  --lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_DF*.lef) \
+	  --liberty $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib.gz) \
+	  --tcl $@.tmp --report $(STAGE)/cones.rpt
+	mv $@.tmp $@
+
+# Edits, placement and repair of the new cells, incremental route; then the
+# flow's fill, final report (extraction) and GDS of that variant
+place: $(ROUTED)/6_final.odb
+$(ROUTED)/6_final.odb: $(STAGE)/cones.tcl $(RELEASE)/6_final.odb $(CURDIR)/stage.tcl
+	mkdir -p $(ROUTED) $(LOGS)/spectrum_route
+	$(FLOW_ENV) RESULTS_DIR=$(RELEASE) SPECTRUM_CONES=$(STAGE)/cones.tcl SPECTRUM_OUT=$(ROUTED) \
+	  SPECTRUM_REPORT=$(STAGE)/stage.rpt \
+	  $(OPENROAD) -log $(LOGS)/spectrum_route/stage.log $(CURDIR)/stage.tcl
+	test -s $(ROUTED)/5_route.odb
+	$(ORFS) FLOW_VARIANT=spectrum_route do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# The new cells repaired again on their extracted nets
+routed: $(FINAL)/6_final.odb
+$(FINAL)/6_final.odb: $(ROUTED)/6_final.odb $(CURDIR)/routed.tcl
+	mkdir -p $(FINAL) $(LOGS)/spectrum
+	$(FLOW_ENV) RESULTS_DIR=$(ROUTED) SPECTRUM_FROM=$(ROUTED) SPECTRUM_OUT=$(FINAL) \
+	  SPECTRUM_REPORT=$(STAGE)/routed.rpt \
+	  $(OPENROAD) -log $(LOGS)/spectrum/routed.log $(CURDIR)/routed.tcl
+	test -s $(FINAL)/5_route.odb
+	$(ORFS) FLOW_VARIANT=spectrum do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# Timing views and LEF of the ECO partition, one corner a session, with the
+# same script and clock edges as release 1.1's
+views: $(VIEWS)/psc_beam_slow.lib $(VIEWS)/psc_beam_typical.lib $(VIEWS)/psc_beam_fast.lib
+
+$(VIEWS)/psc_beam_%.lib: $(FINAL)/6_final.odb $(BEAM_FLOW)/abstract.tcl
+	mkdir -p $(VIEWS)
+	$(FLOW_ENV) ABSTRACT_DB=$(FINAL)/6_final.odb ABSTRACT_SPEF=$(FINAL)/6_final.spef ABSTRACT_CORNER=$* ABSTRACT_DIR=$(VIEWS) \
+	  $(OPENROAD) -log $(LOGS)/spectrum/abstract_$*.log $(BEAM_FLOW)/abstract.tcl
+
+# The partition's boundary against release 1.1's view: the top's slack at
+# every partition pin, on release 1.1's signed-off top, bounds how much worse
+# the ECO view may be there (view_compare.py)
+MARGINS = $(ECO_WORK)/margins
+MARGIN_FILES = $(MARGINS)/func_slow.txt $(MARGINS)/shift_slow.txt $(MARGINS)/func_fast.txt $(MARGINS)/shift_fast.txt
+.PHONY: margins compare
+margins: $(MARGIN_FILES)
+
+$(MARGINS)/%.txt: $(CURDIR)/top_margins.tcl
+	mkdir -p $(MARGINS)
+	cd $(PROJECT_ROOT) && MARGIN_MODE=$(word 1,$(subst _, ,$*)) MARGIN_CORNER=$(word 2,$(subst _, ,$*)) MARGIN_OUT=$@.tmp \
+	  timeout 1200 taskset -c $(CPUS) openroad -threads 4 -no_init -no_splash -exit $(CURDIR)/top_margins.tcl > $(MARGINS)/$*.log 2>&1
+	mv $@.tmp $@
+
+compare: $(MARGIN_FILES) views
+	python3 $(CURDIR)/view_compare.py --reference $(WORK_HOME)/views --eco $(VIEWS) \
+	  --margins $(MARGIN_FILES) --typical --report $(ECO_WORK)/view_compare.rpt
