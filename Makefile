@@ -114,6 +114,16 @@ eco-bench: eco-sources
 	signoff run signoff/psc_top_spectrum.toml --only lock,design,bench --out $(CI_OUT)/top_spectrum_bench
 	signoff run signoff/psc_beam_spectrum.toml --only lock,design,bench --out $(CI_OUT)/beam_spectrum_bench
 
+# Hand-off views of release 1.2: the ECO partition and the top on its views
+ECO_HANDOFF_DIR = $(ECO)/handoff
+.PHONY: eco-handoff
+eco-handoff:
+	$(MAKE) -C flow/psc_beam handoff HANDOFF_DIR=$(abspath $(ECO_HANDOFF_DIR)) \
+	  RESULTS=$(abspath build/beam_flow/results/asap7/psc_beam/spectrum)
+	$(MAKE) -C flow/psc_top handoff HANDOFF_DIR=$(abspath $(ECO_HANDOFF_DIR)) \
+	  ECO_RESULTS=$(abspath build/top_flow/results/asap7/psc_top/spectrum) BEAM_VIEWS=$(abspath $(ECO)/views)
+	scripts/handoff_check.sh $(ECO_HANDOFF_DIR)
+
 # Every landing
 ci:
 	scripts/ci.sh

@@ -296,3 +296,85 @@ The first readings also found sound: the SRAM depth (400 symbols of skew use abo
 port budget, the broadcast in one cycle, word alignment of every frame and
 superframe field, and the split of the IR drop into 1% in the partition and 2%
 in the top.
+
+Release 1.2 review
+------------------
+
+The release 1.2 section of the plan (spectral inversion as a functional ECO)
+was read in the same way. The reading recomputed the symbols in flight in the
+precoder (the 9 cycles from the vector register to the output register span
+three 4-cycle slots), the saturated Q range (-32,752 to 32,767, so its
+negation fits in 16 bits) and the 12-cycle latency, and all three held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EC1
+     - Repair before stitching: a new flop between chain neighbours on
+       different leaves gives scan paths that first exist after the repair,
+       and at FF in ``shift`` a 10 to 20 ps leaf offset fails their hold
+       with no step left to fix it.
+     - serious
+     - The stage stitches the new flops before placement and repair,
+       repairs both modes at both corners, and repairs the new nets again
+       once routed (``eco/spectrum/routed.tcl``).
+     - The partition ECO's sign-off (hold in ``shift`` at FF) and the scan
+       shift simulation through the five changed chains.
+   * - EC2
+     - The new decode starts at the ``reg_addr`` and ``reg_wdata`` pins.
+       Gates on those nets change the view's capacitance and arcs, while the
+       top, closed on release 1.1's view with a few ps of margin there, is
+       not edited, and a worse arc fails all eight instances.
+     - serious
+     - New logic attaches behind each input's first cell, port nets are
+       kept by ``dont_touch``, and the stage compares the ECO view with
+       release 1.1's pin by pin against the top's slack at each pin.
+     - ``eco/spectrum/view_compare.py`` in the stage, seen failing on
+       ``tests/cases/spectrum_worse_view.py``; the top's ECO sign-off and
+       flat timing on the ECO netlists.
+   * - EC3
+     - Only some own checks ran on the ECO: chain length and domain, SLVT
+       share and utilization were not measured on the delivered database.
+     - serious
+     - Every own check of the sign-off runs on the ECO design.
+     - The ECO steps of ``make signoff`` (``scripts/signoff.sh``).
+   * - EC4
+     - "After reset the block behaves exactly as release 1.1" is false:
+       ``BEAM_ID`` reads revision 1, and 0x24 and 0xF24 no longer err.
+     - minor
+     - The plan and ``interface.rst`` name both differences, and the
+       testbench patch updates its register map for them alone.
+     - The patched testbench's ``registers`` run.
+   * - EC5
+     - With ``equiv`` alone, a mapping fault in the copied negation would
+       sit in both netlists and pass.
+     - minor
+     - No change: ``rtl`` also compares the ECO netlist with the patched
+       RTL.
+     - ``rtl`` in the partition ECO's sign-off.
+   * - EC6
+     - The routed database has filler on every free site: locked, it leaves
+       no site for a new cell, and removed and refilled, it fails a
+       ``[frozen]`` placement table that lists only new flops and removed
+       gates.
+     - minor
+     - Fill is removed before the ECO placement and written again after,
+       and filler cells are excepted from the placement comparison with
+       that reason.
+     - ``frozen`` in the partition ECO's sign-off.
+   * - EC7
+     - A travelling bit added as a field of a packed stage register shifts
+       later indices, so those registers look renamed, and ``[frozen]``
+       sees them removed and added.
+     - minor
+     - Each copy of the bit is a register of its own, and
+       ``eco/spectrum/cones.py`` stops if a release 1.1 register name is
+       missing from the new netlist.
+     - The register-name check, seen failing on
+       ``tests/cases/spectrum_renamed_register.sed``.

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Both levels from a clean build to GDS, then sign-off and the own checks.
+# Both levels from a clean build to GDS, then sign-off and the own checks,
+# for release 1.1 and then for release 1.2, the spectrum ECO on it.
 # Every step runs even after a failure, so that one run lists all misses.
 # Logs and results are in build/signoff_all/.
 set -uo pipefail
@@ -55,6 +56,36 @@ step fourstate scripts/fourstate_check.sh
 
 # Hand-off views
 step handoff make handoff
+
+# Release 1.2: the spectrum ECO on the release 1.1 partition just built
+eco=build/eco/spectrum
+eco_beam=build/beam_flow/results/asap7/psc_beam/spectrum
+eco_top=build/top_flow/results/asap7/psc_top/spectrum
+step eco_synth make eco-synth
+step eco_beam_layout make -C eco/spectrum routed
+step eco_frozen make -C eco/spectrum frozen-check
+step eco_views make -C eco/spectrum views
+step eco_view_compare make -C eco/spectrum compare
+step eco_top_gds make -C eco/spectrum top
+step eco_beam_signoff signoff run signoff/psc_beam_spectrum.toml --release -j 6
+step eco_beam_scan_shift scripts/scan_shift_check.sh psc_beam --db "$eco_beam/6_final.odb"
+step eco_top_signoff signoff run signoff/psc_top_spectrum.toml --release -j 6
+step eco_top_scan_shift scripts/scan_shift_check.sh psc_top --db "$eco_top/6_final.odb"
+eco_flat_env=(
+  TOP_NETLIST=build/signoff/psc_top_spectrum/layout/final.v
+  TOP_SPEF_SLOW=build/signoff/psc_top_spectrum/parasitics/SS.spef
+  TOP_SPEF_FAST=build/signoff/psc_top_spectrum/parasitics/FF.spef
+  BEAM_NETLIST=build/signoff/psc_beam_spectrum/layout/final.v
+  BEAM_SPEF_SLOW=build/signoff/psc_beam_spectrum/parasitics/SS.spef
+  BEAM_SPEF_FAST=build/signoff/psc_beam_spectrum/parasitics/FF.spef
+)
+step eco_flat_timing env "${eco_flat_env[@]}" FLAT_OUT="$out/flat_spectrum" scripts/flat_timing.sh
+step eco_views_flat env "${eco_flat_env[@]}" BEAM_VIEW_SLOW="$eco/views/psc_beam_slow.lib" \
+  VIEWS_FLAT_OUT="$out/views_flat_spectrum" scripts/views_flat.sh
+step eco_layout_figures env BEAM_ODB="$eco_beam/6_final.odb" TOP_ODB="$eco_top/6_final.odb" \
+  openroad -exit -no_init scripts/layout_figures.tcl
+step eco_fourstate scripts/fourstate_check.sh --patch eco/spectrum/rtl.patch
+step eco_handoff make eco-handoff
 
 passed=$(cat "$out"/*.result | grep -c '^PASS')
 failed=$(cat "$out"/*.result | grep -c '^FAIL')

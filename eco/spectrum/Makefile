@@ -26,9 +26,9 @@ ORFS = taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 FLOW_ENV = $(ORFS) vars >/dev/null && cd $(FLOW_HOME) && . $(OBJECTS)/vars.sh &&
 OPENROAD = taskset -c $(CPUS) openroad -no_init -no_splash -exit -threads 6
 
-.PHONY: all cones place routed views
+.PHONY: all cones place routed views top
 
-all: views
+all: compare top
 
 # Changed and new registers, by function, and their cones
 cones: $(STAGE)/cones.tcl
@@ -87,3 +87,56 @@ $(MARGINS)/%.txt: $(CURDIR)/top_margins.tcl
 compare: $(MARGIN_FILES) views
 	python3 $(CURDIR)/view_compare.py --reference $(WORK_HOME)/views --eco $(VIEWS) \
 	  --margins $(MARGIN_FILES) --typical --report $(ECO_WORK)/view_compare.rpt
+
+# The top's database is release 1.1's, unchanged. Its GDS is merged again
+# with the ECO partition's GDS, by the flow's own step.
+TOP_WORK = $(PROJECT_ROOT)/build/top_flow
+TOP_RELEASE = $(TOP_WORK)/results/asap7/psc_top/eco
+TOP_FINAL = $(TOP_WORK)/results/asap7/psc_top/spectrum
+TOP_ORFS = taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/psc_top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=5 \
+  DONT_USE_CELLS="$(ASAP7_DONT_USE)" BEAM_VIEWS=$(VIEWS) BEAM_GDS=$(FINAL)/6_final.gds
+
+top: $(TOP_FINAL)/6_final.gds
+$(TOP_FINAL)/6_final.gds: $(FINAL)/6_final.odb $(VIEWS)/psc_beam_slow.lib $(TOP_RELEASE)/6_final.odb
+	rm -rf $(TOP_FINAL)
+	mkdir -p $(TOP_FINAL)
+	cp $(addprefix $(TOP_RELEASE)/,6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef) $(TOP_FINAL)/
+	$(TOP_ORFS) FLOW_VARIANT=spectrum do-gds
+
+# The [frozen] table of the partition's ECO configuration lists the cells
+# that the stage removed. It is committed, and a rebuild must give it again.
+FROZEN = $(PROJECT_ROOT)/signoff/psc_beam_spectrum.frozen.toml
+.PHONY: frozen frozen-check
+frozen: $(FINAL)/6_final.odb
+	python3 $(CURDIR)/frozen.py --cones $(STAGE)/cones.tcl --removed $(FINAL)/removed_cells.txt --out $(FROZEN)
+
+frozen-check: $(FINAL)/6_final.odb
+	python3 $(CURDIR)/frozen.py --cones $(STAGE)/cones.tcl --removed $(FINAL)/removed_cells.txt --out $(STAGE)/frozen.toml
+	@diff $(STAGE)/frozen.toml $(FROZEN) || { echo "frozen-check: the stage removed other cells than $(FROZEN) lists"; exit 1; }
+
+# The register-name check on a patched netlist with one register renamed
+# (tests/cases/spectrum_renamed_register.sed): it must stop and name it
+.PHONY: register-check-fault
+register-check-fault:
+	mkdir -p $(STAGE)/fault
+	sed -f $(PROJECT_ROOT)/tests/cases/spectrum_renamed_register.sed $(PATCHED_NETLIST) > $(STAGE)/fault/renamed.v
+	! grep -q 'rounded_valid\$$_SDFF_PN0_ ' $(STAGE)/fault/renamed.v
+	if python3 $(CURDIR)/cones.py --release $(RELEASE)/1_2_yosys.v --patched $(STAGE)/fault/renamed.v \
+	  --lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_DF*.lef) \
+	  --liberty $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib.gz) \
+	  --tcl $(STAGE)/fault/cones.tcl --report $(STAGE)/fault/cones.rpt 2> $(STAGE)/fault/cones.err; then \
+	  echo "register-check-fault: the renamed register was not found"; exit 1; fi
+	grep 'release 1.1 register u_precoder.rounded_valid\$$_SDFF_PN0_ is missing' $(STAGE)/fault/cones.err
+
+# The view comparison on a deliberately worse view
+# (tests/cases/spectrum_worse_view.py): it must fail on both pins
+.PHONY: view-compare-fault
+view-compare-fault: $(MARGIN_FILES)
+	mkdir -p $(STAGE)/fault
+	python3 $(PROJECT_ROOT)/tests/cases/spectrum_worse_view.py --source $(WORK_HOME)/views --out $(STAGE)/fault/worse_views
+	if python3 $(CURDIR)/view_compare.py --reference $(WORK_HOME)/views --eco $(STAGE)/fault/worse_views \
+	  --margins $(MARGIN_FILES) --report $(STAGE)/fault/worse_views.rpt; then \
+	  echo "view-compare-fault: the worse view passed"; exit 1; fi
+	grep '^FAIL slow reg_addr\[4\] func setup' $(STAGE)/fault/worse_views.rpt
+	grep '^FAIL slow reg_wdata\[16\]: capacitance' $(STAGE)/fault/worse_views.rpt

@@ -29,7 +29,12 @@ proc read_names {file} {
   return $names
 }
 
-set new_cells [read_names [file join $::env(SPECTRUM_FROM) new_cells.txt]]
+set new_cells [dict create]
+dict for {name value} [read_names [file join $::env(SPECTRUM_FROM) new_cells.txt]] {
+  if {![string match FILLER_* $name]} {
+    dict set new_cells $name 1
+  }
+}
 
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
@@ -173,7 +178,7 @@ check_placement
 set list [open [file join $::env(SPECTRUM_OUT) new_cells.txt] w]
 foreach inst [$block getInsts] {
   if {([dict exists $new_cells [$inst getName]] || ![dict exists $before [$inst getName]])
-      && ![string match FILLER* [[$inst getMaster] getName]]} {
+      && ![string match FILLER_* [$inst getName]]} {
     puts $list [$inst getName]
   }
 }

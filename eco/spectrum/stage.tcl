@@ -684,7 +684,7 @@ check_placement
 # The routed session repairs these again
 set list [open [file join $::env(SPECTRUM_OUT) new_cells.txt] w]
 foreach inst [$block getInsts] {
-  if {![dict exists $release_cells [$inst getName]] && ![string match FILLER* [[$inst getMaster] getName]]} {
+  if {![dict exists $release_cells [$inst getName]] && ![string match FILLER_* [$inst getName]]} {
     puts $list [$inst getName]
   }
 }
