@@ -63,7 +63,7 @@ diff -ruN a/tb/psc_top_tb.sv b/tb/psc_top_tb.sv
              stopped = '0;
              release_outputs = seen;
              releases++;
-@@ -618,6 +637,7 @@
+@@ -618,12 +637,17 @@
              end
              current = expected;
              foreach (seen[k]) if (stopped[k] || !compare[k]) current[k] = seen[k];
@@ -71,7 +71,18 @@ diff -ruN a/tb/psc_top_tb.sv b/tb/psc_top_tb.sv
              next_read++;
              reads_checked++;
              last_read_edge = n;
-@@ -1623,6 +1643,381 @@
+             if (collect_sosf && sosf_reads[0].size() < 2048) foreach (seen[k]) sosf_reads[k].push_back(seen[k]);
+           end else if (n < read_edge + LATENCY_CYCLES + 4) begin
+-            if (n == read_edge + LATENCY_CYCLES) fail({text, show(seen, expected)});
++            if (n == read_edge + LATENCY_CYCLES) begin
++              fail({text, show(seen, expected)});
++              // logged as well, so that the spectrum checks can say how it left
++              log_read(next_read, seen);
++            end
+           end else begin
+             fail($sformatf("read %0d never appeared; stopping the check", next_read));
+             check_state = CHECK_OFF;
+@@ -1623,6 +1647,385 @@
      print_figures(1);
    endtask
  
@@ -83,7 +94,7 @@ diff -ruN a/tb/psc_top_tb.sv b/tb/psc_top_tb.sv
 +  localparam int SEEN_INVERTED = 3;
 +  localparam int SEEN_OTHER = 4;
 +
-+  // SPECTRUM as the test expects it: the shadow bit and the bit in use
++  // Expected SPECTRUM bits
 +  bit [7:0] invert_shadow = 0;
 +  bit [7:0] invert_in_use = 0;
 +
@@ -194,8 +205,8 @@ diff -ruN a/tb/psc_top_tb.sv b/tb/psc_top_tb.sv
 +      fail($sformatf("access to %03h after the core reset was abandoned", addr));
 +      return;
 +    end
-+    $display("first access after the core reset: %s %03h, pslverr %0d after %0d cycles",
-+             write ? "write" : "read", addr, err, cycles);
++    if (write) $display("first access after the core reset: write to %03h, pslverr %0d after %0d cycles", addr, err, cycles);
++    else $display("first access after the core reset: read of %03h, pslverr %0d after %0d cycles", addr, err, cycles);
 +    if (err) begin
 +      if (cycles > 2) fail($sformatf("access to %03h erred after %0d cycles, not at once", addr, cycles));
 +      if (rdata != 0) fail($sformatf("erroring read of %03h returned %08h", addr, rdata));
@@ -368,8 +379,11 @@ diff -ruN a/tb/psc_top_tb.sv b/tb/psc_top_tb.sv
 +    read_reg(12'h010, value);
 +    for (int b = 0; b < 8; b++) expect_spectrum(b);
 +
-+    // a broadcast write reaches every beam, and writes while armed err
++    // Broadcast writes reach every beam, and writes while armed err. The
++    // shadow bits differ here, so every beam changes in one of the two writes.
 +    wait_mid_superframe();
++    write_spectrum(-1, 0, 0);
++    for (int b = 0; b < 8; b++) expect_spectrum(b);
 +    write_spectrum(-1, 1, 0);
 +    for (int b = 0; b < 8; b++) expect_spectrum(b);
 +    write_ok(12'h010, 0);
@@ -434,6 +448,7 @@ diff -ruN a/tb/psc_top_tb.sv b/tb/psc_top_tb.sv
 +    // core reset in the cycle that ends at the swap edge, then a write in the
 +    // first cycle
 +    write_spectrum(-1, 1, 0);
++    for (int b = 0; b < 8; b++) expect_spectrum(b);
 +    wait_mid_superframe();
 +    write_ok(12'h010, 0);
 +    swap = next_sosf_read();
@@ -453,7 +468,7 @@ diff -ruN a/tb/psc_top_tb.sv b/tb/psc_top_tb.sv
    // Main
  
    initial begin
-@@ -1668,6 +2063,7 @@
+@@ -1668,6 +2071,7 @@
        "sync": run_sync();
        "registers": run_registers();
        "superframe": run_superframe();
