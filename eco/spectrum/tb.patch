@@ -82,7 +82,7 @@ diff -ruN a/tb/psc_top_tb.sv b/tb/psc_top_tb.sv
            end else begin
              fail($sformatf("read %0d never appeared; stopping the check", next_read));
              check_state = CHECK_OFF;
-@@ -1623,6 +1647,385 @@
+@@ -1623,6 +1647,386 @@
      print_figures(1);
    endtask
  
@@ -445,15 +445,16 @@ diff -ruN a/tb/psc_top_tb.sv b/tb/psc_top_tb.sv
 +    wait_checked(3);
 +    check_reads(0, 3, 8'h00, "release after a core reset");
 +
-+    // core reset in the cycle that ends at the swap edge, then a write in the
-+    // first cycle
++    // Core reset in the swap cycle, then a write in the first cycle. The
++    // reset is asserted in the cycle after the swap read's read edge, so that
++    // it is low at the earliest edge that can take the swap.
 +    write_spectrum(-1, 1, 0);
 +    for (int b = 0; b < 8; b++) expect_spectrum(b);
 +    wait_mid_superframe();
 +    write_ok(12'h010, 0);
 +    swap = next_sosf_read();
 +    while (model.slot_count() <= release_slot + swap) @(posedge core_clk);
-+    settle(model.slot_edge(release_slot + swap) + 1);
++    settle(model.slot_edge(release_slot + swap));
 +    spectrum_core_reset();
 +    first_access(1, beam_addr(5, REG_SPECTRUM), 32'h1);
 +    after_bridge_grace();
@@ -468,7 +469,7 @@ diff -ruN a/tb/psc_top_tb.sv b/tb/psc_top_tb.sv
    // Main
  
    initial begin
-@@ -1668,6 +2071,7 @@
+@@ -1668,6 +2072,7 @@
        "sync": run_sync();
        "registers": run_registers();
        "superframe": run_superframe();
