@@ -364,9 +364,9 @@ negation fits in 16 bits) and the 12-cycle latency, and all three held.
        ``[frozen]`` placement table that lists only new flops and removed
        gates.
      - minor
-     - Fill is removed before the ECO placement and written again after,
-       and filler cells are excepted from the placement comparison with
-       that reason.
+     - Fill is removed before the ECO placement and written again after.
+       Sign-off's placement comparison leaves filler cells out by itself,
+       so no exception is listed for them.
      - ``frozen`` in the partition ECO's sign-off.
    * - EC7
      - A travelling bit added as a field of a packed stage register shifts

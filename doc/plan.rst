@@ -738,9 +738,10 @@ pin order and outline, and its placement and clock tree except for these:
      - they are new clock sinks on existing leaves
    * - the removed gates of the old cones
      - they drive nothing once the changed registers take their new cones
-   * - filler cells
-     - fill is removed before the ECO's placement and placed again after it
-       (EC6)
+
+Fill is removed before the ECO's placement and placed again after it (EC6).
+Sign-off's comparison leaves filler cells out by itself, so they need no
+exception (an exception that matches no change fails the check).
 
 The top keeps all of these, and its netlist and base layers too. Only its
 GDS is written again, with the ECO partition's GDS in it.

@@ -25,3 +25,17 @@ top = "psc_top_tb"
 files = ["build/eco/spectrum/src/model/psc_model_pkg.sv", "build/eco/spectrum/src/tb/psc_tb_pkg.sv", "build/eco/spectrum/src/tb/psc_top_tb.sv", "build/eco/spectrum/src/tb/psc_slot_check.sv"]
 plusargs = ["+test=sync +sram_slots"]
 timescale = "1ps/1fs"
+
+# The top is release 1.1's database: nothing in it may change
+[frozen]
+start = "build/top_flow/results/asap7/psc_top/eco/6_final.odb"
+keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
