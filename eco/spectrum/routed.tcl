@@ -119,8 +119,9 @@ foreach net [$block getNets] {
 }
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning \
-  -skip_buffering -skip_buffer_removal
+# The same setup margin as the first session's (stage.tcl)
+set setup_margin 30
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 figures "after repair"
 new_paths "after repair" [new_names]

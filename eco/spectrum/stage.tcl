@@ -292,8 +292,13 @@ proc neighbours {inst} {
       }
     } else {
       foreach other [$net getITerms] {
-        if {[$other isInputSignal]} {
-          lappend cells [$other getInst]
+        if {![$other isInputSignal]} continue
+        lappend cells [$other getInst]
+        # A gate that drives a release 1.1 register's D pin is pulled to it
+        # four times as hard, since a long wire lay there in the first
+        # routed run (19 fF into reg_rdata[16])
+        if {[[$other getMTerm] getName] eq "D" && [dict exists $::release_cells [[$other getInst] getName]]} {
+          lappend cells [$other getInst] [$other getInst] [$other getInst]
         }
       }
     }
@@ -575,12 +580,14 @@ figures "after placement"
 new_paths "after placement" [new_names]
 report_checks -path_delay max -group_path_count 3 -digits 1 > $::env(SPECTRUM_REPORT).setup_placed
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-# The setup repair only sizes and swaps Vt. A clone of a port's buffer would
-# load the port's net (ODB-0373 on reg_addr[6] in the first run), and a
-# buffer on a net that also feeds kept cells stops the repair (RSZ-3006 in
-# the second).
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning \
-  -skip_buffering -skip_buffer_removal
+# Gate cloning is left out, since a clone of a port's buffer would load the
+# port's net (ODB-0373 on reg_addr[6] in the first run). The new cells are
+# repaired to 30 ps of setup rather than the flow's 15, because the register
+# port's paths through them set the view that the top is closed on: at 15 ps
+# the view of reg_wdata[6] came out 61.1 ps worse than release 1.1's, against
+# the top's 48.4 ps there (spectrum-1).
+set setup_margin 30
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 figures "after repair"
 new_paths "after repair" [new_names]

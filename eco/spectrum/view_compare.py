@@ -14,6 +14,12 @@ CLOCK_MODES = {"core_clk": "func", "lane_rclk": "func", "scan_clk": "shift"}
 # Capacitances are written to four decimals in fF, so a pin whose load has not
 # changed can still read one unit of the last digit higher after extraction.
 CAPACITANCE_TOLERANCE_FF = 0.0001
+# A pin's capacitance is judged as the delay it adds. At an input that is the
+# delay of the top's driver, taken as sign-off's port driver BUFx4_ASAP7_75t_R
+# at the slow corner, whose steepest step in its cell_rise table is 2.07 ps a
+# fF (33.5 to 39.5 ps from 2.88 to 5.76 fF). At an output it is the steepest
+# load slope of the pin's own delay tables in the release 1.1 view.
+INPUT_DRIVER_PS_PER_FF = 2.07
 LIMIT_TOLERANCE = 0.0001
 
 SETUP_CHECKS = {"setup_rising", "setup_falling", "recovery_rising", "recovery_falling"}
@@ -552,7 +558,7 @@ def compare_limits(result, where, before, after, judged, pin):
             result.fail(f"{where}: {key} shrinks from {before[key]:g} to {after[key]:g}", pin)
 
 
-def compare_electrical(result, where, before, after, judged, pin):
+def compare_electrical(result, where, before, after, judged, pin, strict=True):
     growth = None
     for key in sorted(set(before) | set(after)):
         if key not in before or key not in after:
@@ -560,10 +566,31 @@ def compare_electrical(result, where, before, after, judged, pin):
             continue
         change = after[key] - before[key]
         growth = change if growth is None else max(growth, change)
-        if change > CAPACITANCE_TOLERANCE_FF and judged:
+        if strict and change > CAPACITANCE_TOLERANCE_FF and judged:
             result.fail(f"{where}: {key} grows by {change:.4f} fF ({before[key]:.4f} to {after[key]:.4f}), "
                         f"tolerance {CAPACITANCE_TOLERANCE_FF} fF", pin)
     return growth
+
+
+def load_slope(pin_view):
+    """Steepest delay step per fF of load over a pin's delay tables."""
+    slope = None
+    for arc in pin_view.arcs.values():
+        for table_name in ("cell_rise", "cell_fall"):
+            table = arc.tables.get(table_name)
+            if table is None or "total_output_net_capacitance" not in table.variables:
+                continue
+            axis_index = table.variables.index("total_output_net_capacitance")
+            loads = table.axes[axis_index]
+            stride = 1
+            for axis in table.axes[axis_index + 1:]:
+                stride *= len(axis)
+            for index, value in enumerate(table.values):
+                position = (index // stride) % len(loads)
+                if position + 1 < len(loads):
+                    step = (table.values[index + stride] - value) / (loads[position + 1] - loads[position])
+                    slope = step if slope is None else max(slope, step)
+    return slope
 
 
 def compare_corner(result, corner, reference, eco, margins, judged):
@@ -612,7 +639,7 @@ def compare_corner(result, corner, reference, eco, margins, judged):
             result.fail(f"{where}: clock attribute {before.clock} against {after.clock}", name)
         if before.bus != after.bus:
             result.fail(f"{where}: bus {before.bus} against {after.bus}", name)
-        growth = compare_electrical(result, where, before.electrical, after.electrical, judged, name)
+        growth = compare_electrical(result, where, before.electrical, after.electrical, judged, name, strict=False)
         compare_limits(result, where, before.limits, after.limits, judged, name)
         limit_change = None
         for key in set(before.limits) & set(after.limits):
@@ -664,6 +691,31 @@ def compare_corner(result, corner, reference, eco, margins, judged):
                         held = worst[mode][kind]
                         if held is None or change > held[0]:
                             worst[mode][kind] = (change, f"{old.label()} {table_name} {point_name(old_table, index)}")
+
+        # Capacitance growth as the delay that it adds, against the pin's
+        # smallest setup margin at this corner
+        if judged and growth is not None and growth > CAPACITANCE_TOLERANCE_FF:
+            if before.direction == "input":
+                slope = INPUT_DRIVER_PS_PER_FF
+            else:
+                slope = load_slope(before)
+            if slope is None:
+                result.fail(f"{where}: capacitance grows by {growth:.4f} fF, and the pin has no delay table "
+                            f"to judge it by", name)
+            else:
+                limits = [margins[(name, mode, corner)][0] for mode in MODES if (name, mode, corner) in margins]
+                limits = [limit for limit in limits if limit is not None]
+                delay = growth * slope
+                if limits and delay > min(limits):
+                    result.fail(f"{where}: capacitance grows by {growth:.4f} fF ({delay:.2f} ps at {slope:.2f} ps/fF), "
+                                f"over the top's setup margin {min(limits):.2f} ps", name)
+                elif not limits and not any(margins.get((name, mode, corner), (None, None)) != (None, None)
+                                            for mode in MODES) and (name, MODES[0], corner) not in margins:
+                    result.fail(f"{where}: capacitance grows by {growth:.4f} fF, and the pin has no margin", name)
+                else:
+                    result.notes.append(f"{where}: capacitance grows by {growth:.4f} fF, {delay:.2f} ps at "
+                                        f"{slope:.2f} ps/fF, within the top's setup margin "
+                                        f"{show_margin(min(limits)) if limits else 'none (no constrained path)'}")
 
         if not active:
             result.rows.append((name, corner, "-", None, None, None, None, growth, limit_change))
@@ -761,7 +813,9 @@ def main():
         f"release 1.1 views: {Path(args.reference).resolve()}",
         f"ECO views:         {Path(args.eco).resolve()}",
         "margins:           " + " ".join(str(Path(path).resolve()) for path in args.margins),
-        f"Capacitance may grow by at most {CAPACITANCE_TOLERANCE_FF} fF, and limits may shrink by at most "
+        f"A pin's capacitance growth counts as the delay it adds ({INPUT_DRIVER_PS_PER_FF} ps/fF at an input, "
+        "the pin's own load slope at an output) against the top's smallest setup margin there; bus "
+        f"capacitance may grow by at most {CAPACITANCE_TOLERANCE_FF} fF, and limits may shrink by at most "
         f"{LIMIT_TOLERANCE} (ps or fF). Changes are ECO minus release 1.1 in the direction that hurts (ps): a larger check "
         "value, a larger delay or transition against setup, a smaller one against hold. Typical is for "
         "information and has no margins.",
