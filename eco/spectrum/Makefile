@@ -139,4 +139,4 @@ view-compare-fault: $(MARGIN_FILES)
 	  --margins $(MARGIN_FILES) --report $(STAGE)/fault/worse_views.rpt; then \
 	  echo "view-compare-fault: the worse view passed"; exit 1; fi
 	grep '^FAIL slow reg_addr\[4\] func setup' $(STAGE)/fault/worse_views.rpt
-	grep '^FAIL slow reg_wdata\[16\]: capacitance' $(STAGE)/fault/worse_views.rpt
+	grep '^FAIL slow reg_wdata\[16\]: capacitance grows by 20.0000 fF' $(STAGE)/fault/worse_views.rpt

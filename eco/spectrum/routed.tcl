@@ -119,9 +119,12 @@ foreach net [$block getNets] {
 }
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-# The same setup margin as the first session's (stage.tcl)
+# The same setup margin as the first session's (stage.tcl). Buffering is
+# left out here: on the routed database it stopped the repair with RSZ-0074
+# (a net whose global route it could not read), as in the top's ECO rounds.
 set setup_margin 30
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
+  -skip_buffering -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 figures "after repair"
 new_paths "after repair" [new_names]

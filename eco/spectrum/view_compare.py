@@ -695,27 +695,23 @@ def compare_corner(result, corner, reference, eco, margins, judged):
         # Capacitance growth as the delay that it adds, against the pin's
         # smallest setup margin at this corner
         if judged and growth is not None and growth > CAPACITANCE_TOLERANCE_FF:
-            if before.direction == "input":
-                slope = INPUT_DRIVER_PS_PER_FF
-            else:
-                slope = load_slope(before)
-            if slope is None:
+            entries = [margins.get((name, mode, corner)) for mode in MODES]
+            limits = [entry[0] for entry in entries if entry is not None and entry[0] is not None]
+            slope = INPUT_DRIVER_PS_PER_FF if before.direction == "input" else load_slope(before)
+            if any(entry is None for entry in entries):
+                result.fail(f"{where}: capacitance grows by {growth:.4f} fF, and the pin has no margin", name)
+            elif not limits:
+                result.notes.append(f"{where}: capacitance grows by {growth:.4f} fF, on a pin that no "
+                                    f"constrained path passes")
+            elif slope is None:
                 result.fail(f"{where}: capacitance grows by {growth:.4f} fF, and the pin has no delay table "
                             f"to judge it by", name)
+            elif growth * slope > min(limits):
+                result.fail(f"{where}: capacitance grows by {growth:.4f} fF ({growth * slope:.2f} ps at "
+                            f"{slope:.2f} ps/fF), over the top's setup margin {min(limits):.2f} ps", name)
             else:
-                limits = [margins[(name, mode, corner)][0] for mode in MODES if (name, mode, corner) in margins]
-                limits = [limit for limit in limits if limit is not None]
-                delay = growth * slope
-                if limits and delay > min(limits):
-                    result.fail(f"{where}: capacitance grows by {growth:.4f} fF ({delay:.2f} ps at {slope:.2f} ps/fF), "
-                                f"over the top's setup margin {min(limits):.2f} ps", name)
-                elif not limits and not any(margins.get((name, mode, corner), (None, None)) != (None, None)
-                                            for mode in MODES) and (name, MODES[0], corner) not in margins:
-                    result.fail(f"{where}: capacitance grows by {growth:.4f} fF, and the pin has no margin", name)
-                else:
-                    result.notes.append(f"{where}: capacitance grows by {growth:.4f} fF, {delay:.2f} ps at "
-                                        f"{slope:.2f} ps/fF, within the top's setup margin "
-                                        f"{show_margin(min(limits)) if limits else 'none (no constrained path)'}")
+                result.notes.append(f"{where}: capacitance grows by {growth:.4f} fF, {growth * slope:.2f} ps at "
+                                    f"{slope:.2f} ps/fF, within the top's setup margin {min(limits):.2f} ps")
 
         if not active:
             result.rows.append((name, corner, "-", None, None, None, None, growth, limit_change))

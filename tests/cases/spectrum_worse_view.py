@@ -25,7 +25,7 @@ def main():
     parser.add_argument("--setup-clock", default="core_clk")
     parser.add_argument("--setup-ps", type=float, default=30.0)
     parser.add_argument("--capacitance-pin", default="reg_wdata[16]")
-    parser.add_argument("--capacitance-ff", type=float, default=0.5)
+    parser.add_argument("--capacitance-ff", type=float, default=20.0)
     args = parser.parse_args()
 
     out = Path(args.out)
