@@ -100,7 +100,7 @@ TOP_ORFS = taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 top: $(TOP_FINAL)/6_final.gds
 $(TOP_FINAL)/6_final.gds: $(FINAL)/6_final.odb $(VIEWS)/psc_beam_slow.lib $(TOP_RELEASE)/6_final.odb
 	rm -rf $(TOP_FINAL)
-	mkdir -p $(TOP_FINAL)
+	mkdir -p $(TOP_FINAL) $(TOP_WORK)/logs/asap7/psc_top/spectrum
 	cp $(addprefix $(TOP_RELEASE)/,6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef) $(TOP_FINAL)/
 	$(TOP_ORFS) FLOW_VARIANT=spectrum do-gds
 
