@@ -62,13 +62,33 @@ $(FINAL)/6_final.odb: $(ROUTED)/6_final.odb $(CURDIR)/routed.tcl
 	$(ORFS) FLOW_VARIANT=spectrum do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Timing views and LEF of the ECO partition, one corner a session, with the
-# same script and clock edges as release 1.1's
-views: $(VIEWS)/psc_beam_slow.lib $(VIEWS)/psc_beam_typical.lib $(VIEWS)/psc_beam_fast.lib
+# same script and clock edges as release 1.1's. The top is not edited, so it
+# keeps the LEF that it was placed and routed with: the ECO's own abstract
+# (psc_beam_abstract.lef) must have the same outline and pins
+# (lef_check.py), and release 1.1's LEF goes on as psc_beam.lef.
+views: $(VIEWS)/psc_beam_slow.lib $(VIEWS)/psc_beam_typical.lib $(VIEWS)/psc_beam_fast.lib $(VIEWS)/lef_check.txt
 
 $(VIEWS)/psc_beam_%.lib: $(FINAL)/6_final.odb $(BEAM_FLOW)/abstract.tcl
 	mkdir -p $(VIEWS)
 	$(FLOW_ENV) ABSTRACT_DB=$(FINAL)/6_final.odb ABSTRACT_SPEF=$(FINAL)/6_final.spef ABSTRACT_CORNER=$* ABSTRACT_DIR=$(VIEWS) \
 	  $(OPENROAD) -log $(LOGS)/spectrum/abstract_$*.log $(BEAM_FLOW)/abstract.tcl
+	if [ $* = slow ]; then mv $(VIEWS)/psc_beam.lef $(VIEWS)/psc_beam_abstract.lef; fi
+
+$(VIEWS)/lef_check.txt: $(VIEWS)/psc_beam_slow.lib $(CURDIR)/lef_check.py
+	python3 $(CURDIR)/lef_check.py $(WORK_HOME)/views/psc_beam.lef $(VIEWS)/psc_beam_abstract.lef > $@.tmp || { cat $@.tmp; exit 1; }
+	cp $(WORK_HOME)/views/psc_beam.lef $(VIEWS)/psc_beam.lef
+	mv $@.tmp $@
+	tail -n 1 $@
+
+# The LEF check on an abstract with one pin renamed
+# (tests/cases/spectrum_renamed_pin.sed): it must fail and name the pin
+.PHONY: lef-check-fault
+lef-check-fault:
+	mkdir -p $(STAGE)/fault
+	sed -f $(PROJECT_ROOT)/tests/cases/spectrum_renamed_pin.sed $(WORK_HOME)/views/psc_beam.lef > $(STAGE)/fault/renamed_pin.lef
+	if python3 $(CURDIR)/lef_check.py $(WORK_HOME)/views/psc_beam.lef $(STAGE)/fault/renamed_pin.lef > $(STAGE)/fault/lef_check.txt; then \
+	  echo "lef-check-fault: the renamed pin passed"; exit 1; fi
+	grep "FAIL, outside OBS: 'PIN reg_addr\[4\]' against 'PIN reg_addr\[9\]'" $(STAGE)/fault/lef_check.txt
 
 # The partition's boundary against release 1.1's view: the top's slack at
 # every partition pin, on release 1.1's signed-off top, bounds how much worse
