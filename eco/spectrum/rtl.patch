@@ -81,15 +81,23 @@ diff -ruN a/rtl/beam/psc_beam_registers.sv b/rtl/beam/psc_beam_registers.sv
                         | (word == SF_BLOCKS && reg_wdata[8:0] == 9'd0);
  
    assign coef_write = write_request & coef_shadow & ~armed;
-@@ -101,6 +106,15 @@
+@@ -101,6 +106,23 @@
      end
    end
  
 +  // Spectral inversion, double-buffered like the coefficients
++  // Its write is decoded apart from setting_write, which would put the
++  // SF_BLOCKS zero test of reg_wdata[8:0] in front of this register too:
++  // synthesis kept that term, and the partition's view at reg_wdata[6]
++  // came out 67 ps slower than release 1.1's (spectrum-2).
++  logic spectrum_write;
++
++  assign spectrum_write = write_request & (word == SPECTRUM) & ~armed;
++
 +  always_ff @(posedge clk) begin
 +    if (!srst_n) begin
 +      spectrum_invert <= 1'b0;
-+    end else if (setting_write && word == SPECTRUM) begin
++    end else if (spectrum_write) begin
 +      spectrum_invert <= reg_wdata[0];
 +    end
 +  end
@@ -97,7 +105,7 @@ diff -ruN a/rtl/beam/psc_beam_registers.sv b/rtl/beam/psc_beam_registers.sv
    // Event counters, cleared by any write and saturating at 65,535
    logic [15:0] pad_count;
    logic [15:0] drop_count;
-@@ -150,7 +164,7 @@
+@@ -150,7 +172,7 @@
        read_data = {4'd0, active_word[23:12], 4'd0, active_word[11:0]};
      end else begin
        case (word)
@@ -106,7 +114,7 @@ diff -ruN a/rtl/beam/psc_beam_registers.sv b/rtl/beam/psc_beam_registers.sv
          WH_ROWS: read_data = {19'd0, wh_rows};
          SCRAMBLE: read_data = {14'd0, scramble};
          SF_BLOCKS: read_data = {23'd0, sf_blocks};
-@@ -159,6 +173,7 @@
+@@ -159,6 +181,7 @@
          DROP_COUNT: read_data = {16'd0, drop_count};
          DUMMY_COUNT: read_data = {16'd0, dummy_count};
          FRAME_COUNT: read_data = {16'd0, frame_count};
