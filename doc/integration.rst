@@ -367,6 +367,23 @@ corner, each SPEF on the netlist, and each SDC in a session of its own. Any
 warning or error while reading fails it, as does a missing file. It does not
 time the views and repeats no sign-off check.
 
+Release 1.2
+-----------
+
+Release 1.2 changes only the partition, as a functional ECO on release
+1.1's database (``plan.rst``, 'Release 1.2: spectral inversion'). Software
+finds the new ``SPECTRUM`` register through ``BEAM_ID.revision`` (1 from
+release 1.2). For the integrator:
+
+* the partition's outline, pins and LEF are release 1.1's, and the top's
+  netlist and database are unchanged;
+* the partition's timing views change behind its pins, within the top's
+  slack at every pin (``eco/spectrum/view_compare.py``);
+* the top's GDS is merged again with the ECO partition's GDS;
+* ``make eco-handoff`` writes release 1.2's hand-off files into
+  ``build/eco/spectrum/handoff/`` and reads them back, as ``make handoff``
+  does for release 1.1.
+
 Layout figures
 --------------
 

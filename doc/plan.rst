@@ -688,10 +688,17 @@ The stage runs on release 1.1's routed partition as ``make`` rebuilds it
 #. the new registers made scan flops and stitched each into a different
    ``core_clk`` chain, behind its nearest chain flop, before placement and
    repair, so that the new scan paths are repaired with the rest (EC1);
-#. the new cells placed with every release 1.1 cell locked;
+#. a tap buffer beside the driver of every release 1.1 net that now also
+   feeds new cells, which takes the new loads, so that the repair can
+   buffer the new loads without touching a kept one;
+#. the new cells placed with every release 1.1 cell locked, each at the
+   centroid of its nets' drivers and loads, a gate that feeds a release 1.1
+   register's D pin pulled four times harder to it;
 #. repair of slew, setup and hold in the flow's SDC, which times both
-   modes' clocks, at both corners, on the new cells and the nets that the
-   ECO touched only;
+   modes' clocks, at both corners, on the new cells and the nets that feed
+   only new cells; setup is repaired to 30 ps, twice the flow's margin,
+   because the register port's paths through new cells set the view that
+   the top is closed on;
 #. incremental global and detailed routing of the touched nets, then fill,
    the flow's final report (extraction) and GDS;
 #. the new cells repaired again on their extracted nets, routed, filled,
@@ -706,7 +713,26 @@ repair, so that the partition's view keeps its pins (EC2).
 ``eco/spectrum/view_compare.py`` then compares the ECO views with release
 1.1's, pin by pin (capacitance, transition limit and every arc, at the slow
 and fast corners), and fails on any pin that is worse by more than the top's
-slack at that pin in that mode and corner. ``eco/spectrum/top_margins.tcl``
+slack at that pin in that mode and corner. A capacitance growth counts as
+the delay that it adds there: 2.07 ps a fF at an input, the steepest step of
+sign-off's port driver (``BUFx4_ASAP7_75t_R`` at the slow corner), and the
+pin's own load slope at an output. The router moves the wires next to the
+ones that it routes, so ports that the ECO never touched change their
+capacitance by up to about 0.5 fF (spectrum-1).
+
+The top keeps the LEF that it was placed and routed with.
+``eco/spectrum/lef_check.py`` checks that the ECO partition's own abstract
+has the same outline, site and pins, shape for shape, and release 1.1's LEF
+then goes on with the ECO views. The ECO abstract's obstruction rectangles
+start 6 nm lower (y = 0.031 um against 0.037 um) on all twelve layers,
+because a new wire runs on the lowest track; the top's DRC on the merged
+GDS judges that strip.
+
+The RTL patch decodes the write of ``SPECTRUM`` apart from the other
+settings' write strobe, which carries the ``SF_BLOCKS`` zero test of
+``reg_wdata[8:0]``: synthesis kept that test in front of the new register,
+nine gates from the port, and the view at ``reg_wdata[6]`` grew by 67.5 ps
+against the top's 48.4 ps there (spectrum-2). ``eco/spectrum/top_margins.tcl``
 reads those slacks on release 1.1's signed-off top. The smallest are at the
 register port: 26.3 ps at ``reg_addr[4]`` and 30.1 ps at ``reg_wdata[16]``
 in ``func`` at the slow corner.
@@ -719,7 +745,8 @@ that ``cones.py`` found: 244 gates in the copied cones (without synthesis's
 93 buffers), the 5 new flops and about 50 repair buffers and tie cells, so
 300 cells added, and about 100 to 150 gates of the old cones removed. The
 ECO's goal is at most 450 cells added (1.5 times the estimate) and no
-release 1.1 cell moved.
+release 1.1 cell moved. The estimate left out the tap buffers (106), and
+spectrum-1 added 368 cells and removed 107.
 
 Frozen comparison
 ~~~~~~~~~~~~~~~~~

@@ -481,3 +481,23 @@ estimates.
      - not read
      - not read
      - ``views_2.rst``
+   * - spectrum-1
+     - psc_beam
+     - ECO on release 1.1's routed partition to GDS: 368 cells added, 107 removed, none moved; router clean; SIGNOFF FAIL, 27 checks passed, ``slack`` (setup -2.7 ps at ``reg_addr[6]``) and ``record`` failed; view at ``reg_wdata[6]`` +61.1 ps against the top's 48.4 ps
+     - -2.7 (sign-off, slow)
+     - -2.7
+     - 7.5 (sign-off)
+     - 0
+     - 0
+     - 3,093.9
+     - ``spectrum_1.rst``
+   * - spectrum-2
+     - psc_beam
+     - ECO, new cells repaired to 30 ps of setup: router clean; view at ``reg_wdata[6]`` +67.5 ps against 48.4 ps, so not signed off
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+     - ``spectrum_2.rst``
