@@ -745,8 +745,9 @@ that ``cones.py`` found: 244 gates in the copied cones (without synthesis's
 93 buffers), the 5 new flops and about 50 repair buffers and tie cells, so
 300 cells added, and about 100 to 150 gates of the old cones removed. The
 ECO's goal is at most 450 cells added (1.5 times the estimate) and no
-release 1.1 cell moved. The estimate left out the tap buffers (106), and
-spectrum-1 added 368 cells and removed 107.
+release 1.1 cell moved. The estimate left out the tap buffers (106).
+spectrum-1 added 368 cells and removed 107, and spectrum-3, on the netlist
+with the decoded ``SPECTRUM`` write, added 353 and removed 107.
 
 Frozen comparison
 ~~~~~~~~~~~~~~~~~

@@ -15,6 +15,22 @@ psc_beam,setup_slack_ns,0.004436
 psc_beam,synth_cells,16000
 psc_beam,timed_endpoints,15919
 psc_beam,wire_length_um,104570
+psc_beam_spectrum,bench_cycles_per_symbol,4
+psc_beam_spectrum,bench_first_sosf_cycle,1693
+psc_beam_spectrum,bench_latency_cycles,12
+psc_beam_spectrum,cell_area_um2,3092.78
+psc_beam_spectrum,core_area_um2,4173.85
+psc_beam_spectrum,die_area_um2,4434.19
+psc_beam_spectrum,excepted_endpoints,174
+psc_beam_spectrum,exceptions,12
+psc_beam_spectrum,hold_slack_ns,0.007235
+psc_beam_spectrum,max_delays_ns,0.5
+psc_beam_spectrum,period_ns,0.909
+psc_beam_spectrum,power_mw,9.48745
+psc_beam_spectrum,setup_slack_ns,-0.008543
+psc_beam_spectrum,synth_cells,16055
+psc_beam_spectrum,timed_endpoints,15944
+psc_beam_spectrum,wire_length_um,108403
 psc_top,bench_cycles_per_symbol,4
 psc_top,bench_first_sosf_cycle,1693
 psc_top,bench_latency_cycles,12
@@ -32,3 +48,20 @@ psc_top,setup_slack_ns,0.014994
 psc_top,synth_cells,8063
 psc_top,timed_endpoints,15549
 psc_top,wire_length_um,213881
+psc_top_spectrum,bench_cycles_per_symbol,4
+psc_top_spectrum,bench_first_sosf_cycle,1693
+psc_top_spectrum,bench_latency_cycles,12
+psc_top_spectrum,cell_area_um2,1776.03
+psc_top_spectrum,core_area_um2,48336.6
+psc_top_spectrum,die_area_um2,48814.6
+psc_top_spectrum,die_aspect_ratio,1.2
+psc_top_spectrum,excepted_endpoints,254
+psc_top_spectrum,exceptions,12
+psc_top_spectrum,hold_slack_ns,0.008182
+psc_top_spectrum,max_delays_ns,0.909
+psc_top_spectrum,period_ns,0.909
+psc_top_spectrum,power_mw,64.0105
+psc_top_spectrum,setup_slack_ns,0.003787
+psc_top_spectrum,synth_cells,8063
+psc_top_spectrum,timed_endpoints,15549
+psc_top_spectrum,wire_length_um,213881

@@ -501,3 +501,24 @@ estimates.
      - 0
      - not read
      - ``spectrum_2.rst``
+   * - spectrum-3
+     - psc_beam
+     - ECO with the ``SPECTRUM`` write decoded apart: 353 cells added, 107 removed, none moved; router clean; view comparison passes; SIGNOFF FAIL, 27 checks passed, ``slack`` failed (-8.5 ps, two endpoints of the register port)
+     - -8.5 (sign-off, slow)
+     - -10.0
+     - 7.9 (sign-off)
+     - 0
+     - 0
+     - 3,092.8
+     - ``spectrum_3.rst``
+   * - spectrum-3
+     - psc_top
+     - release 1.1's top, its GDS merged with the ECO partition's, on the ECO views; SIGNOFF FAIL, 29 checks passed, ``levels`` failed (the partition's own sign-off)
+     - +3.8 (sign-off, slow)
+     - 0
+     - 8.2 (sign-off)
+     - 0
+     - 0
+     - 1,776.0
+     - ``spectrum_3.rst``
+
