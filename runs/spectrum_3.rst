@@ -169,3 +169,60 @@ flops); on the top: 136 chains, 1,773 of 1,773, 0 failing.
 and 1,366 cycles clean. The top's scan check stopped once at first with
 "run the psc_beam check first", since it was started beside the partition's
 check, and passed when run after it.
+
+Flat timing, the views against flat, and the hand-off views
+-----------------------------------------------------------
+
+``scripts/flat_timing.sh`` on both levels' ECO sign-off netlists and SPEFs:
+PASS in both modes at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - spectrum-3
+     - Release 1.1 (flat-11)
+   * - Setup / hold, func, slow
+     - +7.6 / +14.3 ps
+     - +16.5 / +14.8 ps
+   * - Setup / hold, func, fast
+     - +150.3 / +7.9 ps
+     - +150.3 / +7.8 ps
+   * - Setup / hold, shift, slow
+     - +445.9 / +14.3 ps
+     - +449.1 / +14.8 ps
+   * - Setup / hold, shift, fast
+     - +673.1 / +4.1 ps
+     - +675.5 / +3.5 ps
+   * - ``core_clk`` insertion / skew over every sink, slow
+     - 561.0 / 64.4 ps
+     - 561.0 / 64.4 ps
+   * - Lane clocks, slow
+     - 267.1 to 267.4 / 11.8 ps
+     - 267.2 to 267.7 / 11.4 ps
+   * - Gray buses, slow
+     - 16 pass, 179.0 ps worst, 32.1 ps widest spread
+     - 16 pass, 179.0 ps, 32.5 ps
+
+Flat setup at the slow corner is +7.6 ps where the partition's own
+sign-off reads -8.5 ps: flat timing drives the register port from the top's
+own buffers, sign-off from its ``BUFx4`` port driver with a 32.8 fF port
+net.
+
+``scripts/views_flat.sh`` (the forty worst partition inputs, flat minus
+view): -9.3 to +18.7 ps, against at least -5 ps, so the row
+``partition_views:flat_match`` stays pending with this figure.
+
+.. code-block:: text
+
+   u_beam0/slot_start                     51.3       42.0       -9.3       46.5       46.8
+   u_beam0/vec_data[19]                   43.5       35.6       -7.9       47.8       49.7
+   u_beam7/vec_data[19]                   52.9       45.7       -7.2       36.6       38.5
+   u_beam7/vec_data[18]                   46.7       40.0       -6.7       33.2       35.0
+   u_beam7/reg_addr[6]                    12.6        7.6       -5.0       28.3      109.5
+
+``make eco-handoff``: both levels' views written from the ECO databases into
+``build/eco/spectrum/handoff/`` and read back, ``handoff_check: PASS``.
+
+Not run: ``make signoff`` from a clean checkout for release 1.2, and the
+release bars (``--release``) on either ECO configuration.
