@@ -145,11 +145,9 @@ OpenROAD-flow-scripts (`/opt/orfs/flow`), Yosys, Verilator, Icarus Verilog,
 KLayout and Python 3. `signoff` is the project's sign-off, and only SIGNOFF
 PASS counts as signed off. CI runs the function and sign-off groups on the
 sources and on the ECO's patched sources, the partition through placement,
-the top through placement, and the own checks. The trial of `4008ca5`
-from a clean clone passed 15 of 15 steps in 1,338 s, beside an ECO run on
-six other cores. Later commits change the RTL patch, whose bench passed on
-the partition's ECO configuration (`lock`, `design`, `bench`), and records
-and documents.
+the top through placement, and the own checks. The trial of `5381bfb`
+from a clean clone passed 15 of 15 steps in 1,228 s; the later commit
+changes only this README.
 
 `make signoff` rebuilds release 1.1 from a clean checkout to GDS (both
 levels, the top through its four ECO rounds), signs it off under the
