@@ -703,8 +703,24 @@ The stage runs on release 1.1's routed partition as ``make`` rebuilds it
    the flow's final report (extraction) and GDS;
 #. the new cells repaired again on their extracted nets, routed, filled,
    extracted and written to GDS;
+#. the last setup misses fixed on that extracted database
+   (``eco/spectrum/fix.tcl``), then routed, filled, extracted and written to
+   GDS again;
 #. the views, one corner a session, and their comparison with release
    1.1's.
+
+The fix works on the endpoints under 15 ps in the flow's timing, which read
+the register port's paths within 3 ps of sign-off on spectrum-3 and its
+fixes. Release 1.1 cells on their worst paths may only change to a faster
+Vt, which keeps their footprint, pins and wires, and a swap stands only if
+the endpoint gains and the cell keeps the flow's 10 ps of hold. A new pin
+under 15 ps behind a tap moves onto the tapped net, the net behind the
+port's input buffer, if every other load of that net is at 15 ps or more,
+because a tap costs its loads 20 to 28 ps. A new cell whose edge on such a
+path is slower than 50 ps, with a load more than 20 um away, gets a
+``BUFx6f`` beside it that drives the long wire. The routed repair could not
+do that, because buffering on the routed database stopped with
+``RSZ-0074``.
 
 New logic behind an input port attaches to the net behind the port's first
 cell (its input buffer), never to the port's net, and every port net and
@@ -724,8 +740,8 @@ The top keeps the LEF that it was placed and routed with.
 ``eco/spectrum/lef_check.py`` checks that the ECO partition's own abstract
 has the same outline, site and pins, shape for shape, and release 1.1's LEF
 then goes on with the ECO views. The ECO abstract's obstruction rectangles
-start 6 nm lower (y = 0.031 um against 0.037 um) on all twelve layers,
-because a new wire runs on the lowest track; the top's DRC on the merged
+start 6 nm lower (y = 0.031 um against 0.037 um) on all twelve layers. The
+shape that lowers them has not been found, and the top's DRC on the merged
 GDS judges that strip.
 
 The RTL patch decodes the write of ``SPECTRUM`` apart from the other

@@ -18,19 +18,19 @@ psc_beam,wire_length_um,104570
 psc_beam_spectrum,bench_cycles_per_symbol,4
 psc_beam_spectrum,bench_first_sosf_cycle,1693
 psc_beam_spectrum,bench_latency_cycles,12
-psc_beam_spectrum,cell_area_um2,3092.78
+psc_beam_spectrum,cell_area_um2,3092.93
 psc_beam_spectrum,core_area_um2,4173.85
 psc_beam_spectrum,die_area_um2,4434.19
 psc_beam_spectrum,excepted_endpoints,174
 psc_beam_spectrum,exceptions,12
-psc_beam_spectrum,hold_slack_ns,0.007235
+psc_beam_spectrum,hold_slack_ns,0.007159
 psc_beam_spectrum,max_delays_ns,0.5
 psc_beam_spectrum,period_ns,0.909
-psc_beam_spectrum,power_mw,9.48745
-psc_beam_spectrum,setup_slack_ns,-0.008543
+psc_beam_spectrum,power_mw,9.48814
+psc_beam_spectrum,setup_slack_ns,0.012994
 psc_beam_spectrum,synth_cells,16055
 psc_beam_spectrum,timed_endpoints,15944
-psc_beam_spectrum,wire_length_um,108403
+psc_beam_spectrum,wire_length_um,108426
 psc_top,bench_cycles_per_symbol,4
 psc_top,bench_first_sosf_cycle,1693
 psc_top,bench_latency_cycles,12

@@ -522,3 +522,33 @@ estimates.
      - 1,776.0
      - ``spectrum_3.rst``
 
+   * - spectrum-fix-1
+     - psc_beam
+     - fix session on spectrum-3's routed repair: 4 release 1.1 cells to a faster Vt, a buffer on the 51 um wire of ``reg_error``'s cone; it gained 1.6 ps
+     - -4.4 (flow, slow)
+     - not read
+     - 7.9 (flow)
+     - 0
+     - 0
+     - not read
+     - ``spectrum_fix.rst``
+   * - spectrum-fix-2
+     - psc_beam
+     - 13 Vt swaps, the worst path's first new gate off its tap; the worst path moved to the gate's next input
+     - -0.2 (sign-off timing only, slow)
+     - not read
+     - 7.9 (flow)
+     - 0
+     - 0
+     - not read
+     - ``spectrum_fix.rst``
+   * - spectrum-fix-3
+     - psc_beam
+     - every new pin under 15 ps off its tap (three), 13 Vt swaps, the buffer; 354 added, 107 removed, 13 resized, none moved; view comparison passes
+     - +13.0 (sign-off, slow)
+     - 0
+     - 7.9 (sign-off)
+     - 0
+     - 0
+     - 3,092.9
+     - ``spectrum_fix.rst``

@@ -62,7 +62,7 @@ eco=build/eco/spectrum
 eco_beam=build/beam_flow/results/asap7/psc_beam/spectrum
 eco_top=build/top_flow/results/asap7/psc_top/spectrum
 step eco_synth make eco-synth
-step eco_beam_layout make -C eco/spectrum routed
+step eco_beam_layout make -C eco/spectrum fix
 step eco_frozen make -C eco/spectrum frozen-check
 step eco_views make -C eco/spectrum views
 step eco_view_compare make -C eco/spectrum compare

@@ -12,6 +12,7 @@ include $(PROJECT_ROOT)/flow/common/asap7.mk
 
 RELEASE = $(WORK_HOME)/results/asap7/psc_beam/base
 ROUTED = $(WORK_HOME)/results/asap7/psc_beam/spectrum_route
+REPAIRED = $(WORK_HOME)/results/asap7/psc_beam/spectrum_repair
 FINAL = $(WORK_HOME)/results/asap7/psc_beam/spectrum
 LOGS = $(WORK_HOME)/logs/asap7/psc_beam
 OBJECTS = $(WORK_HOME)/objects/asap7/psc_beam/base
@@ -26,7 +27,7 @@ ORFS = taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 FLOW_ENV = $(ORFS) vars >/dev/null && cd $(FLOW_HOME) && . $(OBJECTS)/vars.sh &&
 OPENROAD = taskset -c $(CPUS) openroad -no_init -no_splash -exit -threads 6
 
-.PHONY: all cones place routed views top
+.PHONY: all cones place routed fix views top
 
 all: compare top
 
@@ -52,12 +53,23 @@ $(ROUTED)/6_final.odb: $(STAGE)/cones.tcl $(RELEASE)/6_final.odb $(CURDIR)/stage
 	$(ORFS) FLOW_VARIANT=spectrum_route do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # The new cells repaired again on their extracted nets
-routed: $(FINAL)/6_final.odb
-$(FINAL)/6_final.odb: $(ROUTED)/6_final.odb $(CURDIR)/routed.tcl
-	mkdir -p $(FINAL) $(LOGS)/spectrum
-	$(FLOW_ENV) RESULTS_DIR=$(ROUTED) SPECTRUM_FROM=$(ROUTED) SPECTRUM_OUT=$(FINAL) \
+routed: $(REPAIRED)/6_final.odb
+$(REPAIRED)/6_final.odb: $(ROUTED)/6_final.odb $(CURDIR)/routed.tcl
+	mkdir -p $(REPAIRED) $(LOGS)/spectrum_repair
+	$(FLOW_ENV) RESULTS_DIR=$(ROUTED) SPECTRUM_FROM=$(ROUTED) SPECTRUM_OUT=$(REPAIRED) \
 	  SPECTRUM_REPORT=$(STAGE)/routed.rpt \
-	  $(OPENROAD) -log $(LOGS)/spectrum/routed.log $(CURDIR)/routed.tcl
+	  $(OPENROAD) -log $(LOGS)/spectrum_repair/routed.log $(CURDIR)/routed.tcl
+	test -s $(REPAIRED)/5_route.odb
+	$(ORFS) FLOW_VARIANT=spectrum_repair do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# The last setup misses fixed on the extracted, routed database: Vt swaps
+# on the failing paths, and buffers behind new cells with slow edges
+fix: $(FINAL)/6_final.odb
+$(FINAL)/6_final.odb: $(REPAIRED)/6_final.odb $(CURDIR)/fix.tcl
+	mkdir -p $(FINAL) $(LOGS)/spectrum
+	$(FLOW_ENV) RESULTS_DIR=$(REPAIRED) SPECTRUM_FROM=$(REPAIRED) SPECTRUM_OUT=$(FINAL) \
+	  SPECTRUM_REPORT=$(STAGE)/fix.rpt \
+	  $(OPENROAD) -log $(LOGS)/spectrum/fix.log $(CURDIR)/fix.tcl
 	test -s $(FINAL)/5_route.odb
 	$(ORFS) FLOW_VARIANT=spectrum do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
