@@ -763,7 +763,9 @@ that ``cones.py`` found: 244 gates in the copied cones (without synthesis's
 ECO's goal is at most 450 cells added (1.5 times the estimate) and no
 release 1.1 cell moved. The estimate left out the tap buffers (106).
 spectrum-1 added 368 cells and removed 107, and spectrum-3, on the netlist
-with the decoded ``SPECTRUM`` write, added 353 and removed 107.
+with the decoded ``SPECTRUM`` write, added 353 and removed 107. Its fix
+(spectrum-fix-3) added one buffer, removed no tap, and swapped 13 release
+1.1 cells to a faster Vt, which ``frozen`` counts as resized.
 
 Frozen comparison
 ~~~~~~~~~~~~~~~~~

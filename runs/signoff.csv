@@ -60,7 +60,7 @@ psc_top_spectrum,exceptions,12
 psc_top_spectrum,hold_slack_ns,0.008182
 psc_top_spectrum,max_delays_ns,0.909
 psc_top_spectrum,period_ns,0.909
-psc_top_spectrum,power_mw,64.0105
+psc_top_spectrum,power_mw,139.916
 psc_top_spectrum,setup_slack_ns,0.003787
 psc_top_spectrum,synth_cells,8063
 psc_top_spectrum,timed_endpoints,15549

@@ -178,3 +178,80 @@ row ``psc_beam_spectrum:slack``. The row was then removed.
    * - Power, static drop, wire
      - 9.49 mW, 0.43%, 108,403 um
      - 9.49 mW, 0.43%, 108,426 um
+
+``signoff run signoff/psc_beam_spectrum.toml --release -j 6`` then gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS psc_beam_spectrum: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+``mutants`` caught every mutant of its draw but one, the equivalent
+scrambler reset term (``'!srst_n' stuck at 0 in '!srst_n || restart'``),
+and ``drc`` ran on 36 of the die's 57 windows, with no marker beyond a
+stock block's rules.
+
+Top sign-off
+------------
+
+``make -C eco/spectrum top`` merged the top's GDS again with the fixed
+partition's. ``signoff run signoff/psc_top_spectrum.toml --release -j 8``
+with the row ``psc_top_spectrum:levels`` removed passed 30 checks and
+failed ``record``:
+
+.. code-block:: text
+
+   fail power_mw: 139.92, recorded as 64.01 (within 1.28)
+
+With the partition's own sign-off passing, ``levels`` now counts each
+partition copy with its own run's power. spectrum-3's top record (64.0 mW,
+0.92% static drop) had left the partitions out, since their sign-off had
+failed; release 1.1's top read 139.5 mW and 1.56%. ``--only power
+--record`` wrote 139.92 mW, and the release run was made again:
+
+.. code-block:: text
+
+   SIGNOFF PASS psc_top_spectrum: 31 passed; not applicable: antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - spectrum-3
+     - spectrum-fix-3
+   * - Setup / hold, func, slow
+     - +3.8 / +32.1 ps
+     - +6.1 / +32.1 ps
+   * - Setup / hold, func, fast
+     - +146.5 / +8.2 ps
+     - +146.5 / +8.2 ps
+   * - Setup / hold, shift, slow
+     - +700.7 / +17.8 ps
+     - +700.7 / +17.8 ps
+   * - Setup / hold, shift, fast
+     - +807.6 / +8.2 ps
+     - +807.6 / +8.2 ps
+   * - Power, static drop
+     - 64.0 mW, 0.92% (partitions left out)
+     - 139.9 mW, 1.57% (estimates)
+   * - ``frozen``
+     - no change on any layer
+     - no change on any layer
+
+Own checks
+----------
+
+* ``scripts/scan_shift_check.sh``: partition 16 chains, 3,131 of 3,131
+  scan flops, 0 failing; top 136 chains, 1,773 of 1,773, 0 failing.
+* ``scripts/layout_figures.tcl``: partition SLVT 11.9% (2,463 of 20,646
+  cells), utilization 74.4%; top SLVT 7.1%, 58.8% of its own area,
+  channels 1.20 um.
+* ``scripts/flat_timing.sh`` on both levels' sign-off netlists and SPEFs:
+  PASS. func slow +9.0 / +14.3 ps (spectrum-3: +7.6 / +14.3), func fast
+  +150.3 / +7.9 ps, shift slow +445.9 / +14.3 ps, shift fast +673.1 /
+  +2.3 ps (spectrum-3: +4.1), on a top path from ``scan_in[135]`` into
+  ``u_apb_bridge.hold_wdata[8]``. ``core_clk`` 561.0 / 64.4 ps, lane clocks
+  267.7 to 268.2 / 10.5 ps, all 16 Gray buses within their bounds.
+* ``scripts/views_flat.sh``: -9.3 to +18.6 ps, so
+  ``partition_views:flat_match`` stays pending with this figure.
+* Not run again: the four-state simulation, since the RTL patch is
+  spectrum-3's.

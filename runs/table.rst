@@ -552,3 +552,13 @@ estimates.
      - 0
      - 3,092.9
      - ``spectrum_fix.rst``
+   * - spectrum-fix-3
+     - psc_top
+     - release 1.1's top, its GDS merged with the fixed partition's, on its views; SIGNOFF PASS under the release bars, 31 checks, after the power figure was recorded again with the partitions counted
+     - +6.1 (sign-off, slow)
+     - 0
+     - 8.2 (sign-off)
+     - 0
+     - 0
+     - 1,776.0
+     - ``spectrum_fix.rst``

@@ -21,60 +21,59 @@ changes 353 cells inside each partition, which the picture cannot show.
 
 Release 1.2 is the spectrum ECO on release 1.1 (commit `77b44c8`). Release
 1.1's RTL, scripts and databases are left as they are, the patches in
-`eco/spectrum/` go to a copy of the sources, and a scripted stage changes
+`eco/spectrum/` go to a copy of the sources, and scripted stages change
 release 1.1's routed partition. The top's database is release 1.1's,
 unchanged, and its GDS is merged again with the ECO partition's.
 
-Release 1.2 is not signed off yet. spectrum-3 (`runs/spectrum_3.rst`)
-built the ECO partition with every release 1.1 cell in place, and its view
-passes the comparison with release 1.1's at every pin. The partition's
-sign-off fails only `slack`: setup misses by 8.5 ps on two endpoints, from
-`reg_addr[3]` to `u_registers.reg_error`, in `func` at the slow corner.
-The top's sign-off on the ECO partition's views passes 29 checks, with
-setup at +3.8 ps in `func` at the slow corner (release 1.1: +15.0 ps), and
-fails only `levels`, because the partition's own sign-off fails. `make
-signoff` has not been run from a clean checkout for release 1.2, and
-neither ECO configuration was run under the release bars (`--release`).
+Both levels of release 1.2 are signed off under the release bars on
+spectrum-fix-3 (`runs/spectrum_fix.rst`): the stage of spectrum-3
+(`runs/spectrum_3.rst`), followed by the fix session `eco/spectrum/fix.tcl`
+on its routed database. `signoff run signoff/psc_beam_spectrum.toml
+--release` gave SIGNOFF PASS with 29 checks, and `signoff run
+signoff/psc_top_spectrum.toml --release` SIGNOFF PASS with 31. These runs
+used the main build, where release 1.1 is clean-3's; `make signoff` has not
+been run from a clean checkout for release 1.2, so the design is not yet
+signed off by the project's own rule.
 
-The figures below come from commit `93ed7b3`, whose stage and RTL patch
-built spectrum-3 on release 1.1's databases as clean-3 rebuilt them, and
-from the sign-off and own checks of that design. Figures of the top rest
-on the partition's timing views, and every figure that involves the SRAM
-rests on its typical-only view, so they are estimates. Release 1.1's
-status at its hand-off is kept in `runs/release_1_1.rst`, and its targets
-table there gives release 1.1's figures.
+The figures below come from commit `05d6f4c`, whose stages built
+spectrum-fix-3 on release 1.1's databases as clean-3 rebuilt them, and from
+the sign-off and own checks of that design. Figures of the top rest on the
+partition's timing views, and every figure that involves the SRAM rests on
+its typical-only view, so they are estimates. Release 1.1's status at its
+hand-off is kept in `runs/release_1_1.rst`, and its targets table there
+gives release 1.1's figures.
 
 ## Targets and results
 
 | Target | Specification | Measured (release 1.2) | Run |
 | --- | --- | --- | --- |
-| Throughput | 4 core cycles per symbol and beam at most | 4 | spectrum-3, sign-off bench |
-| Deskew read to east port | 14 cycles at most | 12 on every symbol of every run | spectrum-3, sign-off bench |
-| First SOSF, lanes 400 symbols apart at +-100 ppm | 100,000 cycles at most | 1,693; 9,145 in the run with four beams inverted | spectrum-3, sign-off bench |
-| Spectral inversion | Q negated from the swap symbol on, latency unchanged | every check of the `spectrum` run passes | spectrum-3, sign-off bench |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed; `slack` failed (-8.5 ps) | spectrum-3 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 29 checks passed; `levels` failed (the partition is not signed off); `frozen`: no change on any layer | spectrum-3 |
-| ECO cells | at most 450 added (1.5 times the estimate of 300), none moved | 353 added, 107 removed, 0 resized, 0 moved | spectrum-3, sign-off `frozen` |
-| ECO view against release 1.1's | no pin worse than the top's margin | all 449 pins within; `reg_wdata[6]` +42.3 ps against 48.4 ps | spectrum-3 |
-| Die | at most 50,000 um2, 1.19 to 1.21 | 242.028 x 201.69 um, 48,815 um2, 1.200 (release 1.1's) | spectrum-3 |
-| Partition setup / hold, func | 0 ps or better | slow -8.5 / +14.3 ps, typical +130.4 / +11.7 ps, fast +200.0 / +7.9 ps | spectrum-3 |
-| Partition setup / hold, shift | 0 ps or better | slow +271.6 / +14.1 ps, typical +343.0 / +11.4 ps, fast +381.4 / +7.2 ps | spectrum-3 |
-| Top setup / hold | 0 ps or better | func: slow +3.8 / +32.1 ps, typical +101.6 / +20.9 ps, fast +146.5 / +8.2 ps; shift: slow +700.7 / +17.8 ps, typical +770.6 / +14.5 ps, fast +807.6 / +8.2 ps (estimate) | spectrum-3 |
-| Flat setup / hold | 0 ps or better | func: slow +7.6 / +14.3 ps, fast +150.3 / +7.9 ps; shift: slow +445.9 / +14.3 ps, fast +673.1 / +4.1 ps | spectrum-3 |
-| `core_clk` insertion / skew over every sink, flat, slow | 595 / 100 ps at most | 561.0 / 64.4 ps; lane clocks 267.1 to 267.4 / 11.8 ps | spectrum-3 |
-| Gray buses, flat, slow | 500 ps, 150 ps spread | all 16 pass: 179.0 ps worst, 32.1 ps widest spread | spectrum-3 |
-| Views against flat timing | at least -5 ps (flat minus view) | -9.3 to +18.7 ps on the forty worst partition inputs: missed, pending (release 1.1: -9.5 to +18.3 ps) | spectrum-3 |
-| Static drop | 1% partition, 2% top | partition 0.43%, top 0.92% (estimate) | spectrum-3 |
-| DRC markers beyond a stock block's | none | partition 0 (36 of 57 windows drawn), top 0 | spectrum-3 |
-| Partition utilization | 58% at the start | 74.4% routed (release 1.1: 73.8%) | spectrum-3 |
-| Top utilization of its own area | 52% at the start | 58.8% routed | spectrum-3 |
-| Channels between partitions | 12 um at most | 1.20 um | spectrum-3 |
-| SLVT share | 32% of cells at most | partition 11.9%, top 7.1% | spectrum-3 |
-| Scan chains | 300 flops at most, one clock domain each | partition: 16 chains of 194 to 199, 3,131 flops shift-simulated; top: 136 chains (its own 8 and the partitions' 128), 1,773 top flops, shift-simulated | spectrum-3 |
-| Line and branch coverage | 90% | partition 100% and 100% | spectrum-3 |
-| Mutants | 26 of 30 and 14 of 20 caught | partition 96.7% of its draw (one survivor, the equivalent scrambler reset term) and 100% of the control draw | spectrum-3 |
-| Partition size | 24,000 cells planned | 16,055 synthesized, 20,176 placed | spectrum-3 |
-| Power, func workload | none set | partition 9.49 mW, top 64.0 mW of which 56.9 mW SRAMs and partitions (estimate) | spectrum-3 |
+| Throughput | 4 core cycles per symbol and beam at most | 4 | spectrum-fix-3, sign-off bench |
+| Deskew read to east port | 14 cycles at most | 12 on every symbol of every run | spectrum-fix-3, sign-off bench |
+| First SOSF, lanes 400 symbols apart at +-100 ppm | 100,000 cycles at most | 1,693; 9,145 in the run with four beams inverted | spectrum-fix-3, sign-off bench |
+| Spectral inversion | Q negated from the swap symbol on, latency unchanged | every check of the `spectrum` run passes | spectrum-fix-3, sign-off bench |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks | spectrum-fix-3 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 31 checks; `frozen`: no change on any layer | spectrum-fix-3 |
+| ECO cells | at most 450 added (1.5 times the estimate of 300), none moved | 354 added, 107 removed, 13 resized (Vt only), 0 moved | spectrum-fix-3, sign-off `frozen` |
+| ECO view against release 1.1's | no pin worse than the top's margin | all 449 pins within; `reg_wdata[6]` +40.3 ps against 48.4 ps | spectrum-fix-3 |
+| Die | at most 50,000 um2, 1.19 to 1.21 | 242.028 x 201.69 um, 48,815 um2, 1.200 (release 1.1's) | spectrum-fix-3 |
+| Partition setup / hold, func | 0 ps or better | slow +13.0 / +14.3 ps, typical +136.1 / +11.6 ps, fast +200.5 / +7.9 ps | spectrum-fix-3 |
+| Partition setup / hold, shift | 0 ps or better | slow +271.6 / +11.1 ps, typical +343.0 / +10.0 ps, fast +381.4 / +7.2 ps | spectrum-fix-3 |
+| Top setup / hold | 0 ps or better | func: slow +6.1 / +32.1 ps, typical +101.6 / +20.9 ps, fast +146.5 / +8.2 ps; shift: slow +700.7 / +17.8 ps, typical +770.6 / +14.5 ps, fast +807.6 / +8.2 ps (estimate) | spectrum-fix-3 |
+| Flat setup / hold | 0 ps or better | func: slow +9.0 / +14.3 ps, fast +150.3 / +7.9 ps; shift: slow +445.9 / +14.3 ps, fast +673.1 / +2.3 ps | spectrum-fix-3 |
+| `core_clk` insertion / skew over every sink, flat, slow | 595 / 100 ps at most | 561.0 / 64.4 ps; lane clocks 267.7 to 268.2 / 10.5 ps | spectrum-fix-3 |
+| Gray buses, flat, slow | 500 ps, 150 ps spread | all 16 pass: 179.0 ps worst, 32.1 ps widest spread | spectrum-fix-3 |
+| Views against flat timing | at least -5 ps (flat minus view) | -9.3 to +18.6 ps on the forty worst partition inputs: missed, pending (release 1.1: -9.5 to +18.3 ps) | spectrum-fix-3 |
+| Static drop | 1% partition, 2% top | partition 0.43%, top 1.57% (estimate) | spectrum-fix-3 |
+| DRC markers beyond a stock block's | none | partition 0 (36 of 57 windows drawn), top 0 | spectrum-fix-3 |
+| Partition utilization | 58% at the start | 74.4% routed (release 1.1: 73.8%) | spectrum-fix-3 |
+| Top utilization of its own area | 52% at the start | 58.8% routed | spectrum-fix-3 |
+| Channels between partitions | 12 um at most | 1.20 um | spectrum-fix-3 |
+| SLVT share | 32% of cells at most | partition 11.9%, top 7.1% | spectrum-fix-3 |
+| Scan chains | 300 flops at most, one clock domain each | partition: 16 chains of 194 to 199, 3,131 flops shift-simulated; top: 136 chains (its own 8 and the partitions' 128), 1,773 top flops, shift-simulated | spectrum-fix-3 |
+| Line and branch coverage | 90% | partition 100% and 100% | spectrum-fix-3 |
+| Mutants | 26 of 30 and 14 of 20 caught | partition 96.7% of its draw (one survivor, the equivalent scrambler reset term) and 100% of the control draw | spectrum-fix-3 |
+| Partition size | 24,000 cells planned | 16,055 synthesized, 20,177 placed | spectrum-fix-3 |
+| Power, func workload | none set | partition 9.49 mW, top 139.9 mW, of which 132.8 mW SRAMs and partitions (estimate) | spectrum-fix-3 |
 
 ## Closed and open
 
@@ -89,44 +88,47 @@ Closed:
   bench on the patched RTL: every release 1.1 run passes with the register
   map changed only where the specification says, and the `spectrum` run
   checks the nine cases of the ECO, each shown failing on a fault.
-- The ECO stage (`eco/spectrum/`): the register check (fails on
+- The ECO stages (`eco/spectrum/`): the register check (fails on
   `tests/cases/spectrum_renamed_register.sed`), cone copy, dead-gate
   sweep, scan stitching before placement, taps, placement with release
-  1.1's cells locked, repair, incremental routing, the routed repair,
-  views, the view comparison (fails on `tests/cases/spectrum_worse_view.py`)
-  and the LEF check (fails on `tests/cases/spectrum_renamed_pin.sed`).
-- On spectrum-3: `equiv`, `rtl`, `frozen` (353 added, 0 moved), the goals,
-  DRC, LVS, hold in both modes at both corners, the scan shift simulation
-  of all chains, the four-state simulation of the patched RTL, SLVT share,
-  utilization and channels, flat timing in both modes at both corners with
-  `core_clk` over every sink and the Gray buses, and the hand-off views with
-  their read-back (`make eco-handoff`).
+  1.1's cells locked, repair, incremental routing, the routed repair, the
+  fix session on the routed database, views, the view comparison (fails on
+  `tests/cases/spectrum_worse_view.py`) and the LEF check (fails on
+  `tests/cases/spectrum_renamed_pin.sed`).
+- Both ECO levels under the release bars on spectrum-fix-3: SIGNOFF PASS,
+  with setup at +13.0 ps in the partition and +6.1 ps at the top, in
+  `func` at the slow corner.
+- On spectrum-fix-3: the scan shift simulation of all chains at both
+  levels; SLVT share, utilization and channels; flat timing in both modes at
+  both corners with `core_clk` over every sink and the Gray buses; the
+  hand-off views and their read-back (`make eco-handoff`). On the same RTL
+  patch (spectrum-3): the four-state simulation.
 
 Open:
-- **Partition setup.** -8.5 ps on two endpoints of the register port
-  (`psc_beam_spectrum:slack` in `signoff/pending`); the top's `levels`
-  fails with it (`psc_top_spectrum:levels`). Flat timing, with the top's
-  own drivers at the port, reads +7.6 ps there. A scripted fix on the
-  routed partition is the next step.
-- **Release runs.** Neither ECO configuration was run with `--release`, and
-  `make signoff` has not run from a clean checkout for release 1.2.
+- **Clean run.** `make signoff` has not run from a clean checkout for
+  release 1.2, so release 1.2 is not signed off by the project's rule (one
+  such run with SIGNOFF PASS at every level). CLEANRUN
 - **LEF.** The top keeps release 1.1's LEF. The ECO abstract has the same
-  outline and pins, but its obstructions reach 6 nm lower, because a new
-  wire runs on the lowest track; the top's DRC on the merged GDS judges
-  that strip. The ECO router is not yet held inside release 1.1's
+  outline and pins, but its obstructions reach 6 nm lower; the shape that
+  lowers them has not been found, and the top's DRC on the merged GDS
+  judges that strip. The ECO router is not held inside release 1.1's
   envelope.
 - **View comparison.** A pin's capacitance growth and its check values are
-  judged apart, not as their sum (at `reg_addr[7]`: 24.3 ps against
-  38.4 ps).
+  judged apart, not as their sum (at `reg_addr[5]` on spectrum-fix-3:
+  16.7 ps and 5.7 ps against 35.0 ps).
 - **Views against flat timing** (`partition_views:flat_match`): -9.3 to
-  +18.7 ps on the ECO netlists, against at least -5 ps. The cause, the wire
-  behind the partition's `core_clk` pin, is release 1.1's
-  (`runs/views_2.rst`), and its fix is not part of the ECO.
+  +18.6 ps on spectrum-fix-3's netlists, against at least -5 ps.
+  The cause, the wire behind the partition's `core_clk` pin, is release
+  1.1's (`runs/views_2.rst`), and its fix is not part of the ECO.
 - **Verification of the ECO.** Two other draws of the top's mutants, on the
   patched RTL before its `SPECTRUM` write was decoded apart, caught 25 and
-  26 of 30 (the bar is 85%); no survivor lies in the new logic. The bench accepts a swap one to three edges after E0, and
-  either outcome for an access in the first `pclk` cycle after a core
-  reset, because the specification leaves both open.
+  26 of 30 (the bar is 85%); no survivor lies in the new logic. The bench
+  accepts a swap one to three edges after E0, and either outcome for an
+  access in the first `pclk` cycle after a core reset, because the
+  specification leaves both open.
+- **The fix's Vt swaps** change 13 release 1.1 cells (footprint, pins and
+  wires kept), which `frozen` counts as resized. The plan's goal bounds only
+  added and moved cells.
 - Carried over from release 1.1 (`runs/release_1_1.rst`): `RSZ-0074` in
   the top's fourth ECO round, `eco_check.tcl` without the router's
   violations, the global-route stage that gives one of two databases,
