@@ -153,11 +153,15 @@ changes only this README.
 
 `make signoff` rebuilds release 1.1 from a clean checkout to GDS (both
 levels, the top through its four ECO rounds), signs it off under the
-release bars with the own checks and hand-off views, then applies the
-spectrum ECO (`make eco-synth`, `make -C eco/spectrum`), signs off both ECO
-levels under the release bars, and runs the own checks, the views against
-flat timing and the hand-off views on the ECO design. Release 1.1 alone took
-4 h 21 min (clean-3); the whole run has not been made yet. Other targets:
+release bars with the own checks and hand-off views, applies the spectrum
+ECO (`make eco-synth`, `make -C eco/spectrum`), signs off both ECO levels
+under the release bars, and runs the own checks, the views against flat
+timing and the hand-off views on the ECO design. The partition's ECO runs
+on the partition's cores beside release 1.1's top, and the release's own
+checks beside the ECO's top. Release 1.1 alone took 4 h 21 min (clean-3);
+the ECO's layout takes about 100 minutes and its sign-off steps about 80
+(spectrum-fix-3), so the whole run should take about 4 h 45 min, and it has
+not been made yet. Other targets:
 `make bench`, `make mutants`, `make place`, `make fourstate`, `make
 scan-shift`, `make images`, `make ir-sources`, `make handoff` and `make
 eco-handoff`. Builds go to `build/`.
