@@ -8,7 +8,8 @@ fix is a third session on that routed and extracted database,
 the routed repair in every build. The routed repair's variant became
 ``spectrum_repair``, and the fix writes the final variant ``spectrum``. The
 three runs below all started from spectrum-3's ``spectrum_repair`` database
-in the main build, on six cores.
+in the main build, on six cores. The committed ``fix.tcl`` (``3763563``)
+differs from the one that built spectrum-fix-3 only in two comments.
 
 Cause
 -----
@@ -255,3 +256,29 @@ Own checks
   ``partition_views:flat_match`` stays pending with this figure.
 * Not run again: the four-state simulation, since the RTL patch is
   spectrum-3's.
+
+Rebuild from a clean clone
+--------------------------
+
+To see that the committed scripts give this design again, a fresh clone at
+``05d6f4c``, with ``build/`` linked to a new folder that held only copies
+of release 1.1's databases, views and sign-off folders from the main build,
+ran the ECO's steps of ``make signoff`` in their former order (eco_synth
+to eco_handoff), with the ECO's layout on cores 8 to 13 and six threads, as
+before. ``eco_synth`` passed in 88 s, ``eco_beam_layout`` (stage, routed
+repair, fix, each with the flow's fill, report and GDS) in 5,157 s,
+``eco_frozen`` and ``eco_views`` after it. The stage's, the routed
+repair's and the fix's reports equal spectrum-3's and spectrum-fix-3's
+line for line, and the final database, netlist, DEF and cell lists are
+the same files, byte for byte, as those that were signed off; the SPEF
+differs only in its date line.
+
+The clone's later steps then passed as well: ``eco_view_compare`` (184 s),
+``eco_top_gds``, ``eco_beam_signoff`` (993 s, ``SIGNOFF PASS
+psc_beam_spectrum: 29 passed``), ``eco_beam_scan_shift`` (57 s, 3,131 of
+3,131 flops) and ``eco_top_signoff`` (1,446 s, ``SIGNOFF PASS
+psc_top_spectrum: 31 passed``), with the same figures as the main build's.
+The clone's last steps (the top's scan check, flat timing, the views
+against flat, layout figures, four-state and hand-off) were still running
+when this record was written and are not counted here. This was not
+``make signoff``: release 1.1 was copied, not rebuilt.

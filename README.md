@@ -15,7 +15,8 @@ read. From release 1.2 each beam can leave with its spectrum inverted
 
 The routed top of release 1.1 (top-route-6), drawn from its GDS by
 `scripts/gds_image.py` (`make images`, a generated file). Release 1.2
-changes 353 cells inside each partition, which the picture cannot show.
+adds 354 cells to each partition and swaps 13 to a faster Vt, which the
+picture cannot show.
 
 ## Status
 
@@ -25,15 +26,15 @@ Release 1.2 is the spectrum ECO on release 1.1 (commit `77b44c8`). Release
 release 1.1's routed partition. The top's database is release 1.1's,
 unchanged, and its GDS is merged again with the ECO partition's.
 
-Both levels of release 1.2 are signed off under the release bars on
+Both ECO configurations gave SIGNOFF PASS under the release bars on
 spectrum-fix-3 (`runs/spectrum_fix.rst`): the stage of spectrum-3
 (`runs/spectrum_3.rst`), followed by the fix session `eco/spectrum/fix.tcl`
 on its routed database. `signoff run signoff/psc_beam_spectrum.toml
---release` gave SIGNOFF PASS with 29 checks, and `signoff run
-signoff/psc_top_spectrum.toml --release` SIGNOFF PASS with 31. These runs
-used the main build, where release 1.1 is clean-3's; `make signoff` has not
-been run from a clean checkout for release 1.2, so the design is not yet
-signed off by the project's own rule.
+--release` passed 29 checks, and `signoff run signoff/psc_top_spectrum.toml
+--release` 31. These runs used the main build, where release 1.1 is
+clean-3's. Release 1.2 counts as signed off once one `make signoff` from a
+clean checkout gives SIGNOFF PASS at every level, and that run has not been
+made yet.
 
 The figures below come from commit `05d6f4c`, whose stages built
 spectrum-fix-3 on release 1.1's databases as clean-3 rebuilt them, and from
@@ -107,7 +108,10 @@ Closed:
 Open:
 - **Clean run.** `make signoff` has not run from a clean checkout for
   release 1.2, so release 1.2 is not signed off by the project's rule (one
-  such run with SIGNOFF PASS at every level). CLEANRUN
+  such run with SIGNOFF PASS at every level). The ECO's own steps, rebuilt
+  in a clean clone on copies of release 1.1's databases, gave the signed-off
+  partition again byte for byte, and both ECO levels SIGNOFF PASS under the
+  release bars there too (`runs/spectrum_fix.rst`).
 - **LEF.** The top keeps release 1.1's LEF. The ECO abstract has the same
   outline and pins, but its obstructions reach 6 nm lower; the shape that
   lowers them has not been found, and the top's DRC on the merged GDS
@@ -129,6 +133,13 @@ Open:
 - **The fix's Vt swaps** change 13 release 1.1 cells (footprint, pins and
   wires kept), which `frozen` counts as resized. The plan's goal bounds only
   added and moved cells.
+- **The fix's tap rule** judges the tapped net's other loads before the new
+  pin is added, so it cannot see the load that the move adds; the result is
+  read only after routing (on spectrum-fix-3, `net103`'s other loads were at
+  15.6 ps before, and `reg_rdata[19]` behind them at 15.3 ps after, in the
+  flow's timing).
+- **`make signoff`'s new order** (the ECO beside release 1.1's top) was
+  checked with stand-in commands, not yet in a real run.
 - Carried over from release 1.1 (`runs/release_1_1.rst`): `RSZ-0074` in
   the top's fourth ECO round, `eco_check.tcl` without the router's
   violations, the global-route stage that gives one of two databases,
@@ -147,9 +158,10 @@ OpenROAD-flow-scripts (`/opt/orfs/flow`), Yosys, Verilator, Icarus Verilog,
 KLayout and Python 3. `signoff` is the project's sign-off, and only SIGNOFF
 PASS counts as signed off. CI runs the function and sign-off groups on the
 sources and on the ECO's patched sources, the partition through placement,
-the top through placement, and the own checks. The trial of `5381bfb`
-from a clean clone passed 15 of 15 steps in 1,228 s; the later commit
-changes only this README.
+the top through placement, and the own checks. The trial of `ebffa44`
+from a clean clone passed 15 of 15 steps in 1,391 s, beside other runs;
+the later commits change `make signoff`, records and this README, which CI
+does not run.
 
 `make signoff` rebuilds release 1.1 from a clean checkout to GDS (both
 levels, the top through its four ECO rounds), signs it off under the
