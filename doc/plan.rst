@@ -732,17 +732,32 @@ and fast corners), and fails on any pin that is worse by more than the top's
 slack at that pin in that mode and corner. A capacitance growth counts as
 the delay that it adds there: 2.07 ps a fF at an input, the steepest step of
 sign-off's port driver (``BUFx4_ASAP7_75t_R`` at the slow corner), and the
-pin's own load slope at an output. The router moves the wires next to the
-ones that it routes, so ports that the ECO never touched change their
-capacitance by up to about 0.5 fF (spectrum-1).
+pin's own load slope at an output. That delay is judged alone against the
+pin's smallest setup margin at the corner, and added to each mode's worst
+setup change against that mode's margin, since both take from the same
+slack at the top. On spectrum-fix-3's views the tightest pin by that sum is
+``reg_wdata[6]`` at the slow corner in ``func``: 40.3 ps of setup change and
+1.35 fF (2.8 ps) against 48.4 ps. ``make -C eco/spectrum view-compare-fault``
+shows the sum failing on a view whose ``reg_addr[5]`` setup is 25 ps later
+and whose capacitance is 6 fF larger (12.4 ps), each within that pin's
+35.0 ps alone. The router moves the wires next to the ones that it routes,
+so ports that the ECO never touched change their capacitance by up to about
+0.5 fF (spectrum-1).
 
 The top keeps the LEF that it was placed and routed with.
 ``eco/spectrum/lef_check.py`` checks that the ECO partition's own abstract
 has the same outline, site and pins, shape for shape, and release 1.1's LEF
 then goes on with the ECO views. The ECO abstract's obstruction rectangles
 start 6 nm lower (y = 0.031 um against 0.037 um) on all twelve layers. The
-shape that lowers them has not been found, and the top's DRC on the merged
-GDS judges that strip.
+abstract writer gives every layer one rectangle over the shapes of all
+layers, so one low shape lowers them all. In spectrum-fix-3's final DEF the
+only wires below y = 60 nm are those of two new nets, ``spectrum_net_77``
+and ``spectrum_net_83``: the ECO's router put their M2 segments and M2-M3
+vias on the track at y = 45 nm, under the bottom row, which no release 1.1
+wire uses (release 1.1's lowest wire is at 60 nm on M3 to M5, and at 117 nm
+on M2). The ECO's routing is not held inside release 1.1's envelope; a
+routing blockage below 60 nm during the ECO's routing would hold it. The
+top's DRC on the merged GDS judges that strip, and passed.
 
 The RTL patch decodes the write of ``SPECTRUM`` apart from the other
 settings' write strobe, which carries the ``SF_BLOCKS`` zero test of

@@ -134,7 +134,9 @@ than before, so the views there improved:
 
 ``reg_wdata[6]`` keeps the least margin, 8.1 ps. ``reg_addr[5]`` grew by
 16.7 ps and its pin capacitance by 2.74 fF (5.7 ps at 2.07 ps a fF, judged
-apart) against 35.0 ps. ``reg_addr[3]``, which carried the failing paths,
+apart at the time) against 35.0 ps. ``view_compare.py`` now also adds a
+pin's capacitance delay to each mode's worst setup change (see "Later
+checks" below). ``reg_addr[3]``, which carried the failing paths,
 is now 10.7 ps better than in release 1.1's view.
 
 ``lef_check.py``: PASS, outline and pins equal. The twelve obstruction
@@ -282,3 +284,34 @@ The clone's last steps (the top's scan check, flat timing, the views
 against flat, layout figures, four-state and hand-off) were still running
 when this record was written and are not counted here. This was not
 ``make signoff``: release 1.1 was copied, not rebuilt.
+
+Later checks on spectrum-fix-3's views and layout
+-------------------------------------------------
+
+Two open questions of this record were taken up afterwards on the same
+files, with no change to the design.
+
+* **Capacitance and setup together.** ``view_compare.py`` judged a pin's
+  capacitance growth and its setup change apart. It now also fails a pin
+  whose worst setup change in a mode plus the delay of its capacitance
+  growth exceeds that mode's margin. Run again on spectrum-fix-3's views
+  (``make -C eco/spectrum compare``): PASS, 0 failures. The tightest pins
+  by the sum, at the slow corner in ``func``, are ``reg_wdata[6]``
+  (40.3 + 2.8 ps against 48.4, 5.3 ps left), ``reg_addr[4]`` (15.3 + 2.2
+  against 26.3, 8.8 left) and ``reg_addr[5]`` (16.7 + 5.7 against 35.0,
+  12.6 left). ``make -C eco/spectrum view-compare-fault`` now also makes a
+  view with ``reg_addr[5]``'s setup 25 ps later and its capacitance 6 fF
+  larger, each within 35.0 ps alone: the new rule fails it with one
+  failure (``worst change +25.00 ps ... and capacitance growth 12.42 ps
+  together exceed the top's margin 35.00 ps``), and the former script
+  passed it.
+* **The LEF's lower obstructions.** In the final DEF of this partition the
+  only signal wires below y = 60 nm belong to two new nets,
+  ``spectrum_net_77`` (M2 from x = 173.8 to 179.7 um, M3 up from it, two
+  M2-M3 vias) and ``spectrum_net_83`` (M2 from 171.1 to 173.3 um), all on
+  the track at y = 45 nm. Release 1.1's lowest wires are at 60 nm (M3 to
+  M5, ``beam_index[0]``) and 117 nm on M2. The abstract writer gives every
+  layer one rectangle over all shapes, so these two nets lower all twelve
+  rectangles by 6 nm. The ECO's routing had no blockage to hold it inside
+  release 1.1's envelope. The top keeps release 1.1's LEF, and the top's
+  DRC on the merged GDS passed.

@@ -162,7 +162,9 @@ register-check-fault:
 	grep 'release 1.1 register u_precoder.rounded_valid\$$_SDFF_PN0_ is missing' $(STAGE)/fault/cones.err
 
 # The view comparison on a deliberately worse view
-# (tests/cases/spectrum_worse_view.py): it must fail on both pins
+# (tests/cases/spectrum_worse_view.py): it must fail on both pins; and on a
+# view with one pin's setup 25 ps later and its capacitance 6 fF larger
+# (12.4 ps), each within that pin's 35.0 ps margin alone but not together
 .PHONY: view-compare-fault
 view-compare-fault: $(MARGIN_FILES)
 	mkdir -p $(STAGE)/fault
@@ -172,3 +174,11 @@ view-compare-fault: $(MARGIN_FILES)
 	  echo "view-compare-fault: the worse view passed"; exit 1; fi
 	grep '^FAIL slow reg_addr\[4\] func setup' $(STAGE)/fault/worse_views.rpt
 	grep '^FAIL slow reg_wdata\[16\]: capacitance grows by 20.0000 fF' $(STAGE)/fault/worse_views.rpt
+	python3 $(PROJECT_ROOT)/tests/cases/spectrum_worse_view.py --source $(WORK_HOME)/views --out $(STAGE)/fault/summed_views \
+	  --setup-pin 'reg_addr[5]' --setup-ps 25 --capacitance-pin 'reg_addr[5]' --capacitance-ff 6
+	if python3 $(CURDIR)/view_compare.py --reference $(WORK_HOME)/views --eco $(STAGE)/fault/summed_views \
+	  --margins $(MARGIN_FILES) --report $(STAGE)/fault/summed_views.rpt; then \
+	  echo "view-compare-fault: the summed change passed"; exit 1; fi
+	grep -c '^FAIL' $(STAGE)/fault/summed_views.rpt | grep -qx 1
+	grep '^FAIL slow reg_addr\[5\] func setup: worst change +25.00 ps .* and capacitance growth 12.42 ps together exceed' \
+	  $(STAGE)/fault/summed_views.rpt

@@ -18,7 +18,9 @@ CAPACITANCE_TOLERANCE_FF = 0.0001
 # delay of the top's driver, taken as sign-off's port driver BUFx4_ASAP7_75t_R
 # at the slow corner, whose steepest step in its cell_rise table is 2.07 ps a
 # fF (33.5 to 39.5 ps from 2.88 to 5.76 fF). At an output it is the steepest
-# load slope of the pin's own delay tables in the release 1.1 view.
+# load slope of the pin's own delay tables in the release 1.1 view. That delay
+# is judged alone against the pin's smallest setup margin at the corner, and
+# added to each mode's worst setup change against that mode's margin.
 INPUT_DRIVER_PS_PER_FF = 2.07
 LIMIT_TOLERANCE = 0.0001
 
@@ -693,7 +695,9 @@ def compare_corner(result, corner, reference, eco, margins, judged):
                             worst[mode][kind] = (change, f"{old.label()} {table_name} {point_name(old_table, index)}")
 
         # Capacitance growth as the delay that it adds, against the pin's
-        # smallest setup margin at this corner
+        # smallest setup margin at this corner; that delay also adds to the
+        # worst setup change of each mode below, as both take from one margin
+        cap_delay = 0.0
         if judged and growth is not None and growth > CAPACITANCE_TOLERANCE_FF:
             entries = [margins.get((name, mode, corner)) for mode in MODES]
             limits = [entry[0] for entry in entries if entry is not None and entry[0] is not None]
@@ -706,7 +710,7 @@ def compare_corner(result, corner, reference, eco, margins, judged):
             elif slope is None:
                 result.fail(f"{where}: capacitance grows by {growth:.4f} fF, and the pin has no delay table "
                             f"to judge it by", name)
-            elif growth * slope > min(limits):
+            elif (cap_delay := growth * slope) > min(limits):
                 result.fail(f"{where}: capacitance grows by {growth:.4f} fF ({growth * slope:.2f} ps at "
                             f"{slope:.2f} ps/fF), over the top's setup margin {min(limits):.2f} ps", name)
             else:
@@ -725,9 +729,15 @@ def compare_corner(result, corner, reference, eco, margins, judged):
                 # A margin of none means that no constrained path passes
                 for kind, limit in zip(("setup", "hold"), margin):
                     held = worst[mode][kind]
-                    if held is not None and limit is not None and held[0] > limit:
+                    if held is None or limit is None:
+                        continue
+                    if held[0] > limit:
                         result.fail(f"{where} {mode} {kind}: worst change {held[0]:+.2f} ps ({held[1]}) "
                                     f"exceeds the top's margin {limit:.2f} ps", name)
+                    elif kind == "setup" and cap_delay > 0 and held[0] + cap_delay > limit:
+                        result.fail(f"{where} {mode} setup: worst change {held[0]:+.2f} ps ({held[1]}) "
+                                    f"and capacitance growth {cap_delay:.2f} ps together exceed the top's "
+                                    f"margin {limit:.2f} ps", name)
             else:
                 result.fail(f"{where}: no margin for {mode} at {corner}, and the pin has {mode} arcs", name)
                 margin = ("missing", "missing")
@@ -810,7 +820,8 @@ def main():
         f"ECO views:         {Path(args.eco).resolve()}",
         "margins:           " + " ".join(str(Path(path).resolve()) for path in args.margins),
         f"A pin's capacitance growth counts as the delay it adds ({INPUT_DRIVER_PS_PER_FF} ps/fF at an input, "
-        "the pin's own load slope at an output) against the top's smallest setup margin there; bus "
+        "the pin's own load slope at an output) against the top's smallest setup margin there, and "
+        "added to each mode's worst setup change against that mode's margin; bus "
         f"capacitance may grow by at most {CAPACITANCE_TOLERANCE_FF} fF, and limits may shrink by at most "
         f"{LIMIT_TOLERANCE} (ps or fF). Changes are ECO minus release 1.1 in the direction that hurts (ps): a larger check "
         "value, a larger delay or transition against setup, a smaller one against hold. Typical is for "

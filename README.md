@@ -93,8 +93,9 @@ Closed:
   `tests/cases/spectrum_renamed_register.sed`), cone copy, dead-gate
   sweep, scan stitching before placement, taps, placement with release
   1.1's cells locked, repair, incremental routing, the routed repair, the
-  fix session on the routed database, views, the view comparison (fails on
-  `tests/cases/spectrum_worse_view.py`) and the LEF check (fails on
+  fix session on the routed database, views, the view comparison, which judges a pin's setup change and
+  capacitance delay alone and as their sum (fails on two views that
+  `tests/cases/spectrum_worse_view.py` makes), and the LEF check (fails on
   `tests/cases/spectrum_renamed_pin.sed`).
 - Both ECO levels under the release bars on spectrum-fix-3: SIGNOFF PASS,
   with setup at +13.0 ps in the partition and +6.1 ps at the top, in
@@ -113,13 +114,11 @@ Open:
   partition again byte for byte, and both ECO levels SIGNOFF PASS under the
   release bars there too (`runs/spectrum_fix.rst`).
 - **LEF.** The top keeps release 1.1's LEF. The ECO abstract has the same
-  outline and pins, but its obstructions reach 6 nm lower; the shape that
-  lowers them has not been found, and the top's DRC on the merged GDS
-  judges that strip. The ECO router is not held inside release 1.1's
-  envelope.
-- **View comparison.** A pin's capacitance growth and its check values are
-  judged apart, not as their sum (at `reg_addr[5]` on spectrum-fix-3:
-  16.7 ps and 5.7 ps against 35.0 ps).
+  outline and pins, but its obstructions reach 6 nm lower, because the
+  ECO's router put two new nets on the M2 track at y = 45 nm, below every
+  release 1.1 wire (`runs/spectrum_fix.rst`). The ECO's routing has no
+  blockage to hold it inside release 1.1's envelope; the top's DRC on the
+  merged GDS judges that strip, and passed.
 - **Views against flat timing** (`partition_views:flat_match`): -9.3 to
   +18.6 ps on spectrum-fix-3's netlists, against at least -5 ps.
   The cause, the wire behind the partition's `core_clk` pin, is release
