@@ -336,14 +336,17 @@ negation fits in 16 bits) and the 12-cycle latency, and all three held.
        kept by ``dont_touch``, and the stage compares the ECO view with
        release 1.1's pin by pin against the top's slack at each pin.
      - ``eco/spectrum/view_compare.py`` in the stage, seen failing on
-       ``tests/cases/spectrum_worse_view.py``; the top's ECO sign-off and
-       flat timing on the ECO netlists.
+       two views that ``tests/cases/spectrum_worse_view.py`` makes (one of
+       them worse by setup and capacitance together, each within the
+       margin alone); the top's ECO sign-off and flat timing on the ECO
+       netlists (clean-4).
    * - EC3
      - Only some own checks ran on the ECO: chain length and domain, SLVT
        share and utilization were not measured on the delivered database.
      - serious
      - Every own check of the sign-off runs on the ECO design.
-     - The ECO steps of ``make signoff`` (``scripts/signoff.sh``).
+     - The ECO steps of ``make signoff`` (``scripts/signoff.sh``), all
+       run in clean-4 (``runs/clean_4.rst``).
    * - EC4
      - "After reset the block behaves exactly as release 1.1" is false:
        ``BEAM_ID`` reads revision 1, and 0x24 and 0xF24 no longer err.

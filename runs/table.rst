@@ -562,3 +562,13 @@ estimates.
      - 0
      - 1,776.0
      - ``spectrum_fix.rst``
+   * - clean-4
+     - both levels, release 1.1 and the ECO
+     - release 1.2 from a clean checkout (``3d30647``): release 1.1 rebuilt, the spectrum ECO applied to it, 26 of 27 steps passed in 4 h 12 min, the views against flat (pending) failed; SIGNOFF PASS at all four levels under ``--release``; spectrum-fix-3 and clean-3's top repeated (netlists, DEFs and views byte for byte)
+     - +6.1 (ECO top, sign-off, slow)
+     - 0
+     - 8.2 (ECO top, sign-off, fast)
+     - 0
+     - 0
+     - 1,776.0 (top)
+     - ``clean_4.rst``
