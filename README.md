@@ -159,9 +159,9 @@ OpenROAD-flow-scripts (`/opt/orfs/flow`), Yosys, Verilator, Icarus Verilog,
 KLayout and Python 3. `signoff` is the project's sign-off, and only SIGNOFF
 PASS counts as signed off. CI runs the function and sign-off groups on the
 sources and on the ECO's patched sources, the partition through placement,
-the top through placement, and the own checks. The trial of `a2f9f50`
-from a clean clone passed 15 of 15 steps in 1,423 s on four cores, beside
-clean-4; the later commits change records and this README only.
+the top through placement, and the own checks. The trial of `e0dd2cf`
+from a clean clone passed 15 of 15 steps in 877 s on eight cores; the
+later commit changes this README only.
 
 `make signoff` rebuilds release 1.1 from a clean checkout to GDS (both
 levels, the top through its four ECO rounds), signs it off under the
