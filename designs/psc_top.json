@@ -154,7 +154,8 @@
       "+test=coef",
       "+test=sync",
       "+test=registers",
-      "+test=superframe"
+      "+test=superframe",
+      "+test=spectrum"
     ],
     "timescale": "1ps/1fs"
   },

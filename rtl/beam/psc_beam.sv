@@ -212,6 +212,8 @@ module psc_beam #(
   logic [23:0]  coef_data;
   logic [191:0] shadow_bank;
   logic [191:0] active_bank;
+  logic         spectrum_invert;
+  logic         invert_active;
 
   psc_precoder #(
     .MULTIPLIERS (MULTIPLIERS)
@@ -230,6 +232,8 @@ module psc_beam #(
     .armed       (coef_armed),
     .shadow_bank (shadow_bank),
     .active_bank (active_bank),
+    .invert      (spectrum_invert),
+    .invert_active (invert_active),
     .pre_sym     (pre_sym),
     .pre_valid   (pre_valid)
   );
@@ -256,12 +260,14 @@ module psc_beam #(
     .frame_event (frame_event),
     .shadow_bank (shadow_bank),
     .active_bank (active_bank),
+    .invert_active (invert_active),
     .wh_rows     (wh_rows),
     .scramble    (scramble),
     .sf_blocks   (sf_blocks),
     .coef_write  (coef_write),
     .coef_index  (coef_index),
-    .coef_data   (coef_data)
+    .coef_data   (coef_data),
+    .spectrum_invert (spectrum_invert)
   );
 
 endmodule

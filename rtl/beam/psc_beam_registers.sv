@@ -27,16 +27,19 @@ module psc_beam_registers #(
   input  logic         frame_event,
   input  logic [191:0] shadow_bank,
   input  logic [191:0] active_bank,
+  input  logic         invert_active,
 
   output logic [12:0]  wh_rows,
   output logic [17:0]  scramble,
   output logic [8:0]   sf_blocks,
   output logic         coef_write,
   output logic [2:0]   coef_index,
-  output logic [23:0]  coef_data
+  output logic [23:0]  coef_data,
+  output logic         spectrum_invert
 );
 
   localparam logic [8:0] SF_BLOCKS_RESET = 9'd415;
+  localparam logic [3:0] REVISION = 4'd1;
 
   // Word offsets
   localparam logic [5:0] BEAM_ID = 6'h00;
@@ -48,6 +51,7 @@ module psc_beam_registers #(
   localparam logic [5:0] DROP_COUNT = 6'h06;
   localparam logic [5:0] DUMMY_COUNT = 6'h07;
   localparam logic [5:0] FRAME_COUNT = 6'h08;
+  localparam logic [5:0] SPECTRUM = 6'h09;
   localparam logic [2:0] COEF_SHADOW = 3'b010;
   localparam logic [2:0] COEF_ACTIVE = 3'b011;
 
@@ -71,10 +75,11 @@ module psc_beam_registers #(
   assign shadow_word = shadow_bank[24*word[2:0] +: 24];
   assign active_word = active_bank[24*word[2:0] +: 24];
 
-  assign mapped = word <= FRAME_COUNT || coef_shadow || coef_active;
-  assign writable = (word >= WH_ROWS && word <= FRAME_COUNT && word != BEAM_STATUS) || coef_shadow;
+  assign mapped = word <= SPECTRUM || coef_shadow || coef_active;
+  assign writable = (word >= WH_ROWS && word <= SPECTRUM && word != BEAM_STATUS) || coef_shadow;
   assign write_refused = ~writable
                        | (coef_shadow & armed)
+                       | (word == SPECTRUM && armed)
                        | (word == SF_BLOCKS && reg_wdata[8:0] == 9'd0);
 
   assign coef_write = write_request & coef_shadow & ~armed;
@@ -98,6 +103,21 @@ module psc_beam_registers #(
         SF_BLOCKS: sf_blocks <= reg_wdata[8:0];
         default: ;
       endcase
+    end
+  end
+
+  // Spectral inversion, double-buffered like the coefficients
+  // The write is decoded apart from setting_write, so that the SF_BLOCKS
+  // zero test of reg_wdata[8:0] stays off the path from the register port.
+  logic spectrum_write;
+
+  assign spectrum_write = write_request & (word == SPECTRUM) & ~armed;
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      spectrum_invert <= 1'b0;
+    end else if (spectrum_write) begin
+      spectrum_invert <= reg_wdata[0];
     end
   end
 
@@ -150,7 +170,7 @@ module psc_beam_registers #(
       read_data = {4'd0, active_word[23:12], 4'd0, active_word[11:0]};
     end else begin
       case (word)
-        BEAM_ID: read_data = {20'd0, 4'(MULTIPLIERS), 5'd0, beam_index};
+        BEAM_ID: read_data = {12'd0, REVISION, 4'd0, 4'(MULTIPLIERS), 5'd0, beam_index};
         WH_ROWS: read_data = {19'd0, wh_rows};
         SCRAMBLE: read_data = {14'd0, scramble};
         SF_BLOCKS: read_data = {23'd0, sf_blocks};
@@ -159,6 +179,7 @@ module psc_beam_registers #(
         DROP_COUNT: read_data = {16'd0, drop_count};
         DUMMY_COUNT: read_data = {16'd0, dummy_count};
         FRAME_COUNT: read_data = {16'd0, frame_count};
+        SPECTRUM: read_data = {15'd0, invert_active, 15'd0, spectrum_invert};
         default: ;
       endcase
     end

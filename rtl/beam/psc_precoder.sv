@@ -6,7 +6,9 @@
 // a 28-bit accumulator, then added, rounded and saturated to 16 bits, so the
 // output appears a fixed 10 cycles after vec_valid for either multiplier count.
 // A commit arms a copy of the shadow bank into the active bank, made with the
-// first vector that carries the SOSF marker.
+// first vector that carries the SOSF marker. The spectral inversion bit is
+// taken on the same swap and travels with each symbol to the output, where it
+// negates Q.
 module psc_precoder #(
   parameter int MULTIPLIERS = 3
 ) (
@@ -26,6 +28,8 @@ module psc_precoder #(
   output logic         armed,
   output logic [191:0] shadow_bank,
   output logic [191:0] active_bank,
+  input  logic         invert,
+  output logic         invert_active,
 
   output logic [31:0]  pre_sym,
   output logic         pre_valid
@@ -54,6 +58,14 @@ module psc_precoder #(
       armed <= 1'b0;
     end else if (coef_commit) begin
       armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      invert_active <= 1'b0;
+    end else if (swap) begin
+      invert_active <= invert;
     end
   end
 
@@ -107,6 +119,18 @@ module psc_precoder #(
   always_ff @(posedge clk) begin
     if (vec_valid) begin
       vector <= vec_data;
+    end
+  end
+
+  // Inversion of the symbol in each stage. Up to three symbols are in flight,
+  // so each stage keeps a copy of its own, loaded with that stage's data.
+  logic vector_invert;
+  logic accumulator_invert;
+  logic rounded_invert;
+
+  always_ff @(posedge clk) begin
+    if (vec_valid) begin
+      vector_invert <= swap ? invert : invert_active;
     end
   end
 
@@ -260,6 +284,12 @@ module psc_precoder #(
   end
 
   always_ff @(posedge clk) begin
+    if (accumulate_first) begin
+      accumulator_invert <= vector_invert;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (accumulate) begin
       accumulator_in_phase[0] <= next_in_phase[0];
       accumulator_in_phase[1] <= next_in_phase[1];
@@ -282,6 +312,7 @@ module psc_precoder #(
     if (valid_line[6]) begin
       rounded_in_phase <= biased_in_phase[27:11];
       rounded_quadrature <= biased_quadrature[27:11];
+      rounded_invert <= accumulator_invert;
     end
   end
 
@@ -304,11 +335,21 @@ module psc_precoder #(
     end
   end
 
+  // The saturated Q lies in -32,752..32,767, so its negation fits in 16 bits
+  logic [15:0] output_quadrature;
+
+  always_comb begin
+    output_quadrature = saturate(rounded_quadrature);
+    if (rounded_invert) begin
+      output_quadrature = -output_quadrature;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       pre_sym <= '0;
     end else if (rounded_valid) begin
-      pre_sym <= {saturate(rounded_quadrature), saturate(rounded_in_phase)};
+      pre_sym <= {output_quadrature, saturate(rounded_in_phase)};
     end
   end
 
