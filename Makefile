@@ -9,7 +9,7 @@ CI_OUT := build/ci
 
 .PHONY: ci lock bench bench-top bench-beam mutants beam-place beam-cts beam-abstract \
         top-synth top-floorplan top-place place early-beam early-top \
-        fourstate scan-shift images handoff signoff ir-sources
+        fourstate scan-shift images handoff signoff ir-sources mutants-beam
 
 # Sign-off groups that need only the sources
 lock:
@@ -24,7 +24,10 @@ bench-beam:
 bench: bench-top bench-beam
 
 mutants:
-	signoff run signoff/psc_top.toml --only mutants --out $(CI_OUT)/top_mutants
+	signoff run signoff/psc_top.toml --only coverage,mutants --out $(CI_OUT)/top_mutants
+
+mutants-beam:
+	signoff run signoff/psc_beam.toml --only coverage,mutants --out $(CI_OUT)/beam_mutants
 
 # Partition
 beam-place:
@@ -93,36 +96,34 @@ images:
 signoff:
 	scripts/signoff.sh
 
-# Release 1.2: the spectrum ECO on release 1.1's partition (eco/spectrum)
-# The patches go to a copy of the sources; rtl/, model/ and tb/ stay release 1.1's.
-ECO = build/eco/spectrum
-ECO_SRC = $(ECO)/src
-# In release 1.1's order, globbed when the recipe runs, after the patches
-ECO_BEAM_FILES = $$(cd $(ECO_SRC) && LC_ALL=C; for file in rtl/common/*.sv rtl/beam/*.sv; do printf "%s " $(abspath $(ECO_SRC))/$$file; done)
-.PHONY: eco-sources eco-synth eco-bench
+# Hold buffers of both routed levels by cause, one mode and corner a session
+HOLD_OUT ?= build/checks/hold_causes
+BEAM_FINAL = build/beam_flow/results/asap7/psc_beam/base
+TOP_FINAL = build/top_flow/results/asap7/psc_top/eco
+.PHONY: hold-causes clock-edges
+hold-causes:
+	mkdir -p $(HOLD_OUT)
+	for mode in func shift; do for corner in slow fast; do \
+	  HOLD_LEVEL=psc_beam HOLD_DB=$(BEAM_FINAL)/6_final.odb HOLD_SPEF=$(BEAM_FINAL)/6_final.spef \
+	    HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_OUT=$(HOLD_OUT)/psc_beam_$${mode}_$${corner}.tsv \
+	    openroad -exit -no_init -no_splash scripts/hold_causes.tcl > $(HOLD_OUT)/psc_beam_$${mode}_$${corner}.log 2>&1 || exit 1; \
+	  HOLD_LEVEL=psc_top HOLD_DB=$(TOP_FINAL)/6_final.odb HOLD_SPEF=$(TOP_FINAL)/6_final.spef HOLD_VIEWS=build/beam_flow/views \
+	    HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_OUT=$(HOLD_OUT)/psc_top_$${mode}_$${corner}.tsv \
+	    openroad -exit -no_init -no_splash scripts/hold_causes.tcl > $(HOLD_OUT)/psc_top_$${mode}_$${corner}.log 2>&1 || exit 1; \
+	done; done
+	scripts/hold_causes.py psc_beam $(HOLD_OUT)
+	scripts/hold_causes.py psc_top $(HOLD_OUT)
 
-eco-sources:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl model tb $(ECO_SRC)/
-	for patch in eco/spectrum/*.patch; do patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
-
-eco-synth: eco-sources
-	$(MAKE) -C flow/psc_beam synth WORK_HOME=$(abspath $(ECO))/synth VERILOG_FILES="$(ECO_BEAM_FILES)"
-
-eco-bench: eco-sources
-	signoff run signoff/psc_top_spectrum.toml --only lock,design,bench --out $(CI_OUT)/top_spectrum_bench
-	signoff run signoff/psc_beam_spectrum.toml --only lock,design,bench --out $(CI_OUT)/beam_spectrum_bench
-
-# Hand-off views of release 1.2: the ECO partition and the top on its views
-ECO_HANDOFF_DIR = $(ECO)/handoff
-.PHONY: eco-handoff
-eco-handoff:
-	$(MAKE) -C flow/psc_beam handoff HANDOFF_DIR=$(abspath $(ECO_HANDOFF_DIR)) \
-	  RESULTS=$(abspath build/beam_flow/results/asap7/psc_beam/spectrum)
-	$(MAKE) -C flow/psc_top handoff HANDOFF_DIR=$(abspath $(ECO_HANDOFF_DIR)) \
-	  ECO_RESULTS=$(abspath build/top_flow/results/asap7/psc_top/spectrum) BEAM_VIEWS=$(abspath $(ECO)/views)
-	scripts/handoff_check.sh $(ECO_HANDOFF_DIR)
+# Clock edges at the partitions' pins of the routed top, for the views
+# (VIEW_CLOCK_EDGES_* in flow/psc_beam/config.mk)
+EDGE_VARIANT ?= base
+clock-edges:
+	for corner in slow typical fast; do \
+	  EDGE_DB=build/top_flow/results/asap7/psc_top/$(EDGE_VARIANT)/6_final.odb \
+	  EDGE_SPEF=build/top_flow/results/asap7/psc_top/$(EDGE_VARIANT)/6_final.spef \
+	  EDGE_VIEWS=build/beam_flow/views EDGE_CORNER=$$corner \
+	    openroad -exit -no_init -no_splash scripts/clock_pin_edges.tcl | grep '^VIEW_CLOCK_EDGES' || exit 1; \
+	done
 
 # Every landing
 ci:

@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
-# Checks of every landing: function and sign-off groups on the sources and on
-# the spectrum ECO's patched sources, the partition through placement, the top
-# through placement, and own checks.
+# Checks of every landing: function and sign-off groups on the sources, the
+# partition through placement, the top through placement, and own checks.
 # Two lanes run side by side; each step's log is in build/ci/.
 set -uo pipefail
 
@@ -35,9 +34,7 @@ step() {
 function_lane() {
   step lock signoff lock
   step top_function signoff run signoff/psc_top.toml --only lock,design,bench,coverage,mutants --out "$out/top_function"
-  step beam_function signoff run signoff/psc_beam.toml --only lock,design,bench --out "$out/beam_function"
-  step spectrum_sources make eco-sources
-  step spectrum_function signoff run signoff/psc_beam_spectrum.toml --only lock,design,bench --out "$out/spectrum_function"
+  step beam_function signoff run signoff/psc_beam.toml --only lock,design,bench,coverage,mutants --out "$out/beam_function"
   step model_selftest scripts/model_selftest.sh
   step fourstate scripts/fourstate_check.sh
 }

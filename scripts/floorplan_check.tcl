@@ -105,8 +105,14 @@ set placed_utilization [expr {100.0 * $cell_area / $core_area}]
 verdict [expr {![llength $unplaced]}] placement/placed "[llength $unplaced] unplaced: [lrange $unplaced 0 4]"
 verdict [expr {![llength $outside]}] placement/keep_out \
   "[llength $outside] cells in the margin between core and die: [lrange $outside 0 4]"
-verdict [expr {$placed_utilization <= $placed_utilization_max}] placement/utilization \
-  [format "placed cells and taps %.1f um2 are %.1f%% of the core, at most %.1f%%" $cell_area $placed_utilization $placed_utilization_max]
+# The placement limit holds until the tree and hold repair add their cells;
+# a routed database reports its utilization only.
+if {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)} {
+  puts [format "INFO placement/utilization: cells and taps %.1f um2 are %.1f%% of the core (routed)" $cell_area $placed_utilization]
+} else {
+  verdict [expr {$placed_utilization <= $placed_utilization_max}] placement/utilization \
+    [format "placed cells and taps %.1f um2 are %.1f%% of the core, at most %.1f%%" $cell_area $placed_utilization $placed_utilization_max]
+}
 verdict [expr {![llength $macros]}] placement/macros "[llength $macros] macros (the partition has none)"
 
 # Threshold voltage mix, taps and fill aside
@@ -200,6 +206,35 @@ foreach entry [lsort -integer -decreasing -index 0 $east] {
 }
 verdict [expr {![llength $out_of_order]}] pins/order \
   "[llength $out_of_order] east pins out of the interface order: [lrange $out_of_order 0 4]"
+
+# Clock entry: core_clk and lane_rclk each drive one cell input within
+# 12 um of the pin centre; scan_clk's first load is reported
+proc clock_entry {block port} {
+  set bterm [$block findBTerm $port]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set loads {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load_box [$iterm getBBox]
+    set distance [expr {abs(([$load_box xMin] + [$load_box xMax]) / 2.0 - $pin_x) \
+      + abs(([$load_box yMin] + [$load_box yMax]) / 2.0 - $pin_y)}]
+    lappend loads [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $distance]
+  }
+  return $loads
+}
+set clock_reach 12.0
+foreach port {core_clk lane_rclk} {
+  set loads [clock_entry $block $port]
+  set distance [expr {[llength $loads] == 1 ? [lindex $loads 0 1] / $dbu : ""}]
+  verdict [expr {$distance ne "" && $distance <= $clock_reach}] clock_entry/$port \
+    [format "%d load(s): %s, %s um from the pin centre, at most %.0f um" [llength $loads] \
+      [join [lmap load $loads {lindex $load 0}] ", "] \
+      [expr {$distance eq "" ? "-" : [format %.1f $distance]}] $clock_reach]
+}
+set loads [clock_entry $block scan_clk]
+puts [format "INFO clock_entry/scan_clk: %s" [join [lmap load $loads {format "%s %.1f um" [lindex $load 0] [expr {[lindex $load 1] / $dbu}]}] ", "]]
 
 # Routing layers of supply wires and any signal wires
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]

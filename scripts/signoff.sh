@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Both levels from a clean build to GDS, then sign-off and the own checks,
-# for release 1.1 and for release 1.2, the spectrum ECO on it.
+# Both levels from a clean build to GDS, then sign-off and the own checks.
 # Every step runs even after a failure, so that one run lists all misses.
 # Logs and results are in build/signoff_all/.
 set -uo pipefail
@@ -32,78 +31,45 @@ step() {
 step beam_layout make -C flow/psc_beam finish
 step beam_views make -C flow/psc_beam abstract
 
-# Release 1.2's partition ECO needs only the partition just built, so it
-# runs on the partition's cores beside release 1.1's top. Its scan check
-# waits for release 1.1's top scan check, which reads the partition's.
-eco=build/eco/spectrum
-eco_beam=build/beam_flow/results/asap7/psc_beam/spectrum
-eco_top=build/top_flow/results/asap7/psc_top/spectrum
+# The partition's sign-off and own checks run on its cores beside the top
 (
-  step eco_synth make eco-synth
-  step eco_beam_layout make -C eco/spectrum fix
-  step eco_frozen make -C eco/spectrum frozen-check
-  step eco_views make -C eco/spectrum views
-  step eco_beam_signoff taskset -c 0-5 signoff run signoff/psc_beam_spectrum.toml --release -j 6
+  step beam_signoff taskset -c 0-5 signoff run signoff/psc_beam.toml --release -j 6
+  step beam_scan_shift taskset -c 0-5 scripts/scan_shift_check.sh psc_beam --db "$beam_results/6_final.odb"
+  step beam_floorplan make -C flow/psc_beam check CHECK_DB="$root/$beam_results/6_final.odb" CHECK_ROUTED=1
 ) &
-eco_partition=$!
-
-step beam_signoff signoff run signoff/psc_beam.toml --release -j 6
-step beam_scan_shift scripts/scan_shift_check.sh psc_beam --db "$beam_results/6_final.odb"
+beam_checks=$!
 
 # Top
 step top_layout make -C flow/psc_top finish
 step top_eco make -C flow/psc_top eco
+wait $beam_checks
 step top_signoff signoff run signoff/psc_top.toml --release -j 6
 
-# Own checks on release 1.1's final layouts, and hand-off views, beside the
-# ECO's top
-(
-  step top_scan_shift scripts/scan_shift_check.sh psc_top --db "$top_results/6_final.odb"
-  step flat_timing env \
-    TOP_NETLIST=build/signoff/psc_top/layout/final.v \
-    TOP_SPEF_SLOW=build/signoff/psc_top/parasitics/SS.spef \
-    TOP_SPEF_FAST=build/signoff/psc_top/parasitics/FF.spef \
-    BEAM_NETLIST=build/signoff/psc_beam/layout/final.v \
-    BEAM_SPEF_SLOW=build/signoff/psc_beam/parasitics/SS.spef \
-    BEAM_SPEF_FAST=build/signoff/psc_beam/parasitics/FF.spef \
-    FLAT_OUT="$out/flat" \
-    scripts/flat_timing.sh
-  step layout_figures env BEAM_ODB="$beam_results/6_final.odb" TOP_ODB="$top_results/6_final.odb" \
-    openroad -exit -no_init scripts/layout_figures.tcl
-  step fourstate scripts/fourstate_check.sh
-  step handoff make handoff
-) &
-release_checks=$!
-
-# Release 1.2's top: the view comparison needs release 1.1's top sign-off
-wait $eco_partition
-step eco_view_compare make -C eco/spectrum compare
-step eco_top_gds make -C eco/spectrum top
-step eco_top_signoff signoff run signoff/psc_top_spectrum.toml --release -j 6
-wait $release_checks
-
-# Own checks on the ECO design
-eco_flat_env=(
-  TOP_NETLIST=build/signoff/psc_top_spectrum/layout/final.v
-  TOP_SPEF_SLOW=build/signoff/psc_top_spectrum/parasitics/SS.spef
-  TOP_SPEF_FAST=build/signoff/psc_top_spectrum/parasitics/FF.spef
-  BEAM_NETLIST=build/signoff/psc_beam_spectrum/layout/final.v
-  BEAM_SPEF_SLOW=build/signoff/psc_beam_spectrum/parasitics/SS.spef
-  BEAM_SPEF_FAST=build/signoff/psc_beam_spectrum/parasitics/FF.spef
+# Own checks on the final layouts, and hand-off views
+flat_env=(
+  TOP_NETLIST=build/signoff/psc_top/layout/final.v
+  TOP_SPEF_SLOW=build/signoff/psc_top/parasitics/SS.spef
+  TOP_SPEF_FAST=build/signoff/psc_top/parasitics/FF.spef
+  BEAM_NETLIST=build/signoff/psc_beam/layout/final.v
+  BEAM_SPEF_SLOW=build/signoff/psc_beam/parasitics/SS.spef
+  BEAM_SPEF_FAST=build/signoff/psc_beam/parasitics/FF.spef
 )
 (
-  step eco_beam_scan_shift scripts/scan_shift_check.sh psc_beam --db "$eco_beam/6_final.odb"
-  step eco_top_scan_shift scripts/scan_shift_check.sh psc_top --db "$eco_top/6_final.odb"
-  step eco_handoff make eco-handoff
+  step top_scan_shift scripts/scan_shift_check.sh psc_top --db "$top_results/6_final.odb"
+  step handoff make handoff
+  step hold_causes make hold-causes HOLD_OUT=build/signoff_all/hold_causes
 ) &
-eco_scan=$!
-step eco_flat_timing env "${eco_flat_env[@]}" FLAT_OUT="$out/flat_spectrum" scripts/flat_timing.sh
-step eco_views_flat env "${eco_flat_env[@]}" BEAM_VIEW_SLOW="$eco/views/psc_beam_slow.lib" \
-  VIEWS_FLAT_OUT="$out/views_flat_spectrum" scripts/views_flat.sh
-step eco_layout_figures env BEAM_ODB="$eco_beam/6_final.odb" TOP_ODB="$eco_top/6_final.odb" \
+side_checks=$!
+step flat_timing env "${flat_env[@]}" FLAT_OUT="$out/flat" scripts/flat_timing.sh
+step views_flat env "${flat_env[@]}" BEAM_VIEW_SLOW=build/beam_flow/views/psc_beam_slow.lib \
+  VIEWS_FLAT_OUT="$out/views_flat" scripts/views_flat.sh
+step layout_figures env BEAM_ODB="$beam_results/6_final.odb" TOP_ODB="$top_results/6_final.odb" \
   openroad -exit -no_init scripts/layout_figures.tcl
-step eco_fourstate scripts/fourstate_check.sh --patch eco/spectrum/rtl.patch
-wait $eco_scan
+step clock_slew env BEAM_ODB="$beam_results/6_final.odb" BEAM_SPEF="$beam_results/6_final.spef" \
+  TOP_ODB="$top_results/6_final.odb" TOP_SPEF="$top_results/6_final.spef" BEAM_VIEWS=build/beam_flow/views \
+  SLEW_OUT="$out/clock_slew" scripts/clock_slew_check.sh
+step fourstate scripts/fourstate_check.sh
+wait $side_checks
 
 passed=$(cat "$out"/*.result | grep -c '^PASS')
 failed=$(cat "$out"/*.result | grep -c '^FAIL')

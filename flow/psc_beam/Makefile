@@ -80,9 +80,12 @@ handoff:
 	done
 
 # Floorplan and scan targets on the placed partition
+# On the routed database: make check CHECK_DB=.../6_final.odb CHECK_ROUTED=1
+CHECK_DB ?= $(RESULTS)/3_place.odb
+CHECK_ROUTED ?= 0
 check:
 	mkdir -p $(LOGS)
-	$(FLOW_ENV) CHECK_DB=$(RESULTS)/3_place.odb CHECK_PATCH=$(CHECK_PATCH) \
+	$(FLOW_ENV) CHECK_DB=$(CHECK_DB) CHECK_ROUTED=$(CHECK_ROUTED) CHECK_PATCH=$(CHECK_PATCH) \
 	  $(OPENROAD) -log $(LOGS)/floorplan_check.log $(PROJECT_ROOT)/scripts/floorplan_check.tcl
 
 # Constraint, placement and supply checks in one mode (flow, func or shift)

@@ -34,13 +34,10 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/scripts/scan_stitch.tcl
 export SCAN_CHAIN_LENGTH = 300
 export SCAN_DOMAINS = lane_rclk core_clk
 export POST_DETAIL_PLACE_TCL = $(BEAM_FLOW)/post_place.tcl
-# A buffer beside the core_clk pin (flow/psc_beam/clock_ports.tcl): off in
-# release 1.1, on in the views-2 trial (beam-route-4), whose partition
-# missed sign-off's slew limit on one net (runs/views_2.rst)
-export BEAM_CLOCK_PORT_BUFFER ?= 0
 
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(BEAM_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export TIMING_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
@@ -51,6 +48,10 @@ export SETUP_SLACK_MARGIN = 15
 # coefficient register's output)
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+
+# Routing
+# Nets that the router took longer than estimated are repaired once routed
+export POST_DETAIL_ROUTE_TCL = $(BEAM_FLOW)/route_repair.tcl
 
 # Reports
 # Figures come from the project's own checks; the flow's per-stage metrics cost
@@ -64,20 +65,10 @@ export SKIP_REPORT_METRICS = 1
 export VIEW_STATIC_INPUTS = beam_index*
 # The edges (ps) that the top's clock tree delivers at the partition's clock
 # pins at each corner, at which the views are written
-# (flow/psc_beam/abstract.tcl). Read on top-route-5's eco variant, the worst
-# of the eight partitions, max of rise and fall: core_clk 73.5, scan_clk 86.9
-# and lane_rclk 24.4 ps at the slow corner, 49.4, 58.0 and 16.0 at the
-# typical, 36.7, 42.9 and 11.7 at the fast. Written without them, the views
-# counted the partition's own clock tree from a sharp edge, about 17 ps short
-# at the slow corner against flat timing.
-ifeq ($(BEAM_CLOCK_PORT_BUFFER),1)
-# core_clk into the buffered pin (4.6 fF), read in func through such views
-# on release 1.1's top netlist and SPEFs (views-2)
-export VIEW_CLOCK_EDGES_slow = core_clk 23.3 scan_clk 86.9 lane_rclk 24.4
-export VIEW_CLOCK_EDGES_typical = core_clk 16.2 scan_clk 58.0 lane_rclk 16.0
-export VIEW_CLOCK_EDGES_fast = core_clk 12.5 scan_clk 42.9 lane_rclk 11.7
-else
-export VIEW_CLOCK_EDGES_slow = core_clk 73.5 scan_clk 86.9 lane_rclk 24.4
-export VIEW_CLOCK_EDGES_typical = core_clk 49.4 scan_clk 58.0 lane_rclk 16.0
-export VIEW_CLOCK_EDGES_fast = core_clk 36.7 scan_clk 42.9 lane_rclk 11.7
-endif
+# (flow/psc_beam/abstract.tcl): the worst of the eight copies, max of rise
+# and fall, as scripts/clock_pin_edges.tcl reads them on the routed top.
+# Read on top-route-7, the top on the partition with the buffered core_clk
+# pin (runs/views_2.rst).
+export VIEW_CLOCK_EDGES_slow = core_clk 23.3 scan_clk 88.7 lane_rclk 24.4
+export VIEW_CLOCK_EDGES_typical = core_clk 16.2 scan_clk 59.6 lane_rclk 16.0
+export VIEW_CLOCK_EDGES_fast = core_clk 12.5 scan_clk 44.2 lane_rclk 11.7

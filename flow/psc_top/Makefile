@@ -32,7 +32,8 @@ synth floorplan place cts grt route final finish:
 # ECO on the routed top in four rounds, base to eco1, eco1 to eco2, eco2 to
 # eco3 and eco3 to eco: each repairs against the extracted parasitics of the
 # variant it reads, reroutes what changed, then runs the flow's own fill,
-# final report and GDS steps. The third round also splits the long nets into
+# final report and GDS steps. The first round also trims the pclk root's
+# delay to the routed tree (eco.tcl). The third round also splits the long nets into
 # the partitions, moves far clock sinks to a nearer leaf and repairs setup
 # into the partitions with a margin for the view; the fourth keeps that
 # margin and moves buffers out of detours (eco.tcl, top-route-5). The eco
@@ -50,17 +51,18 @@ ECO_SPLIT_NETS ?= 0
 ECO_CLOCK_SINKS ?= 0
 ECO_VIEW_MARGIN ?= 0
 ECO_STRAIGHTEN ?= 0
+ECO_PCLK_TRIM ?= 0
 
 eco:
 	$(MAKE) eco-check ECO_CHECK_VARIANT=base ECO_CHECK_STRICT=0
-	$(MAKE) eco-round ECO_FROM=base ECO_TO=eco1
+	$(MAKE) eco-round ECO_FROM=base ECO_TO=eco1 ECO_PCLK_TRIM=1
 	$(MAKE) eco-round ECO_FROM=eco1 ECO_TO=eco2
 	$(MAKE) eco-round ECO_FROM=eco2 ECO_TO=eco3 ECO_SPLIT_NETS=1 ECO_CLOCK_SINKS=1 ECO_VIEW_MARGIN=$(VIEW_MARGIN)
 	$(MAKE) eco-round ECO_FROM=eco3 ECO_TO=eco ECO_VIEW_MARGIN=$(VIEW_MARGIN) ECO_STRAIGHTEN=1
 
 eco-round:
 	mkdir -p $(VARIANTS)/$(ECO_TO) $(VARIANT_LOGS)/$(ECO_TO)
-	$(FLOW_ENV) RESULTS_DIR=$(VARIANTS)/$(ECO_FROM) ECO_FROM=$(VARIANTS)/$(ECO_FROM) ECO_SPLIT_NETS=$(ECO_SPLIT_NETS) ECO_CLOCK_SINKS=$(ECO_CLOCK_SINKS) ECO_VIEW_MARGIN=$(ECO_VIEW_MARGIN) ECO_STRAIGHTEN=$(ECO_STRAIGHTEN) \
+	$(FLOW_ENV) RESULTS_DIR=$(VARIANTS)/$(ECO_FROM) ECO_FROM=$(VARIANTS)/$(ECO_FROM) ECO_SPLIT_NETS=$(ECO_SPLIT_NETS) ECO_CLOCK_SINKS=$(ECO_CLOCK_SINKS) ECO_VIEW_MARGIN=$(ECO_VIEW_MARGIN) ECO_STRAIGHTEN=$(ECO_STRAIGHTEN) ECO_PCLK_TRIM=$(ECO_PCLK_TRIM) \
 	  ECO_OUT=$(VARIANTS)/$(ECO_TO) ECO_REPORT=$(VARIANT_LOGS)/$(ECO_TO)/eco.rpt \
 	  $(SESSION) -log $(VARIANT_LOGS)/$(ECO_TO)/eco.log $(CURDIR)/eco.tcl
 	test -s $(VARIANTS)/$(ECO_TO)/5_route.odb

@@ -182,10 +182,21 @@ dict for {net_name iterms} $cs_leaf_groups {
 # The first buffer at a leaf adds about 25 ps, so a group within half of
 # that of the target stays where it is; with the balance's 5 ps the groups
 # passed the latest sink by 23 ps.
+# Each group's buffer drives the group's share of the leaf, up to 20 um of
+# wire: a BUFx4 there took one launch register to 73.3 ps of clock slew at
+# the typical corner against 60 (top-route-7, runs/views_2.rst), so these
+# buffers are BUFx12f. A group gets at most two, which caps the late end at
+# about 50 ps above the group's leaf.
 set cs_tolerance $::cb_tolerance
+set cs_buffer $::cb_buffer
+set cs_rounds $::cb_rounds
 set ::cb_tolerance 12.5
+set ::cb_buffer BUFx12f_ASAP7_75t_L
+set ::cb_rounds 2
 cb_equalize sram_launch $cs_late_items $cs_late_target
 set ::cb_tolerance $cs_tolerance
+set ::cb_buffer $cs_buffer
+set ::cb_rounds $cs_rounds
 
 # Early end: the SRAM clock pins
 # Each SRAM, fed from the tree's first net (sram_clock.tcl), gets delay in

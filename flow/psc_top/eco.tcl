@@ -170,6 +170,64 @@ dict for {name net} $split_nets {
 }
 note "$split_index clock nets split"
 
+# pclk root delay against the routed tree
+# In shift scan_clk reaches the pclk registers through the delay buffers at
+# the pclk root (cts_post.tcl), which were counted with placement parasitics
+# at the slow corner. On release 1.1's routed top the pclk registers came
+# about 50 ps after the core registers at the fast corner, and 598 hold
+# buffers padded the capture paths between the two groups
+# (runs/hold_count_1.rst). With ECO_PCLK_TRIM=1 the round takes buffers out of
+# that chain, next to the root, while the pclk registers' mean scan_clk
+# arrival at the fast corner lies more than 10 ps after the core registers'.
+if {[info exists ::env(ECO_PCLK_TRIM)] && $::env(ECO_PCLK_TRIM) && !$mend} {
+  source /opt/signoff/sdc.tcl
+  proc scan_clk_mean {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+      set ref [get_property [get_cells -of_objects $pin] ref_name]
+      if {$ref eq "psc_beam" || $ref eq "fakeram_256x64"} continue
+      set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $found scan_clk fast]} continue
+      set sum [expr {$sum + [sta::time_sta_ui [dict get $found scan_clk fast]]}]
+      incr count
+    }
+    return [expr {$sum / $count}]
+  }
+  proc pclk_gap {} {
+    sta::worst_slack_cmd min
+    return [expr {[scan_clk_mean pclk] - [scan_clk_mean core_clk]}]
+  }
+  set root_net [$block findNet pclk_root]
+  set trimmed 0
+  set gap [pclk_gap]
+  note [format "pclk registers' mean scan_clk arrival %.1f ps after the core registers' at the fast corner" $gap]
+  while {$gap > 10.0} {
+    set first ""
+    foreach iterm [$root_net getITerms] {
+      if {[$iterm isInputSignal] && [string match pclk_delay_* [[$iterm getInst] getName]]} {
+        set first [$iterm getInst]
+      }
+    }
+    if {$first eq ""} break
+    set out_net [[$first findITerm Y] getNet]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $root_net
+      }
+    }
+    note "pclk root: [$first getName] taken out"
+    odb::dbInst_destroy $first
+    odb::dbNet_destroy $out_net
+    incr trimmed
+    set gap [pclk_gap]
+  }
+  if {$trimmed} {
+    lappend split_touched $root_net
+  }
+  note [format "pclk root: %d delay buffers taken out, gap now %.1f ps" $trimmed $gap]
+}
+
 # Far clock sinks: the tree builder hung ten register clock pins of
 # top-route-5 on leaf buffers 44 to 48 um away, where every other sink is
 # within 17 um of its leaf (3.5 um in the median), and one of them,
