@@ -125,6 +125,34 @@ proc sr_arrival {inst} {
   return [sta::time_sta_ui [dict get $found scan_clk slow]]
 }
 
+proc sr_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# A flop whose output reaches a port through its port buffer: its scan hop
+# gets a buffer of its own past SCAN_HOP_BUFFER_UM, since the output
+# registers have only the port budget to spare. Other flops take the longer
+# hop wire on their own output.
+proc sr_drives_port {inst {depth 2}} {
+  set net [expr {$depth == 2 ? [[$inst findITerm QN] getNet] : [sr_output_net $inst]}]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"
+        && [sr_drives_port [$iterm getInst] [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc sr_leaf {inst} {
   return [[[$inst findITerm CLK] getNet] getName]
 }
@@ -160,6 +188,8 @@ set sr_late_before 0
 set sr_late_after 0
 set sr_leaf_hops_before 0
 set sr_leaf_hops_after 0
+set sr_long_before 0
+set sr_long_after 0
 foreach bterm [$sr_block getBTerms] {
   if {![string match {scan_in\[*\]} [$bterm getName]]} continue
   if {[$bterm getNet] eq "NULL"} continue
@@ -179,8 +209,11 @@ foreach bterm [$sr_block getBTerms] {
     if {[sr_leaf $launch] ne [sr_leaf $capture]} {
       incr sr_leaf_hops_before
     }
-    if {[dict get $arrival [$capture getName]] > [dict get $arrival [$launch getName]] + 1.0} {
+    if {[dict get $arrival [$capture getName]] > [dict get $arrival [$launch getName]] + 3.0} {
       incr sr_late_before
+    }
+    if {[sr_distance [$launch getLocation] [$capture getLocation]] > 4.0 * $sr_dbu} {
+      incr sr_long_before
     }
   }
 
@@ -239,10 +272,8 @@ foreach bterm [$sr_block getBTerms] {
   set net $first
   set previous ""
   foreach inst $order {
-    if {$previous ne "" && $sr_hop_limit ne ""} {
-      lassign [$previous getLocation] x0 y0
-      lassign [$inst getLocation] x1 y1
-      if {abs($x1 - $x0) + abs($y1 - $y0) > $sr_hop_limit} {
+    if {$previous ne "" && $sr_hop_limit ne "" && [sr_drives_port $previous]} {
+      if {[sr_distance [$previous getLocation] [$inst getLocation]] > $sr_hop_limit} {
         set net [sr_hop_buffer $net $previous]
       }
     }
@@ -257,8 +288,11 @@ foreach bterm [$sr_block getBTerms] {
     if {[sr_leaf $launch] ne [sr_leaf $capture]} {
       incr sr_leaf_hops_after
     }
-    if {[dict get $arrival [$capture getName]] > [dict get $arrival [$launch getName]] + 1.0} {
+    if {[dict get $arrival [$capture getName]] > [dict get $arrival [$launch getName]] + 3.0} {
       incr sr_late_after
+    }
+    if {[sr_distance [$launch getLocation] [$capture getLocation]] > 4.0 * $sr_dbu} {
+      incr sr_long_after
     }
   }
 }
@@ -266,5 +300,6 @@ if {!$sr_chains} {
   error "scan_reorder: no stitched chain found"
 }
 puts "scan_reorder: $sr_chains chains; hops between leaves $sr_leaf_hops_before before, $sr_leaf_hops_after after;\
- hops captured over 1 ps later than launched $sr_late_before before, $sr_late_after after;\
+ hops captured over 3 ps later than launched $sr_late_before before, $sr_late_after after;\
+ hops over 4 um $sr_long_before before, $sr_long_after after;\
  $::sr_buffers hop buffers added, $::sr_removed removed"

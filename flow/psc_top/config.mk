@@ -79,8 +79,9 @@ export SCAN_DOMAINS = core_clk pclk
 export SCAN_PORT_FIRST = 128
 export SCAN_PORT_LAST = 135
 
-# The output registers have only the port budget to spare, so a scan hop of
-# more than 4 um and every scan output port get a buffer beside the driving flop.
+# The output registers have only the port budget to spare, so their scan hops
+# of more than 4 um and every scan output port get a buffer beside the
+# driving flop (scripts/scan_reorder.tcl).
 export SCAN_HOP_BUFFER_UM = 4
 
 # Clock tree
