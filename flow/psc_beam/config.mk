@@ -50,8 +50,10 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
 # Routing
-# Nets that the router took longer than estimated are repaired once routed
+# Nets that the router took longer than estimated are repaired once routed,
+# and the last setup misses by Vt swaps once filled
 export POST_DETAIL_ROUTE_TCL = $(BEAM_FLOW)/route_repair.tcl
+export PRE_FINAL_REPORT_TCL = $(BEAM_FLOW)/setup_swap.tcl
 
 # Reports
 # Figures come from the project's own checks; the flow's per-stage metrics cost

@@ -1,11 +1,10 @@
-# Slew, capacitance and setup repair on the routed partition
+# Slew and capacitance repair on the routed partition
 #
 # beam-route-4 came out of detailed routing with 41 pins over sign-off's
 # 320 ps slew limit at the slow corner, 40 of them loads of one net of 108
 # loads that the router took longer than global routing had estimated
-# (runs/views_2.rst). The routed partition is extracted here, every net
-# within the repair's margin of a limit is buffered by repair_design, and
-# setup is repaired to 10 ps by Vt swaps on the extracted parasitics. The new
+# (runs/views_2.rst). The routed partition is extracted here, and every net
+# within the repair's margin of a limit is buffered by repair_design. The new
 # and resized cells are placed with every other cell held, the nets whose pins
 # changed are routed again, and the stage goes on to fill and the final report
 # as before. A partition with no such net is left as it is.
@@ -126,27 +125,5 @@ if {[llength $rr_changed]} {
 } else {
   global_route -end_incremental
 }
-
-# Setup on the routed nets, by Vt swaps alone
-# beam-route-6 met the flow's 15 ps setup margin at global route, and
-# sign-off read -3.2 ps on the register port (reg_addr[3] to reg_rdata[5]),
-# through a decode net of 89 loads that the router took longer. A Vt swap
-# keeps the cell's footprint, pins and wires, so it needs no routing: with
-# upsizing as well, the router that followed took as long as the first one
-# on a copy of that partition (14 cells, 13 of them swaps).
-set rr_setup_margin 10
-set rr_before_swap [dict create]
-foreach inst [$rr_block getInsts] {
-  dict set rr_before_swap [$inst getName] [[$inst getMaster] getName]
-}
-repair_timing -setup -setup_margin $rr_setup_margin -sequence vt_swap -skip_pin_swap
-set rr_swapped 0
-foreach inst [$rr_block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $rr_before_swap $name] && [dict get $rr_before_swap $name] ne [[$inst getMaster] getName]} {
-    incr rr_swapped
-  }
-}
-puts "route_repair: $rr_swapped cells swapped to a faster Vt at a setup margin of $rr_setup_margin ps"
 
 file delete $rr_spef $rr_copy $rr_script
