@@ -381,3 +381,81 @@ negation fits in 16 bits) and the 12-cycle latency, and all three held.
        missing from the new netlist.
      - The register-name check, seen failing on
        ``tests/cases/spectrum_renamed_register.sed``.
+
+The testbench patch, the ECO stage and the fault cases that EC1 to EC7 name
+are in release 1.2's commit (``3d30647``). Release 2.0 carries the function
+in the RTL and no longer has the ECO stage.
+
+Release 2.0 review
+------------------
+
+The release 2.0 sections of the plan ('Spectral inversion', 'Clock entry of
+the partition', 'Hold repair') were read against the requirements, the run
+records, the RTL, the constraints and the locked limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV1
+     - The only top closed on a buffered ``core_clk`` entry (top-route-7)
+       read 92.2 ps of skew over every sink, 73.3 ps of clock slew at the
+       typical corner on one SRAM launch register, and -1.8 ps of setup at
+       ``u_beam7/reg_wdata[5]``: its balance step had hung the SRAM launch
+       groups behind 40 delay buffers (4 in top-route-6). With 7.8 ps left
+       in the window, a hold fix by schedule had about 5 ps at the fast
+       corner.
+     - serious
+     - The launch groups' delay buffers are ``BUFx12f``, at most two a
+       group. Every clock-tree pin is read at every corner
+       (``scripts/clock_slew_check.sh``), skew over every sink is read at
+       both corners in flat timing, and no hold fix moves a clock sink.
+     - top-route-8: flat timing's skew over every sink at both corners on
+       the routed base and the final database, ``scripts/clock_slew_check.sh``
+       on the final databases, and the top's sign-off.
+   * - RV2
+     - Clocking the lane port registers close to the pin leaves the buffer
+       entries about 200 ps later, 170 ps of lane skew against 80 ps, and
+       the port register drives the entries directly, so 57 bits still need
+       about 150 ps of hold behind it. At most 68.6 ps of offset fits.
+     - serious
+     - The port registers stay on the lane tree with the entries. The lane
+       inputs are padded once, inside the partition, with the HB4 hold
+       cell, and the plan says why the lane budget counts from the pin.
+     - hold-count-2 (the count by cause on release 2.0's final databases)
+       and flat timing's lane insertion and skew.
+   * - RV3
+     - Both root multiplexers take ``scan_clk`` from the partition's own
+       pin, so in shift the two groups differ by their trees only; a delay
+       on the lane leg would make lane-side hold need, not remove it. About
+       2,600 of the partition's buffers had no named cause.
+     - serious
+     - The count by cause came first (hold-count-1). The two groups' mean
+       arrivals in shift were 251.5 and 250.5 ps at the fast corner, so no
+       leg gets a delay. Every cause over a tenth of a level's buffers has
+       a fix or a written reason in the plan ('Hold repair').
+     - hold-count-1 on release 1.1's final databases, before any change,
+       and hold-count-2 on release 2.0's.
+   * - RV4
+     - The model fixes the deskew-read-to-port latency at exactly 12
+       cycles and the testbench fails any other figure, so an extra stage
+       within the 14-cycle target would fail every run.
+     - minor
+     - Release 2.0 keeps 12 cycles, and timing closes without a new stage.
+     - Every bench run on the release 2.0 RTL (``latency_cycles`` 12) and
+       sign-off's gate-level runs of both levels.
+   * - RV5
+     - A 10 um rule for the clock entry fails beam-route-4, the one layout
+       that met the view figure: its buffer's input pin lies about 12 um
+       from the port, and a buffer at the core edge stopped global route
+       with 50 overflows.
+     - minor
+     - The rule is pin centre to the cell's input pin within 12 um.
+     - The partition's floorplan check (``clock_entry/core_clk`` and
+       ``clock_entry/lane_rclk``) on the placed database in CI and on the
+       final database in ``make signoff``.

@@ -34,6 +34,11 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/scripts/scan_stitch.tcl
 export SCAN_CHAIN_LENGTH = 300
 export SCAN_DOMAINS = lane_rclk core_clk
 export POST_DETAIL_PLACE_TCL = $(BEAM_FLOW)/post_place.tcl
+# The placement's repair left data nets of up to 107 loads, and on one of
+# 89 (a register port decode) a gate took 161 ps behind the routed net's slow
+# edge; split at 32 loads and repaired to 25 ps of setup, the partition came
+# out at +12.0 ps at sign-off, against -7.2 ps (beam-route-8, beam-route-9)
+export BEAM_MAX_FANOUT = 32
 
 # Clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -41,7 +46,7 @@ export PRE_CTS_TCL = $(BEAM_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export TIMING_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 25
 
 # Repair against 80% of the slew and capacitance limits, because routed wires
 # came out longer than the placement estimate (361 ps against 320 on a
@@ -68,9 +73,10 @@ export VIEW_STATIC_INPUTS = beam_index*
 # The edges (ps) that the top's clock tree delivers at the partition's clock
 # pins at each corner, at which the views are written
 # (flow/psc_beam/abstract.tcl): the worst of the eight copies, max of rise
-# and fall, as scripts/clock_pin_edges.tcl reads them on the routed top.
-# Read on top-route-7, the top on the partition with the buffered core_clk
-# pin (runs/views_2.rst).
-export VIEW_CLOCK_EDGES_slow = core_clk 23.3 scan_clk 88.7 lane_rclk 24.4
-export VIEW_CLOCK_EDGES_typical = core_clk 16.2 scan_clk 59.6 lane_rclk 16.0
-export VIEW_CLOCK_EDGES_fast = core_clk 12.5 scan_clk 44.2 lane_rclk 11.7
+# and fall, as scripts/clock_pin_edges.tcl reads them on the routed top
+# (make clock-edges). Read on top-route-8's routed base, the top of release
+# 2.0 (runs/top_route_8.rst); its partition views had been written at
+# top-route-7's 23.3, 88.7 and 24.4 ps at the slow corner.
+export VIEW_CLOCK_EDGES_slow = core_clk 20.3 scan_clk 83.4 lane_rclk 20.6
+export VIEW_CLOCK_EDGES_typical = core_clk 14.2 scan_clk 56.0 lane_rclk 13.9
+export VIEW_CLOCK_EDGES_fast = core_clk 11.1 scan_clk 41.6 lane_rclk 10.6
