@@ -21,9 +21,9 @@ SRAM's typical-only view, so those figures are estimates.
 Outline and pins
 ----------------
 
-The block is a rectangle of 242.028 x 201.69 um (width by height, about
-1.2 to 1), with its origin at the lower left corner. Positions below are for
-the block placed at R0. Every signal pin is on an edge, on M4 on the west and
+The block is a rectangle of 242.676 x 202.230 um in release 2.0 (width by
+height, 1.2 to 1; 242.028 x 201.69 um before), with its origin at the lower
+left corner. Positions below are for the block placed at R0. Every signal pin is on an edge, on M4 on the west and
 east edges and on M5 on the north edge. The south edge has no pin.
 
 .. list-table::
@@ -367,22 +367,23 @@ corner, each SPEF on the netlist, and each SDC in a session of its own. Any
 warning or error while reading fails it, as does a missing file. It does not
 time the views and repeats no sign-off check.
 
-Release 1.2
+Release 2.0
 -----------
 
-Release 1.2 changes only the partition, as a functional ECO on release
-1.1's database (``plan.rst``, 'Release 1.2: spectral inversion'). Software
-finds the new ``SPECTRUM`` register through ``BEAM_ID.revision`` (1 from
-release 1.2). For the integrator:
+Release 2.0 rebuilds both levels with the function of release 1.2 in the RTL
+(``plan.rst``, 'Spectral inversion'). The register map is release 1.2's, and
+software finds ``SPECTRUM`` through ``BEAM_ID.revision`` (1). For the
+integrator:
 
-* the partition's outline, pins and LEF are release 1.1's, and the top's
-  netlist and database are unchanged;
-* the partition's timing views change behind its pins, within the top's
-  slack at every pin (``eco/spectrum/view_compare.py``);
-* the top's GDS is merged again with the ECO partition's GDS;
-* ``make eco-handoff`` writes release 1.2's hand-off files into
-  ``build/eco/spectrum/handoff/`` and reads them back, as ``make handoff``
-  does for release 1.1.
+* the block grows to 242.676 x 202.230 um (49,076 um2), since the partition
+  stripe is 0.864 um wider (187.488 um); the pins keep their edges and order,
+  and the LEF gives their positions;
+* each partition's ``core_clk`` and ``lane_rclk`` pins drive a ``BUFx12f``
+  beside the pin (``plan.rst``, 'Clock entry of the partition'), so the
+  partition's timing views give those pins the buffer's input;
+* the figures of the sections above are release 1.1's or release 1.0's, as
+  each section says; release 2.0's stand in the README and in the records
+  of beam-route-9 and top-route-9.
 
 Layout figures
 --------------

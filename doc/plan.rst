@@ -366,11 +366,12 @@ clock-to-output, that wire and the skew between the levels.
 The lane budget is the specification's 1440 ps plus 50 ps for the top's lane
 port buffer and wire. It counts from the partition's clock pin because the
 lane and its clock come straight from the die's west edge, and the top has no
-register on a lane clock to balance against. The partition's own lane tree
-(about 200 ps) then falls inside its hold check, so the partition pads its
-lane inputs itself. Counted from the mean register arrival instead, every
-lane bit of the placed top missed hold by about 72 ps at the partition's pin
-in func at the slow corner.
+register on a lane clock to balance against (see 'Hold repair'). The
+partition's own lane tree (about 150 ps at the fast corner) then falls inside
+its hold check, so the partition pads its lane inputs itself. Counted from
+the mean register arrival instead, every lane bit of the placed top missed
+hold by about 72 ps at the partition's pin in func at the slow corner
+(top-cts-1).
 
 Clocks and resets
 -----------------
@@ -429,8 +430,9 @@ Sizes
 The first synthesis sets the sizes. The partition's Yosys count was 11,957
 cells with two complex multipliers and 14,494 with three, so ``MULTIPLIERS``
 is 3, the value nearest the planned 24,000. The flow's synthesis at the slow
-corner, with LVT, RVT and SLVT cells and no adder map, gives 16,000 cells and
-2,420 um2. The partition is about a third under its planned size because its
+corner, with LVT, RVT and SLVT cells and no adder map, gives 16,055 cells and
+2,429 um2 in release 2.0 (release 1.1: 16,000 cells and 2,420 um2, before
+``SPECTRUM``). The partition is about a third under its planned size because its
 logic is smaller than the estimate: the elastic buffer is 16 words of 57 bits,
 and each pipelined 12x12 complex multiplier adds about 2,500 cells (the
 difference between the two counts). Nothing is added to reach the plan.
@@ -452,36 +454,36 @@ the top's own cells and its eight SRAMs.
      - Figure
      - Derivation
    * - Partition core
-     - 184.032 x 22.68 um, 4,174 um2
-     - 2,420 um2 of synthesized cells at 58%, 84 rows of 0.27 um, width
+     - 184.896 x 22.68 um, 4,193 um2
+     - 2,429 um2 of synthesized cells at 58%, 84 rows of 0.27 um, width
        rounded up to 0.432 um
    * - Partition stripe
-     - 186.624 x 23.76 um
+     - 187.488 x 23.76 um
      - 88 rows, two margin rows at each end and 1.296 um at each side
    * - Stripe pitch
      - 24.96 um
      - the stripe and two 0.54 um keep-outs, rounded up to the 0.192 um
        origin step, which leaves 1.20 um channels
    * - Top's own core
-     - 12,863 um2
+     - 12,959 um2
      - (1,066 um2 of own cells + 5,618 um2 of SRAMs) at 52%
    * - Die
-     - 242.028 x 201.69 um, 48,815 um2
-     - the partitions' 35,474 um2 and the own core, with the 0.54 um core
+     - 242.676 x 202.230 um, 49,076 um2
+     - the partitions' 35,638 um2 and the own core, with the 0.54 um core
        margin, at 1.2 to 1 on the row and site grids
    * - East band
-     - 51.08 um
+     - 50.87 um
      - die width less the stripe, the 3.24 um lane strip and the margins
    * - SRAM columns
      - 2 x 16.72 um
      - four 16.72 x 42 um macros each, at R0, pins facing west
 
-The stack of eight stripes needs 198.48 um and the die's core is 200.61 um
+The stack of eight stripes needs 198.48 um and the die's core is 201.15 um
 high, so the starting utilization, not the stack, sets the die. The band
 holds the two SRAM columns (33.44 um), the fixed strips beside them
-(6.92 um of keep-outs, 2 um pin strips and end caps) and 10.73 um for cells,
+(6.92 um of keep-outs, 2 um pin strips and end caps) and 10.51 um for cells,
 shared 45, 25 and 30 percent by the first logic column, the second logic
-column and the output strip (7.99, 5.85 and 3.80 um with their strips).
+column and the output strip (7.88, 5.80 and 3.75 um with their strips).
 The output strip needs only about 150 um2 for the 256 output registers and
 their port buffers, but the core grid must fit an M5 strap between the
 second SRAM column and the core's edge. At 2.18 um it could not be closed
@@ -613,20 +615,18 @@ buffers by the hundred. In func the two clocks are unrelated and every APB
 budget counts from the mean ``pclk`` arrival, so the delay costs nothing
 there.
 
-Release 1.2: spectral inversion
--------------------------------
+Spectral inversion
+------------------
 
 An up-converter whose local oscillator lies above the carrier inverts the
-spectrum, so the gateway must be able to send each beam conjugated. Release
-1.2 adds that to the partition as a functional ECO on release 1.1's routed
-database (``interface.rst``, 'Spectral inversion'). The top's netlist and
-database do not change. Release 1.1's RTL, scripts and databases stay as
-they are, and ``make`` still rebuilds them.
+spectrum, so the gateway must be able to send each beam conjugated
+(``interface.rst``, 'Spectral inversion'). Release 1.2 added this as a
+functional ECO on release 1.1's routed partition. Release 2.0 carries the
+same function in the RTL, which is the reason for its RTL change: the
+inversion logic no longer lives in patches and in a cone copied behind the
+register port, and both levels are synthesized and laid out again with it.
 
-Logic
-~~~~~
-
-The ECO adds five registers to the partition:
+Five registers carry the setting:
 
 .. list-table::
    :header-rows: 1
@@ -656,153 +656,162 @@ bit travels with its symbol in a register per stage and is never read from
 ``invert_active`` at the output. The output register takes Q negated after
 saturation. The saturated Q lies in -32,752 to 32,767, so its negation
 always fits, and bit 16 of ``pre_sym`` (Q's least significant bit) does not
-change under negation. Each copy of the bit is a register of its own, so
-that no release 1.1 register changes its name.
+change under negation. The latency stays exactly 12 cycles from the deskew
+read, since the reference model fixes that figure and the testbench fails
+any other.
 
-Besides the five new registers, the patched netlist changes the next state
-of 18 release 1.1 registers: ``pre_sym[31:17]`` (the negation),
-``reg_rdata[0]`` and ``reg_rdata[16]`` (the ``SPECTRUM`` read and
-``BEAM_ID.revision``), and ``reg_error`` (offset 0x24 is mapped, and a write
-while armed errs). ``eco/spectrum/cones.py`` finds them by simulating both
-synthesized netlists on the same 8,192 random values at every port and
-register output. Synthesis maps the whole partition again, so unchanged
-logic comes out with another structure, and only a comparison by function
-finds the registers that really changed. Sign-off's ``equiv`` and ``rtl``
-checks then prove the ECO netlist against the patched RTL.
+The ``SPECTRUM`` write is decoded apart from the settings' write strobe,
+which carries the ``SF_BLOCKS`` zero test of ``reg_wdata[8:0]``. In release
+1.2's first ECO run synthesis kept that test in front of the new register,
+nine gates from the port, and the partition's view at ``reg_wdata[6]``
+grew by 67.5 ps (spectrum-2).
 
-Stage
-~~~~~
+Clock entry of the partition
+----------------------------
 
-The stage runs on release 1.1's routed partition as ``make`` rebuilds it
-(``eco/spectrum/Makefile``):
+Global placement puts the ``core_clk`` multiplexer of the partition where
+its tree wants its root, about 105 um from the ``core_clk`` pin in release
+1.1. The pin then drove that wire (about 2.2 kOhm and 20 fF) directly, and
+the partition's timing view can only give it as the pin's capacitance. The
+top's driver therefore saw a lumped load, and setup into the partition read
+up to 9.5 ps better through the view than flat (views-2). From release 2.0
+the ``core_clk`` pin drives one cell input within 12 um of the pin centre:
+a ``BUFx12f`` 8 um inside the core's east edge, ahead of the multiplexer
+(``flow/psc_beam/clock_ports.tcl``). At the edge itself, among the port
+buffers of the 380 east pins, such a buffer left 50 overflows in global
+routing (beam-route-4, first try). The lane multiplexer stood 25 um from the
+``lane_rclk`` pin, and it is placed beside the pin instead of being
+buffered, since a buffer would add its delay to the lane tree that every
+lane input pads. ``scan_clk`` keeps its direct connection: buffered too, it
+fed both multiplexers through a tree of its own and hold repair stopped at
+-127.6 ps (beam-route-4, second try). The floorplan check holds both
+distances on the placed and on the final database.
 
-#. synthesis of the patched RTL with release 1.1's settings, and the
-   register check: every release 1.1 register name must be in the new
-   netlist, and every output port and every register pin other than D must
-   give the same values;
-#. fill removed;
-#. the fan-in cones of the changed and new registers copied from the new
-   netlist, back to registers, ports and tie cells (registers keep their
-   names, gates and nets get new ones, and synthesis's buffers are left
-   out), and the gates of the old cones that drive nothing removed;
-#. the new registers made scan flops and stitched each into a different
-   ``core_clk`` chain, behind its nearest chain flop, before placement and
-   repair, so that the new scan paths are repaired with the rest (EC1);
-#. a tap buffer beside the driver of every release 1.1 net that now also
-   feeds new cells, which takes the new loads, so that the repair can
-   buffer the new loads without touching a kept one;
-#. the new cells placed with every release 1.1 cell locked, each at the
-   centroid of its nets' drivers and loads, a gate that feeds a release 1.1
-   register's D pin pulled four times harder to it;
-#. repair of slew, setup and hold in the flow's SDC, which times both
-   modes' clocks, at both corners, on the new cells and the nets that feed
-   only new cells; setup is repaired to 30 ps, twice the flow's margin,
-   because the register port's paths through new cells set the view that
-   the top is closed on;
-#. incremental global and detailed routing of the touched nets, then fill,
-   the flow's final report (extraction) and GDS;
-#. the new cells repaired again on their extracted nets, routed, filled,
-   extracted and written to GDS;
-#. the last setup misses fixed on that extracted database
-   (``eco/spectrum/fix.tcl``), then routed, filled, extracted and written to
-   GDS again;
-#. the views, one corner a session, and their comparison with release
-   1.1's.
+The views are written at the clock edges that the top delivers at the
+partition's pins (``VIEW_CLOCK_EDGES_*`` in ``flow/psc_beam/config.mk``),
+which ``scripts/clock_pin_edges.tcl`` reads from the routed top at each
+corner (``make clock-edges``).
 
-The fix works on the endpoints under 15 ps in the flow's timing, which read
-the register port's paths within 3 ps of sign-off on spectrum-3 and its
-fixes. Release 1.1 cells on their worst paths may only change to a faster
-Vt, which keeps their footprint, pins and wires, and a swap stands only if
-the endpoint gains and the cell keeps the flow's 10 ps of hold. A new pin
-under 15 ps behind a tap moves onto the tapped net, the net behind the
-port's input buffer, if every other load of that net is at 15 ps or more,
-because a tap costs its loads 20 to 28 ps. A new cell whose edge on such a
-path is slower than 50 ps, with a load more than 20 um away, gets a
-``BUFx6f`` beside it that drives the long wire. The routed repair could not
-do that, because buffering on the routed database stopped with
-``RSZ-0074``.
+The partition's flow extracts the routed partition once more after detailed
+routing and repairs slew and capacitance wherever a routed net lies within
+10% of a limit (``flow/psc_beam/route_repair.tcl``). beam-route-4 came out
+of detailed routing with 41 pins over sign-off's 320 ps slew limit, 40 of
+them on one net of 108 loads that the router took longer than global
+routing had estimated.
 
-New logic behind an input port attaches to the net behind the port's first
-cell (its input buffer), never to the port's net, and every port net and
-every release 1.1 cell and untouched net is kept by ``dont_touch`` during the
-repair, so that the partition's view keeps its pins (EC2).
-``eco/spectrum/view_compare.py`` then compares the ECO views with release
-1.1's, pin by pin (capacitance, transition limit and every arc, at the slow
-and fast corners), and fails on any pin that is worse by more than the top's
-slack at that pin in that mode and corner. A capacitance growth counts as
-the delay that it adds there: 2.07 ps a fF at an input, the steepest step of
-sign-off's port driver (``BUFx4_ASAP7_75t_R`` at the slow corner), and the
-pin's own load slope at an output. That delay is judged alone against the
-pin's smallest setup margin at the corner, and added to each mode's worst
-setup change against that mode's margin, since both take from the same
-slack at the top. On spectrum-fix-3's views the tightest pin by that sum is
-``reg_wdata[6]`` at the slow corner in ``func``: 40.3 ps of setup change and
-1.35 fF (2.8 ps) against 48.4 ps. ``make -C eco/spectrum view-compare-fault``
-shows the sum failing on a view whose ``reg_addr[5]`` setup is 25 ps later
-and whose capacitance is 6 fF larger (12.4 ps), each within that pin's
-35.0 ps alone. The router moves the wires next to the ones that it routes,
-so ports that the ECO never touched change their capacitance by up to about
-0.5 fF (spectrum-1).
+Hold repair
+-----------
 
-The top keeps the LEF that it was placed and routed with.
-``eco/spectrum/lef_check.py`` checks that the ECO partition's own abstract
-has the same outline, site and pins, shape for shape, and release 1.1's LEF
-then goes on with the ECO views. The ECO abstract's obstruction rectangles
-start 6 nm lower (y = 0.031 um against 0.037 um) on all twelve layers. The
-abstract writer gives every layer one rectangle over the shapes of all
-layers, so one low shape lowers them all. In spectrum-fix-3's final DEF the
-only wires below y = 60 nm are those of two new nets, ``spectrum_net_77``
-and ``spectrum_net_83``: the ECO's router put their M2 segments and M2-M3
-vias on the track at y = 45 nm, under the bottom row, which no release 1.1
-wire uses (release 1.1's lowest wire is at 60 nm on M3 to M5, and at 117 nm
-on M2). The ECO's routing is not held inside release 1.1's envelope; a
-routing blockage below 60 nm during the ECO's routing would hold it. The
-top's DRC on the merged GDS judges that strip, and passed.
-
-The RTL patch decodes the write of ``SPECTRUM`` apart from the other
-settings' write strobe, which carries the ``SF_BLOCKS`` zero test of
-``reg_wdata[8:0]``: synthesis kept that test in front of the new register,
-nine gates from the port, and the view at ``reg_wdata[6]`` grew by 67.5 ps
-against the top's 48.4 ps there (spectrum-2). ``eco/spectrum/top_margins.tcl``
-reads those slacks on release 1.1's signed-off top. The smallest are at the
-register port: 26.3 ps at ``reg_addr[4]`` and 30.1 ps at ``reg_wdata[16]``
-in ``func`` at the slow corner.
-
-Size
-~~~~
-
-The estimate was written before the first run of the stage, from the cones
-that ``cones.py`` found: 244 gates in the copied cones (without synthesis's
-93 buffers), the 5 new flops and about 50 repair buffers and tie cells, so
-300 cells added, and about 100 to 150 gates of the old cones removed. The
-ECO's goal is at most 450 cells added (1.5 times the estimate) and no
-release 1.1 cell moved. The estimate left out the tap buffers (106).
-spectrum-1 added 368 cells and removed 107, and spectrum-3, on the netlist
-with the decoded ``SPECTRUM`` write, added 353 and removed 107. Its fix
-(spectrum-fix-3) added one buffer, removed no tap, and swapped 13 release
-1.1 cells to a faster Vt, which ``frozen`` counts as resized.
-
-Frozen comparison
-~~~~~~~~~~~~~~~~~
-
-Each ECO configuration compares its final database with release 1.1's of
-its level (``[frozen]`` in ``signoff/psc_beam_spectrum.toml`` and
-``signoff/psc_top_spectrum.toml``). The partition keeps its ports, pins,
-pin order and outline, and its placement and clock tree except for these:
+Release 1.1 had 3,357 hold buffers in every partition (16.8% of its cells,
+fill and taps aside) and 1,347 in the top (10.4%). Counted by cause on its final databases
+(hold-count-1, ``scripts/hold_causes.tcl``), they were:
 
 .. list-table::
    :header-rows: 1
 
-   * - Exception
-     - Reason
-   * - the five new flops
-     - they are new clock sinks on existing leaves
-   * - the removed gates of the old cones
-     - they drive nothing once the changed registers take their new cones
+   * - Level
+     - Cause
+     - Buffers
+     - Fix in release 2.0
+   * - partition
+     - scan chain hops across clock leaves
+     - 1,284
+     - chains put in clock order once the tree is built
+   * - partition
+     - core-side inputs, ``shift``, fast corner
+     - 953
+     - clock wires estimated at M5's figures during the repair
+   * - partition
+     - lane inputs, ``func``, fast corner
+     - 926
+     - none at the cause (below), the HB4 hold cell
+   * - top
+     - register bus and ``pclk``, ``shift``, fast corner
+     - 598
+     - the ``pclk`` root's delay trimmed on the routed tree
+   * - top
+     - scan chain hops across clock leaves
+     - 425
+     - chains put in clock order once the tree is built
 
-Fill is removed before the ECO's placement and placed again after it (EC6).
-Sign-off's comparison leaves filler cells out by itself, so they need no
-exception (an exception that matches no change fails the check).
+The chains are stitched by location after global placement, before any
+clock leaf exists. Once the tree is built, ``scripts/scan_reorder.tcl``
+keeps each chain's flops and ports but puts its flops in order of falling
+clock arrival: the flops of one leaf together, and the leaves from the
+latest to the earliest. No hop is then captured later than it is launched,
+so a hop needs no delay beyond its own clock-to-output. Shift timing has
+10 ns for every hop, so the longer hops cost nothing that matters.
 
-The top keeps all of these, and its netlist and base layers too. Only its
-GDS is written again, with the ECO partition's GDS in it.
+The partition's core-side inputs count from the register nearest the mean
+arrival of their clock, and an input delay with a reference pin gets no
+credit for the common clock path. The input is launched at the reference's
+early arrival and captured at the late one, so every such input carries 10%
+of the tree's insertion under the 5% derate, about 25 ps at the fast corner
+in ``shift``. That derate is real: flat timing has it on the partition's
+tree too. What the repair overshot (40 ps of slack was left on the median
+endpoint) came from placement estimates of the clock wires at the
+platform's 51 ohm/um, which put the partition's clocks up to 35 ps later
+than the routed tree. The partition's tree and the repair after it now use
+M5's figures, as the top's already do.
+
+Every lane input pads the lane tree's insertion to the port register,
+about 150 ps at the fast corner in release 1.1. The partition's lane budget
+counts from the ``lane_rclk`` pin and not from the mean register arrival
+that the top's locked limit names, because the top has no register on a
+lane clock. Its sign-off counts the lane budget from the clock at the top's
+own registers, and with none on the lane clock that reference is the clock
+at the port. Counted from the partition's registers instead, every lane bit
+of the placed top missed hold by about 72 ps at the partition's pin in
+``func`` at the slow corner (top-cts-1), and the top would pad eight
+copies of each lane in its lane strip. The delay is therefore needed and is
+padded once, inside the partition. A lane port register may not be clocked
+earlier to save it: the port register drives the buffer entries directly,
+so its data pins would need the same hold behind it, and the lane clock's
+80 ps skew target leaves it at most 68.6 ps.
+
+In ``shift``, ``scan_clk`` reaches the ``pclk`` registers through the
+``pclk`` root's delay buffers and a short tree, and the core registers
+through the core tree. The buffers are sized on placement parasitics at
+the slow corner, and on release 1.1's routed top the ``pclk`` registers
+came 50 ps after the core registers at the fast corner, where hold binds.
+The first ECO round now takes buffers out of that chain, next to the root,
+while the ``pclk`` registers' mean ``scan_clk`` arrival at the fast corner,
+read on the routed and extracted top, lies more than 10 ps after the core
+registers' (``flow/psc_top/eco.tcl``).
+
+The hold repair after the tree uses the kit's ``HB4xp67`` hold cell
+(``flow/common/post_cts.tcl``), which gives about three times the delay of
+the ``BUFx2`` that the repair takes otherwise (38 against 12 ps at the fast
+corner), in 40% more area. It stays out of every other repair, where a
+slow buffer would only cost setup. The flow's hold margins stay at 10 ps in
+the partition and 15 ps at the top's tree, on top of the 8 ps uncertainty,
+because the partition's sign-off hold was +6.9 ps at its worst in release
+1.1, and flat timing reads hold inside a partition 4 to 6 ps worse than the
+partition alone.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Change
+   * - 1.0
+     - ``7c26e21``
+     - first signed-off layout of both levels
+   * - 1.1
+     - ``77b44c8``
+     - every ``core_clk`` sink in the 100 ps window, derated partition views
+   * - 1.2
+     - ``3d30647``
+     - spectral inversion as a functional ECO on release 1.1's partition
+   * - 2.0
+     - this branch
+     - spectral inversion in the RTL, the clock entry at the pins, hold
+       repair at its causes, both levels rebuilt
+
+Each release rebuilds from its own commit. Release 1.2's ECO stage, its
+patches and its sign-off configurations are in its commit only, and
+``runs/`` keeps the records of every release.

@@ -5,8 +5,9 @@ Before any change of release 2.0, every hold buffer of release 1.1's final
 databases was charged to a cause. The databases are clean-4's rebuild of
 release 1.1 (``base/6_final.odb`` of the partition, ``eco/6_final.odb`` of
 the top), the same design as clean-3 and the release 1.2 figures. The
-partition has 3,357 hold buffers in 20,177 placed cells (16.6%), the top
-1,347 in 12,966 (10.4%).
+partition has 3,357 hold buffers in 19,930 cells (16.8%), the top 1,347 in
+12,963 (10.4%), counting every cell of the final database but fill and
+taps.
 
 ``scripts/hold_causes.tcl`` runs one session for each mode and corner on the
 flow's database and extracted SPEF, with the sign-off SDC of that mode. For

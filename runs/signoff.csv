@@ -2,19 +2,19 @@ name,figure,value
 psc_beam,bench_cycles_per_symbol,4
 psc_beam,bench_first_sosf_cycle,1693
 psc_beam,bench_latency_cycles,12
-psc_beam,cell_area_um2,3065.65
-psc_beam,core_area_um2,4173.85
-psc_beam,die_area_um2,4434.19
+psc_beam,cell_area_um2,2959.24
+psc_beam,core_area_um2,4193.44
+psc_beam,die_area_um2,4454.71
 psc_beam,excepted_endpoints,174
 psc_beam,exceptions,12
-psc_beam,hold_slack_ns,0.006888
+psc_beam,hold_slack_ns,0.004969
 psc_beam,max_delays_ns,0.5
 psc_beam,period_ns,0.909
-psc_beam,power_mw,9.43822
-psc_beam,setup_slack_ns,0.004436
-psc_beam,synth_cells,16000
-psc_beam,timed_endpoints,15919
-psc_beam,wire_length_um,104570
+psc_beam,power_mw,9.52483
+psc_beam,setup_slack_ns,0.01198
+psc_beam,synth_cells,16055
+psc_beam,timed_endpoints,15944
+psc_beam,wire_length_um,102774
 psc_beam_spectrum,bench_cycles_per_symbol,4
 psc_beam_spectrum,bench_first_sosf_cycle,1693
 psc_beam_spectrum,bench_latency_cycles,12

@@ -572,3 +572,73 @@ estimates.
      - 0
      - 1,776.0 (top)
      - ``clean_4.rst``
+   * - hold-count-1
+     - both levels, release 1.1
+     - clean-4's final databases counted by cause: 3,357 partition, 1,347 top
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - ``hold_count_1.rst``
+   * - beam-route-5
+     - psc_beam
+     - release 2.0 to detailed routing, stopped in the routed repair (an erased variable); 787 HB4 cells after the tree
+     - +15.1 (global route)
+     - 0.0
+     - 10.0 (flow)
+     - 0
+     - not read
+     - not read
+     - ``beam_route_5.rst``
+   * - beam-route-6
+     - psc_beam
+     - GDS; sign-off fails slack by 3.2 ps at the register port; the tree step moved the lane multiplexer away from its pin
+     - -3.2 (sign-off, slow)
+     - -3.2
+     - 5.5 (sign-off)
+     - 0
+     - 0
+     - 2,913
+     - ``beam_route_5.rst``
+   * - beam-route-7
+     - psc_beam
+     - a buffer at the lane pin; the routed repair's Vt swaps took the wires off 32 nets, routing stage stopped
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 before the swaps
+     - not read
+     - ``beam_route_5.rst``
+   * - beam-route-8
+     - psc_beam
+     - GDS with the setup swap stage; sign-off fails slack by 7.2 ps (asm_enable, the register port's decode net of 89 loads)
+     - -7.2 (sign-off, slow)
+     - -13.4
+     - 7.9 (sign-off)
+     - 0
+     - 0
+     - 2,911
+     - ``beam_route_5.rst``
+   * - top-route-8
+     - psc_top
+     - release 2.0's top on beam-route-6's and then beam-route-8's views; routed base, ECO round 1 (pclk root trimmed by four buffers), stopped in round 2
+     - -0.6 (flat, routed base)
+     - not read
+     - -7.8 (flat, shift, fast)
+     - 0
+     - 0 (second try)
+     - not read
+     - ``top_route_8.rst``
+   * - beam-route-9
+     - psc_beam
+     - data nets split at 32 loads, setup repaired to 25 ps; SIGNOFF PASS, 816 hold buffers
+     - +12.0 (sign-off, slow)
+     - 0
+     - 5.0 (sign-off)
+     - 0
+     - 0
+     - 2,959.2
+     - ``beam_route_5.rst``

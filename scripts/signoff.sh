@@ -62,6 +62,7 @@ flat_env=(
 side_checks=$!
 step flat_timing env "${flat_env[@]}" FLAT_OUT="$out/flat" scripts/flat_timing.sh
 step views_flat env "${flat_env[@]}" BEAM_VIEW_SLOW=build/beam_flow/views/psc_beam_slow.lib \
+  BEAM_VIEW_FAST=build/beam_flow/views/psc_beam_fast.lib \
   VIEWS_FLAT_OUT="$out/views_flat" scripts/views_flat.sh
 step layout_figures env BEAM_ODB="$beam_results/6_final.odb" TOP_ODB="$top_results/6_final.odb" \
   openroad -exit -no_init scripts/layout_figures.tcl
