@@ -642,3 +642,23 @@ estimates.
      - 0
      - 2,959.2
      - ``beam_route_5.rst``
+   * - hold-count-2
+     - both levels, release 2.0
+     - beam-route-9's final database and top-route-8's first ECO variant counted by cause: 816 partition, 436 top (not final)
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - ``hold_count_2.rst``
+   * - top-route-9
+     - psc_top
+     - release 2.0's top on beam-route-9's views; detailed routing of its base left with 17 violations at the session's end
+     - not read
+     - not read
+     - not read
+     - 0
+     - 17 (iteration 25 of detailed routing)
+     - not read
+     - ``top_route_9.rst``

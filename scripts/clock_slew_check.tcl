@@ -2,8 +2,9 @@
 # Usage: openroad -exit -no_init scripts/clock_slew_check.tcl with SLEW_LEVEL
 # (psc_beam, psc_top), SLEW_DB, SLEW_SPEF, SLEW_CORNER (slow, typical, fast),
 # SLEW_MODE (func, shift), SLEW_OUT (summary file), and for the top
-# SLEW_VIEWS (the partition's views). scripts/clock_slew_check.sh runs every
-# corner and mode of both levels.
+# SLEW_VIEWS (the partition's views); SLEW_CASE optionally names a Tcl file
+# sourced after the constraints (the failing case under tests/cases).
+# scripts/clock_slew_check.sh runs every corner and mode of both levels.
 
 set platform /opt/orfs/flow/platforms/asap7
 set level $::env(SLEW_LEVEL)
@@ -31,6 +32,10 @@ read_spef $::env(SLEW_SPEF)
 set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] .. constraints $level.sdc]
 set_propagated_clock [all_clocks]
+if {[info exists ::env(SLEW_CASE)] && $::env(SLEW_CASE) ne ""} {
+  puts "clock_slew_check: applying $::env(SLEW_CASE)"
+  source $::env(SLEW_CASE)
+}
 
 # Every pin on a net that the tree builder or the flow's clock steps made,
 # and on the clock ports' own nets

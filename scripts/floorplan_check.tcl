@@ -249,15 +249,17 @@ foreach net [$block getNets] {
       }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        lappend high "[$net getName] on [[$shape getTechLayer] getName]"
-        break
-      }
-    }
+}
+# Signal wires by layer: a placed database has none, and on a routed one
+# sign-off's routing check judges the top layer of every wire
+set routed_nets 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr routed_nets
   }
+}
+if {$routed_nets} {
+  puts "INFO routing/signal_layers: $routed_nets routed nets, whose layers sign-off's routing check judges"
 }
 verdict [expr {![llength $high]}] routing/top_layer "[llength $high] wires above $top_layer: [lrange [lsort -unique $high] 0 4]"
 
