@@ -654,11 +654,11 @@ estimates.
      - ``hold_count_2.rst``
    * - top-route-9
      - psc_top
-     - release 2.0's top on beam-route-9's views; detailed routing of its base left with 17 violations at the session's end
+     - release 2.0's top on beam-route-9's views; routed base with one violation left at the first SRAM column's edge; ECO rounds not read
      - not read
      - not read
      - not read
      - 0
-     - 17 (iteration 25 of detailed routing)
+     - 1 (metal spacing, M2)
      - not read
      - ``top_route_9.rst``

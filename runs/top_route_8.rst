@@ -79,6 +79,29 @@ and its routed result passed the round's strict check with no slew pin over.
 The run was stopped in the second round, once beam-route-9 had closed the
 partition, and the top was built again on its views (top-route-9).
 
-Not read on this top: its sign-off, its final database, and flat timing
-after the ECO rounds. The skew over every sink on its routed base misses
+After the first round, on the flow's netlists and SPEFs of ``eco1`` and
+beam-route-8, flat timing read setup -6.2 ps at the slow corner in ``func``
+on 11 endpoints, all on the register write bus into ``u_beam7``
+(``u_apb_bridge.req_wdata[2]`` to ``u_registers.sf_blocks[5]``, which the
+third and fourth rounds repair with the view margin), hold +28.7 ps, and
++3.7 ps in ``shift`` at the fast corner. ``scan_clk`` spread over 65.2 ps,
+against 165.3 ps on the routed base, once the ``pclk`` root was trimmed.
+
+``scripts/views_flat.sh`` on the same pair, release 2.0's first reading of
+the views against flat timing::
+
+    views_flat: inputs setup slow: 40 pins, 0 skipped, flat minus view -1.0 to +39.6 ps
+    views_flat: outputs setup slow: 848 pins, 88 skipped, flat minus view -28.9 to +5.4 ps
+    views_flat: inputs hold fast: 40 pins, 0 skipped, flat minus view +0.6 to +2.2 ps
+    views_flat: outputs hold fast: 848 pins, 88 skipped, flat minus view -52.5 to +26.1 ps
+
+The inputs, which read -9.5 ps at worst in release 1.1, are now within the
+5 ps: the buffer beside the ``core_clk`` pin removed their cause. The
+outputs are not. At the fast corner every data output arrives 8 to 18 ps
+later through the view than flat, and ``lane_ready`` 52.5 ps later, since
+the view's one clock-to-output arc a corner is the latest path's. The
+worst setup rows are the ``scan_out`` pins, whose long nets at the top the
+view gives as a lumped load.
+
+Not read on this top: its sign-off and its final database. The skew over every sink on its routed base misses
 the about 70 ps that the top aims for on its routed base (80.7 ps).

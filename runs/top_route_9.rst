@@ -9,7 +9,7 @@ ended without overflow, with 554 hold buffers.
 
 Detailed routing converged more slowly than top-route-8's (12,610
 violations after the first iteration, against 6,142) and stood at 17 from
-its 17th iteration on:
+its 17th iteration to its 25th:
 
 .. list-table::
    :header-rows: 1
@@ -27,6 +27,17 @@ its 17th iteration on:
      - 6
      - signal nets and the supplies
 
-The first try of top-route-8 had stayed at three violations at the same
-SRAM edge. The run was still routing when this was written; its base, its
-ECO rounds and its sign-off are not read here.
+From there the router cleared all but one over the last of its 64
+iterations, and the base ended with::
+
+    violation type: Metal Spacing
+        srcs: inst:u_deskew_buffer0.u_sram.u_ram net:net8128
+        bbox = (215.8720, 188.8740) - (215.8870, 188.8920) on Layer M2
+
+an M2 wire 15 nm beyond the east edge of the first column's top SRAM. The
+first try of top-route-8 had stayed at three violations at the same edge of
+another SRAM of that column, so the edge's place on the M2 and M3 grids is
+the first thing to read. The base has 554 hold buffers in 11,626 cells, fill
+and taps aside (release 1.1's final database: 1,347 in 12,963). Its ECO
+rounds had started when this was written; their results and the top's
+sign-off are not read here.

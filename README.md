@@ -28,9 +28,9 @@ locked copies.
 
 **Release 2.0 is not signed off.** Its partition is: beam-route-9 gives
 SIGNOFF PASS under the release bars (27 checks, `runs/beam_route_5.rst`).
-Its top is not: top-route-9, on beam-route-9's views, was still routing its
-base when these figures were written, and no sign-off of release 2.0's top
-has run. The top figures below come from top-route-8, the same top flow on
+Its top is not: top-route-9, on beam-route-9's views, routed its base with
+one DRC violation left at an SRAM's edge, its ECO rounds were not read, and
+no sign-off of release 2.0's top has run. The top figures below come from top-route-8, the same top flow on
 an earlier partition (beam-route-8), through its routed base and first ECO
 round (`runs/top_route_8.rst`), and they are not the release's. No clean
 `make signoff` of release 2.0 has run.
@@ -59,7 +59,7 @@ release, and its README figures are in `runs/clean_4.rst`.
 | `core_clk` insertion / skew over every sink, flat, slow | 595 / 100 ps at most | 567.1 / 80.7 ps on the routed base (flip-flops 55.2 ps) | top-route-8 base |
 | Lane clocks, flat, slow | 595 / 80 ps at most | 282.3 to 282.6 / 17.0 ps | top-route-8 base |
 | Gray buses, flat, slow | 500 ps, 150 ps spread | all 16 pass: 223.4 ps worst, 82.0 ps widest spread | top-route-8 base |
-| Views against flat timing | at least -5 ps (flat minus view) | not read on release 2.0: open | - |
+| Views against flat timing | at least -5 ps (flat minus view) | inputs -1.0 to +39.6 ps (setup), +0.6 to +2.2 ps (hold); outputs -28.9 to +5.4 ps (setup), -52.5 to +26.1 ps (hold): open | beam-route-8 with top-route-8 `eco1` |
 | Hold buffers | at most 1,650 a partition, 670 in the top | partition 816 (release 1.1: 3,357); top 436 after the first ECO round, not final (1,347) | hold-count-2 |
 | Static drop | 1% partition, 2% top | partition 0.49% | beam-route-9 |
 | Partition utilization | 58% at the start | 57.9% at the start, 70.9% routed | beam-route-9 |
@@ -104,16 +104,19 @@ Closed:
 
 Open:
 - **The top of release 2.0 is not signed off** (`signoff/pending`,
-  `top_release:signoff`). top-route-9 on the signed-off partition was
-  routing its base at the session's end with 17 violations left, at the
-  partitions' east edge near `u_beam4` and at the east edge of the first
-  SRAM column; top-route-8 on the partition before routed its base clean and
-  passed its first ECO round.
-- **Views against flat timing** (`partition_views:flat_match`): not read on
-  release 2.0. The check now covers every output pin and hold at the fast
-  corner, and on release 1.1 its outputs read down to -36.2 ps (setup,
-  `scan_out`) and -45.4 ps (hold, `lane_ready`), from the views' one
-  clock-to-output arc a corner and the lumped load of long output nets.
+  `top_release:signoff`). top-route-9 on the signed-off partition routed
+  its base with one metal spacing violation left, 15 nm beyond the east
+  edge of the first SRAM column's top SRAM, where top-route-8's first try
+  had also stuck; top-route-8 on the partition before routed its base clean
+  and passed its first ECO round.
+- **Views against flat timing** (`partition_views:flat_match`). The check
+  now covers every output pin and hold at the fast corner. On release 2.0's
+  nearest pair of databases (beam-route-8 and top-route-8's first ECO
+  variant) the inputs are within 5 ps (-1.0 ps at worst, against -9.5 ps in
+  release 1.1), but the outputs read down to -28.9 ps (setup, `scan_out`)
+  and -52.5 ps (hold, `lane_ready`): each view gives one clock-to-output arc
+  a corner, the latest path's, which reads hold optimistic at the fast
+  corner, and the long `scan_out` nets are given as a lumped load.
 - **Skew over every sink on the routed base**: 80.7 ps on top-route-8,
   within the 100 ps but over the about 70 ps aimed at (`clock_window:routed_base`);
   the partition's own tree spreads over 43 ps against 36 ps in release 1.1.
@@ -144,7 +147,9 @@ KLayout and Python 3. `signoff` is the project's sign-off, and only SIGNOFF
 PASS counts as signed off. CI runs `lock,design,bench` with coverage and
 mutants at both levels, the partition through its clock tree and its views,
 the top through placement, early sign-off of both levels and the own checks
-on the placed databases. CI_TRIAL
+on the placed databases. The trial of `b718862` from a clean clone passed
+13 of 13 steps in 871 s on ten cores; the later commits change records,
+the README and the pending list only.
 
 `make signoff` builds both levels from a clean checkout to GDS, signs them
 off under the release bars and runs the own checks: scan shift through
