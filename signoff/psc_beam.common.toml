@@ -1,5 +1,4 @@
-# Modes, port budgets, allowances and crossings of psc_beam, shared by
-# release 1.1 (psc_beam.toml) and the spectrum ECO (psc_beam_spectrum.toml)
+# Modes, port budgets, allowances and crossings of psc_beam
 
 [[mode]]
 name = "func"

@@ -1,5 +1,4 @@
-# Modes, the SRAM, port budgets, allowances and crossings of psc_top, shared
-# by release 1.1 (psc_top.toml) and the spectrum ECO (psc_top_spectrum.toml)
+# Modes, the SRAM, port budgets, allowances and crossings of psc_top
 
 [[mode]]
 name = "func"

@@ -30,13 +30,13 @@ locked copies.
 SIGNOFF PASS under the release bars (27 checks, `runs/beam_route_5.rst`).
 Its top is not: top-route-9, on beam-route-9's views, routed its base with
 one DRC violation left at an SRAM's edge, its ECO rounds were not read, and
-no sign-off of release 2.0's top has run. The top figures below come from top-route-8, the same top flow on
-an earlier partition (beam-route-8), through its routed base and first ECO
-round (`runs/top_route_8.rst`), and they are not the release's. No clean
-`make signoff` of release 2.0 has run.
+no sign-off of release 2.0's top has run. The top figures below come from
+top-route-8, the same top flow on an earlier partition (beam-route-8),
+through its routed base and first ECO round (`runs/top_route_8.rst`), and
+they are not the release's. No clean `make signoff` of release 2.0 has run.
 
-The figures come from the flow of commit `64a2444` and the main build, unless a
-row says otherwise. Figures of the top rest on the partition's timing views,
+The figures come from the flow of commit `64a2444` and the main build,
+unless a row says otherwise. Figures of the top rest on the partition's timing views,
 and every figure that involves the SRAM rests on its typical-only view, so
 they are estimates. Release 1.2 (`3d30647`, clean-4) is the last signed-off
 release, and its README figures are in `runs/clean_4.rst`.
@@ -99,8 +99,8 @@ Closed:
   2.2 um), chains in clock order, the routed repair and the setup swaps on
   the extracted partition, the scan shift simulation through every chain.
 - The review of release 2.0 (RV1 to RV5 in `doc/design_review.rst`).
-- `eco/spectrum/` and the spectrum configurations out of the tree; CI on one
-  design.
+- Release 1.2's ECO stage and spectrum configurations out of the tree; CI
+  on one design.
 
 Open:
 - **The top of release 2.0 is not signed off** (`signoff/pending`,
