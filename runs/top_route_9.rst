@@ -38,6 +38,19 @@ an M2 wire 15 nm beyond the east edge of the first column's top SRAM. The
 first try of top-route-8 had stayed at three violations at the same edge of
 another SRAM of that column, so the edge's place on the M2 and M3 grids is
 the first thing to read. The base has 554 hold buffers in 11,626 cells, fill
-and taps aside (release 1.1's final database: 1,347 in 12,963). Its ECO
-rounds had started when this was written; their results and the top's
-sign-off are not read here.
+and taps aside (release 1.1's final database: 1,347 in 12,963).
+
+The base is much worse than top-route-8's. The first ECO round read on its
+extracted parasitics::
+
+    eco: before: setup -52.9 ps, hold -8.0 ps, 119 slew and 0 capacitance pins over
+    eco: pclk registers' mean scan_clk arrival 53.6 ps after the core registers' at the fast corner
+    eco: pclk root: 3 delay buffers taken out, gap now 6.7 ps
+
+against -3.7 ps, -0.6 ps and 9 slew pins on top-route-8's base. The worst
+slew pins reach 475 ps against 320 ps, on the write side of the SRAMs and on
+``u_beam7/reg_addr[2]`` (273.3 ps against the view's 100 ps), where the
+router's long struggle at the band's congested places left detours. The
+round's setup repair was still running (with ``RSZ-0075`` on the APB
+bridge's address drivers) when this was written, and nothing after it is
+read here.
