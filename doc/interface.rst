@@ -358,7 +358,14 @@ Beam registers
      - RW
      - 415
      - [8:0] superframe length in blocks of 1,476 symbols (415 is 612,540).
-       Taken at the start of each superframe.
+       Must hold the same value in every enabled beam. Every beam copies it
+       at a start and when the precoders take a vector that carries an SOSF
+       marker (at edge E0+2 of that vector's read, 10 cycles before its
+       symbols appear on ``beam_symk``), and each beam's next superframe takes
+       the copy. A write therefore applies on every beam from the first
+       superframe after the next start, or, where a vector with an SOSF marker
+       is taken first, from the superframe after that vector's. The write
+       reaches the beam's register before ``pready`` rises.
    * - 0x10
      - ``BEAM_STATUS``
      - RO

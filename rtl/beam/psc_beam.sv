@@ -137,6 +137,7 @@ module psc_beam #(
   logic [12:0] wh_rows;
   logic [17:0] scramble;
   logic [8:0]  sf_blocks;
+  logic [8:0]  sf_blocks_taken;
 
   psc_parser u_parser (
     .clk             (core_clock),
@@ -171,7 +172,7 @@ module psc_beam #(
     .start            (asm_start),
     .enable           (asm_enable),
     .wh_rows          (wh_rows),
-    .sf_blocks        (sf_blocks),
+    .sf_blocks        (sf_blocks_taken),
     .frame_ready      (frame_ready),
     .word_ready       (word_ready),
     .head_symbols     (head_symbols),
@@ -261,9 +262,12 @@ module psc_beam #(
     .shadow_bank (shadow_bank),
     .active_bank (active_bank),
     .invert_active (invert_active),
+    .start       (asm_start),
+    .sosf_vector (vec_valid & vec_mark),
     .wh_rows     (wh_rows),
     .scramble    (scramble),
     .sf_blocks   (sf_blocks),
+    .sf_blocks_taken (sf_blocks_taken),
     .coef_write  (coef_write),
     .coef_index  (coef_index),
     .coef_data   (coef_data),

@@ -28,10 +28,13 @@ module psc_beam_registers #(
   input  logic [191:0] shadow_bank,
   input  logic [191:0] active_bank,
   input  logic         invert_active,
+  input  logic         start,
+  input  logic         sosf_vector,
 
   output logic [12:0]  wh_rows,
   output logic [17:0]  scramble,
   output logic [8:0]   sf_blocks,
+  output logic [8:0]   sf_blocks_taken,
   output logic         coef_write,
   output logic [2:0]   coef_index,
   output logic [23:0]  coef_data,
@@ -103,6 +106,19 @@ module psc_beam_registers #(
         SF_BLOCKS: sf_blocks <= reg_wdata[8:0];
         default: ;
       endcase
+    end
+  end
+
+  // The length that the assembler's next superframe takes. Every partition
+  // copies SF_BLOCKS at a start and with each vector that carries an SOSF
+  // marker, and all partitions take that vector in the same cycle. Each
+  // assembler is then less than a superframe past its own superframe start,
+  // so every beam takes a written length with the same superframe.
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      sf_blocks_taken <= SF_BLOCKS_RESET;
+    end else if (start || sosf_vector) begin
+      sf_blocks_taken <= sf_blocks;
     end
   end
 
