@@ -215,6 +215,10 @@ edge at the block's clock pin:
 * an output changes no earlier than L after the edge and is stable by L plus
   T minus its budget.
 
+Note that either reset clears ``lane_ready<k>`` at once, asynchronously to
+``lane_rclk<k>``, so the encoder must sample it through a synchronizer. The
+7 words of skid still count from the fall at the pin.
+
 For example, ``uc_sync`` must be stable within 532.8 + 591 ps of a
 ``core_clk`` edge at the pin and held until 532.8 ps after the next one, and
 ``beam_sym<k>`` is stable 532.8 + 318 ps after the edge. Where the

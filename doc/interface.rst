@@ -182,7 +182,13 @@ the lane link is up (below). ``lane_ready`` is a register in the lane clock
 domain. It falls in the lane cycle in which the buffer's fill, counted on the
 lane side, reaches 8 words, and rises again when that fill is below 8. The lane
 side counts the fill against a synchronized copy of the read pointer, so its
-count is never below the true fill.
+count is never below the true fill. The word at the head, a frame start
+waiting for the assembler, is held by the parser outside the 16 entries and
+is not counted in the fill.
+
+Either reset clears ``lane_ready`` at once, asynchronously to ``lane_rclk<k>``,
+so the encoder must sample it through a synchronizer. The 7 words of skid
+still count from the fall at the pin.
 
 The encoder keeps to two limits. After it sees ``lane_ready`` low it sends at
 most 7 more valid words, and after it sees ``lane_ready`` high again it resumes
@@ -248,7 +254,7 @@ An access completes with ``pslverr`` high, and has no effect, when
   reaches,
 * it writes 0 to ``SF_BLOCKS``,
 * the core is in reset, or the bridge has not yet seen the core out of reset
-  (it then completes at once).
+  (it then completes with ``pslverr`` after at most one wait state).
 
 An erroring read returns 0.
 
@@ -369,29 +375,32 @@ Beam registers
    * - 0x10
      - ``BEAM_STATUS``
      - RO
-     - 0
-     - [0] ``running``, [1] ``seeking`` (waiting for the lane's SOSF word),
-       [2] ``armed``.
+     - 0x2
+     - [0] ``running``: a superframe is in progress. [1] ``seeking``: enabled
+       and waiting for the lane's SOSF word. [2] ``armed``.
    * - 0x14
      - ``PAD_COUNT``
      - RW0
      - 0
-     - Frames that were padded. Saturates at 65,535.
+     - Frames that were padded. A frame counts at its first pad. Saturates
+       at 65,535.
    * - 0x18
      - ``DROP_COUNT``
      - RW0
      - 0
-     - Lane words dropped while running. Saturates.
+     - Words that the parser discards while running. Words discarded while
+       seeking, flushed by a lane reset or sent before the lane link is up
+       are not counted. Saturates at 65,535.
    * - 0x1C
      - ``DUMMY_COUNT``
      - RW0
      - 0
-     - Dummy frames inserted by the assembler. Saturates.
+     - Dummy frames inserted by the assembler. Saturates at 65,535.
    * - 0x20
      - ``FRAME_COUNT``
      - RW0
      - 0
-     - Lane frames started. Saturates.
+     - Lane frames started. Saturates at 65,535.
    * - 0x24
      - ``SPECTRUM``
      - RW
@@ -467,13 +476,17 @@ the whole block. Every beam's assembler stops, its buffered lane words are
 discarded up to the next SOSF word, the SRAM contents are abandoned and the
 outputs return to 0. A deskew read already issued when the start takes effect
 is dropped, so nothing but 0 appears on the outputs until symbol 0 of the
-next release. Note that a lane's SOSF word that is still in the buffer (it
-waits at the head while the header fields go out) counts as the next SOSF
+next release. Note that a lane's SOSF word that is still waiting at the head
+(while the header fields go out) counts as the next SOSF
 word, so a start early in a superframe can restart that beam at once. An enabled beam's assembler then waits for a lane word with
 ``sof`` and ``sosf`` and starts a superframe with it. A disabled beam's lane
 words are all discarded, its vector entry is 0 and its output stays 0.
 Changing ``CTRL.enable`` has no effect until the next start, so a beam can
-only join through a start that realigns all the enabled beams together.
+only join through a start that realigns all the enabled beams together. A
+start with no beam enabled releases nothing, and leaves ``released`` and
+``waiting`` at 0 and ``RELEASE_CYCLE`` unchanged. A start keeps ``armed`` and
+both coefficient banks, so the swap then takes the first marked vector of the
+next release.
 
 The alignment controller holds every read until each enabled beam has written
 the SRAM word that holds its SOSF symbol, and then starts reading all of them
@@ -511,7 +524,9 @@ assertion. A reset of either side of a crossing clears both sides of it.
      - 4 cycles of ``pclk``
    * - ``presetn``
      - The APB bridge on both sides. An access under way is abandoned. Core
-       registers keep their values.
+       registers keep their values. A write under way may or may not have
+       been carried out; nothing of it is carried out after ``presetn``
+       falls.
      - 4 cycles of ``pclk``
 
 No port accepts a transfer while the logic behind it is in reset.
@@ -523,10 +538,13 @@ No port accepts a transfer while the logic behind it is in reset.
   the two resets rises, and sees the other side through two flip-flops, so
   ``lane_ready`` rises no earlier than the fifth ``lane_rclkk`` edge.
 * While the core is in reset, and until the bridge's APB side has seen the core
-  side out of reset, every APB access completes at once with ``pslverr``. This
+  side out of reset, every APB access completes with ``pslverr`` after at most
+  one wait state. This
   lasts at most 4 ``pclk`` cycles after ``core_rst_n`` or ``presetn`` rises.
 * ``uc_sync`` is ignored while the core is in reset. The slot counter starts
-  with slot cycle 0 in the first cycle out of reset.
+  with slot cycle 0 in the first cycle out of reset. The first slot's cycle 0
+  is the cycle in which ``CYCLE`` reads 0. A ``uc_sync`` strobe sampled at
+  the edge that begins it, or earlier, is ignored.
 
 Where requests meet
 -------------------
@@ -546,6 +564,8 @@ Where requests meet
      - No change; the swap still happens once.
    * - Start and a release in the same cycle
      - The start wins; nothing is released.
+   * - Start and a parser discard in the same cycle
+     - The word is discarded and counts in ``DROP_COUNT``.
    * - Skew error and a release in the same cycle
      - The release wins: the last beam's word was written in time.
    * - ``lane_ready`` fall and a word in the same cycle

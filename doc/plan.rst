@@ -118,7 +118,7 @@ lengths in symbols are those of DVB-S2 without pilots:
      - 3,330
      - 3,330
 
-MODCOD 0 without ``dummy`` and MODCOD 29 to 31 are invalid, and such a frame is
+MODCOD 0 and 29 to 31 without ``dummy`` are invalid, and such a frame is
 dropped. Every length is a whole number of capacity units and of lane words.
 
 The assembler's dummy PLFRAME is 3,330 symbols: a 90-symbol PLHEADER, the SOF
@@ -144,9 +144,9 @@ three states.
   invalid MODCOD is discarded too. A valid ``sof`` word waits at the head as a
   ready frame. Before the first superframe of a start only a word with ``sof``
   and ``sosf`` counts as a frame start.
-* Frame: the assembler takes the frame's words. When the frame's last word has
-  been taken the parser returns to seek, so extra words after a frame that is
-  too long are discarded there.
+* Frame: the assembler takes the frame's words. The parser returns to seek
+  when the assembler takes or pads the frame's last word, so extra words
+  after a frame that is too long are discarded there.
 * A ``sof`` word met inside a frame, that is, a frame start at the wrong
   count, is discarded with the words after it up to the next frame start. The
   assembler pads the frame that it is in.
@@ -301,11 +301,15 @@ Partition ports
    * - ``reg_rdata``, ``reg_error``
      - out
      - 32, 1
-     - Response in the next cycle.
+     - Response in the next cycle. ``reg_error`` is high in the response
+       cycle for an access that the top answers with ``pslverr``: an
+       unmapped offset, a write to a read-only register, 0 written to
+       ``SF_BLOCKS``, a coefficient or ``SPECTRUM`` write while armed.
    * - ``coef_commit``, ``coef_armed``
      - in, out
      - 1
-     - Commit pulse and armed flag.
+     - Commit pulse and armed flag. A marked vector taken in the cycle of the
+       commit pulse does not swap; the next one does.
    * - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 
      - 1, 1, 1, 16, 16
