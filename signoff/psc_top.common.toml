@@ -61,7 +61,7 @@ reason = "the core reset goes straight to every partition, which synchronizes it
 
 [[crossing]]
 scheme = "static"
-from = ["u_beam*.reg_rdata"]
+from = ["u_beam*.reg_rdata[28]", "u_beam*.reg_rdata[29]", "u_beam*.reg_rdata[30]", "u_beam*.reg_rdata[31]"]
 to = ["u_apb_bridge.resp_rdata"]
 reason = "the partition drives reg_rdata[31:28] low, so those bits have no clock in its view"
 

@@ -76,6 +76,60 @@ proc view_input_slacks {data_inputs} {
   return $slacks
 }
 
+# What the earliest path to each clocked output saves on the latest (ps), by
+# output, clock port and output edge
+proc view_output_shifts {} {
+  set shifts [dict create]
+  set largest 0.0
+  set largest_pin ""
+  foreach clock [all_clocks] {
+    set clock_port [get_full_name [lindex [get_property $clock sources] 0]]
+    foreach port [all_outputs] {
+      set pin_name [get_full_name $port]
+      foreach rf {rise fall} {
+        set arrivals {}
+        foreach side {max min} {
+          set ends [find_timing_paths -from $clock -${rf}_to $port -path_delay $side \
+            -group_path_count 1 -endpoint_path_count 1]
+          if {[llength $ends] == 0} break
+          set points [get_property [lindex $ends 0] points]
+          lappend arrivals [get_property [lindex $points end] arrival]
+        }
+        if {[llength $arrivals] != 2} continue
+        set saved [expr {[lindex $arrivals 0] - [lindex $arrivals 1]}]
+        if {$saved < 0} {
+          error "timing_model: the earliest path to $pin_name ($rf) from [get_name $clock] is later than the latest"
+        }
+        dict set shifts $pin_name $clock_port $rf $saved
+        if {$saved > 5.0} {
+          puts [format "timing_model: %s %s from %s: earliest path %.1f ps before the latest" \
+            $pin_name $rf [get_name $clock] $saved]
+        }
+        if {$saved > $largest} {
+          set largest $saved
+          set largest_pin "$pin_name ($rf, [get_name $clock])"
+        }
+      }
+    }
+  }
+  puts [format "timing_model: earliest paths save up to %.1f ps on %s" $largest $largest_pin]
+  return $shifts
+}
+
+# Every number inside the quotes of a values line, less a shift
+proc shift_quoted_values {line shift} {
+  set result ""
+  set rest $line
+  while {[regexp -indices {"([^"]*)"} $rest whole inner]} {
+    append result [string range $rest 0 [lindex $whole 0]]
+    set numbers [split [string range $rest {*}$inner] ","]
+    append result [join [lmap number $numbers {format %.5f [expr {[string trim $number] - $shift}]}] ", "]
+    append result "\""
+    set rest [string range $rest [expr {[lindex $whole 1] + 1}] end]
+  }
+  return "$result$rest"
+}
+
 proc write_view_model {name corner file limit_ps} {
   set data_inputs [timing_model_data_inputs]
   set data_names [lmap port $data_inputs {get_full_name $port}]
@@ -111,6 +165,22 @@ proc write_view_model {name corner file limit_ps} {
     lappend underated [view_input_slacks $data_inputs]
   }
   set_input_transition 0 $data_inputs
+
+  # Clocked outputs at the fast corner on their earliest path
+  # write_timing_model gives each clock-to-output arc the latest path's delay.
+  # The level above reads hold at the fast corner, where an output with a
+  # short side path then arrived up to 52.5 ps earlier in flat timing than in
+  # the view (lane_ready, whose reset term is shorter than its register's
+  # path; views-flat on beam-route-8). So the fast view's arcs are lowered by
+  # what the earliest path saves on the latest, edge by edge, read without
+  # derates, which the level above applies to the arcs itself (with them,
+  # every single-path output read 27 ps). The slow and typical views keep the
+  # latest path for setup.
+  set output_shift [dict create]
+  if {$corner eq "fast"} {
+    unset_path_exceptions -to [all_outputs]
+    set output_shift [view_output_shifts]
+  }
 
   # What the derates add to each check value: slack without less slack with
   set added {}
@@ -150,6 +220,10 @@ proc write_view_model {name corner file limit_ps} {
   set limits 0
   set limited {}
   set template_written 0
+  set related ""
+  set shift_rf ""
+  set shift 0.0
+  set shifted [dict create]
   for {set i 0} {$i < [llength $last]} {incr i} {
     set line [lindex $last $i]
     set is_value [regexp {^\s*values\(} $line]
@@ -195,6 +269,24 @@ proc write_view_model {name corner file limit_ps} {
       set line "${indent}values(\"[join $row {, }]\");"
       incr check_values
     }
+    # Clock-to-output tables of the fast view
+    if {[regexp {^\s*timing\s*\(} $line]} {
+      set related ""
+      set shift_rf ""
+    }
+    regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> related
+    if {[regexp {^\s*cell_(rise|fall)\s*\(} $line -> rf]} {
+      set shift_rf ""
+      if {[string match *_edge $timing_type] && [dict exists $output_shift $pin $related $rf]} {
+        set shift_rf $rf
+        set shift [dict get $output_shift $pin $related $rf]
+        dict set shifted $pin $related $rf 1
+      }
+    } elseif {$shift_rf ne "" && [regexp {^\s*\}} $line]} {
+      set shift_rf ""
+    } elseif {$shift_rf ne "" && ![regexp {^\s*index_} $line] && [string first "\"" $line] >= 0} {
+      set line [shift_quoted_values $line $shift]
+    }
     lappend out $line
     if {[regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent] && $pin in $data_names} {
       lappend out "${indent}max_transition : $limit_ps;"
@@ -223,6 +315,19 @@ proc write_view_model {name corner file limit_ps} {
       }
     }
     error "timing_model: $limits limits for [llength $data_names] data inputs of $name (missing: $missing, repeated: $repeated)"
+  }
+  set missed {}
+  dict for {pin_name by_clock} $output_shift {
+    dict for {clock_port by_rf} $by_clock {
+      foreach rf [dict keys $by_rf] {
+        if {![dict exists $shifted $pin_name $clock_port $rf]} {
+          lappend missed "$pin_name/$clock_port/$rf"
+        }
+      }
+    }
+  }
+  if {[llength $missed]} {
+    error "timing_model: [llength $missed] earliest-path shifts found no arc in the view of $name: [lrange $missed 0 9]"
   }
   set stream [open $file w]
   puts -nonewline $stream [join $out "\n"]

@@ -45,7 +45,8 @@ endif
 
 abstract: $(VIEWS)/psc_beam.lef $(VIEWS)/psc_beam_slow.lib $(VIEWS)/psc_beam_typical.lib $(VIEWS)/psc_beam_fast.lib
 
-$(VIEWS)/psc_beam_%.lib: $(ABSTRACT_DB) $(CURDIR)/abstract.tcl $(PROJECT_ROOT)/constraints/psc_beam.sdc
+$(VIEWS)/psc_beam_%.lib: $(ABSTRACT_DB) $(CURDIR)/abstract.tcl $(PROJECT_ROOT)/flow/common/timing_model.tcl \
+  $(PROJECT_ROOT)/constraints/psc_beam.sdc
 	mkdir -p $(VIEWS) $(LOGS)
 	$(FLOW_ENV) ABSTRACT_DB=$(ABSTRACT_DB) ABSTRACT_SPEF=$(ABSTRACT_SPEF) ABSTRACT_CORNER=$* ABSTRACT_DIR=$(VIEWS) \
 	  $(OPENROAD) -log $(LOGS)/abstract_$*.log $(CURDIR)/abstract.tcl
