@@ -613,9 +613,11 @@ with placement parasitics:
 In shift, ``scan_clk`` reaches the ``pclk`` registers through the ``pclk``
 multiplexer and a short tree, and the core registers through the core tree,
 about 300 ps later at the slow corner. The ``pclk`` root therefore carries
-delay buffers that bring its registers' mean arrival within 20 ps of the core
-registers', so that capture paths between the two groups need no hold
-buffers by the hundred. In func the two clocks are unrelated and every APB
+delay buffers until its registers' mean arrival at the fast corner, where
+hold binds, is no earlier than the core registers', so that capture paths
+between the two groups need no hold buffers by the hundred. The first ECO
+round takes buffers out again while the routed ``pclk`` registers come more
+than 10 ps after the core registers at the fast corner. In func the two clocks are unrelated and every APB
 budget counts from the mean ``pclk`` arrival, so the delay costs nothing
 there.
 

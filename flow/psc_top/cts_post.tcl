@@ -65,27 +65,42 @@ source [file join [file dirname [info script]] clock_schedule.tcl]
 # multiplexer and its short tree, and the core_clk registers through the core
 # tree, about 300 ps later at the slow corner. Capture paths between the two
 # groups would then need hold buffers by the hundred, so the pclk root gets
-# buffers until its registers' mean scan_clk arrival is within 20 ps of the
-# core registers'. In func the two clocks are unrelated and every pclk budget
-# counts from its own mean arrival, so the delay costs nothing there.
+# buffers until its registers' mean scan_clk arrival at the fast corner, where
+# hold binds, is no earlier than the core registers'. In func the two clocks
+# are unrelated and every pclk budget counts from its own mean arrival, so the
+# delay costs nothing there. Counted at the slow corner, the chain left the
+# pclk registers 53.6 ps late at the fast corner on the routed top, and 356
+# hold buffers padded paths that the first ECO round then relieved by taking
+# buffers out (top-route-9, runs/hold_count_2.rst).
 estimate_parasitics -placement
 
-proc mean_arrival {clock pins} {
+proc fast_mean_arrival {clock} {
   set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {$ref eq "psc_beam" || $ref eq "fakeram_256x64"} continue
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $found scan_clk fast]} continue
+    set sum [expr {$sum + [sta::time_sta_ui [dict get $found scan_clk fast]]}]
+    incr count
   }
-  return [expr {$sum / [llength $pins]}]
+  if {$count == 0} {
+    error "cts_post: no $clock register has a scan_clk arrival at the fast corner"
+  }
+  return [expr {$sum / $count}]
 }
 
-set pclk_pins [all_registers -clock [get_clocks pclk] -clock_pins]
-set core_pins [all_registers -clock [get_clocks core_clk] -clock_pins]
+proc pclk_gap {} {
+  sta::worst_slack_cmd min
+  return [expr {[fast_mean_arrival core_clk] - [fast_mean_arrival pclk]}]
+}
+
 set pclk_root_buffer [[[$block findNet pclk_root] getFirstOutput] getInst]
-report_checks -path_delay min -group_path_count 1 > /dev/null
-set gap [expr {[mean_arrival scan_clk $core_pins] - [mean_arrival scan_clk $pclk_pins]}]
-puts [format "cts_post: core registers' mean scan_clk arrival %.1f ps after pclk's" $gap]
+set gap [pclk_gap]
+puts [format "cts_post: core registers' mean scan_clk arrival %.1f ps after pclk's at the fast corner" $gap]
 set delay_index 0
-while {$gap > 20.0 && $delay_index < 30} {
+while {$gap > 0.0 && $delay_index < 30} {
   # The new buffer takes every load of pclk_root, next to the tree's root buffer
   set root_net [$block findNet pclk_root]
   set loads [list]
@@ -103,8 +118,7 @@ while {$gap > 20.0 && $delay_index < 30} {
   }
   incr delay_index
   estimate_parasitics -placement
-  report_checks -path_delay min -group_path_count 1 > /dev/null
-  set gap [expr {[mean_arrival scan_clk $core_pins] - [mean_arrival scan_clk $pclk_pins]}]
+  set gap [pclk_gap]
 }
 puts [format "cts_post: %d pclk root buffers, gap now %.1f ps" $delay_index $gap]
 

@@ -121,8 +121,22 @@ set free [expr {$core_right - $band_left - 2 * $sram_width - $fixed(0) - $fixed(
 if {$free < 3.0} {
   error [format "macros.tcl: only %.2f um of the band is left for cells" $free]
 }
-set column_left(0) [snap_down [expr {$band_left + $fixed(0) + 0.45 * $free}] $core_left $site_width]
-set column_left(1) [snap_down [expr {$column_left(0) + $sram_width + $fixed(1) + 0.25 * $free}] $core_left $site_width]
+# An SRAM's east edge goes on an M3 track (0.009 um plus a multiple of 0.036
+# um from the die's origin), so that the first track outside it is a whole
+# pitch away. With the edge 7 nm east of a track (site grid), an M2 wire end
+# at the next track stood 15 nm from the SRAM's obstruction against 18 nm,
+# and detailed routing left that one spacing violation after 64 iterations
+# (top-route-9). The west edge, with the pins and the pin strip, is left as
+# it falls.
+set m3_offset 0.009
+set m3_pitch 0.036
+proc east_on_track {left width offset pitch} {
+  set east [expr {$offset + floor(($left + $width - $offset) / $pitch + 1e-6) * $pitch}]
+  return [expr {$east - $width}]
+}
+set column_left(0) [east_on_track [expr {$band_left + $fixed(0) + 0.45 * $free}] $sram_width $m3_offset $m3_pitch]
+set column_left(1) [east_on_track [expr {$column_left(0) + $sram_width + $fixed(1) + 0.25 * $free}] \
+  $sram_width $m3_offset $m3_pitch]
 puts [format "macros: band %.2f um, %.2f um for cells, logic areas %.2f, %.2f and %.2f um wide" \
   [expr {$core_right - $band_left}] $free \
   [expr {$column_left(0) - $band_left}] \

@@ -85,9 +85,13 @@ foreach cell [get_cells -filter "ref_name == fakeram_256x64"] {
 # there (two sites), which must stay in place.
 set pin_strip 2.0
 set dbu [$block getDbUnitsPerMicron]
+set site_dbu [expr {round($site_width * $dbu)}]
+set core_left [[$block getCoreArea] xMin]
 dict for {k sram} $srams {
   set box [$sram getBBox]
-  set strip_right [expr {[$box xMin] - round(($keepout + 2 * $site_width) * $dbu)}]
+  set row_end [expr {[$box xMin] - round($keepout * $dbu)}]
+  set row_end [expr {$core_left + (($row_end - $core_left) / $site_dbu) * $site_dbu}]
+  set strip_right [expr {$row_end - 2 * $site_dbu}]
   odb::dbBlockage_create $block [expr {$strip_right - round($pin_strip * $dbu)}] [$box yMin] $strip_right [$box yMax]
 }
 puts [format "pin_strips: %.1f um strips kept free of cells west of the SRAMs" $pin_strip]
