@@ -345,7 +345,9 @@ partition, and the routed top after its ECO rounds) into ``build/handoff/``
    * - ``LEVEL.lef``
      - abstract: outline, pins, supply pins, obstructions
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - timing view at each corner, one corner a session
+     - timing view at each corner, one corner a session; the fast view's
+       clock-to-output arcs follow the earliest path, for hold, and the
+       others the latest, for setup
    * - ``LEVEL.v``
      - netlist with the scan chains, without physical-only cells; the top's
        instantiates ``psc_beam`` and ``fakeram_256x64``

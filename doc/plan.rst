@@ -591,6 +591,14 @@ read setup about 90 ps better than flat timing where the top drove slow
 edges into a partition (flat-3). The top's repair now holds its nets into
 the partitions to the limit, less its 20% margin.
 
+A view gives one clock-to-output arc for each output and clock, and
+``write_timing_model`` takes it from the latest path. Where an output has a
+shorter side path, as ``lane_ready`` has through its reset term, the top
+then read hold at the fast corner up to 52.5 ps better than flat timing
+did. The fast view, which the top reads for hold, therefore takes its
+clock-to-output arcs from the earliest path, and the slow and typical views
+keep the latest path for setup.
+
 The tree builder alone left the top's registers 95 ps apart and the
 partitions' registers up to 134 ps after the earliest of them, flat across
 both levels (flat-1). A balance step after the tree
