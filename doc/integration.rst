@@ -21,8 +21,8 @@ SRAM's typical-only view, so those figures are estimates.
 Outline and pins
 ----------------
 
-The block is a rectangle of 242.676 x 202.230 um in release 2.0 (width by
-height, 1.2 to 1; 242.028 x 201.69 um before), with its origin at the lower
+The block is a rectangle of 243.324 x 202.770 um in release 2.0 (width by
+height, 1.2 to 1; 242.028 x 201.69 um in release 1.1), with its origin at the lower
 left corner. Positions below are for the block placed at R0. Every signal pin is on an edge, on M4 on the west and
 east edges and on M5 on the north edge. The south edge has no pin.
 
@@ -381,15 +381,17 @@ Release 2.0 rebuilds both levels with the function of release 1.2 in the RTL
 software finds ``SPECTRUM`` through ``BEAM_ID.revision`` (1). For the
 integrator:
 
-* the block grows to 242.676 x 202.230 um (49,076 um2), since the partition
-  stripe is 0.864 um wider (187.488 um); the pins keep their edges and order,
+* the block grows to 243.324 x 202.770 um (49,339 um2), since the partition
+  stripe is 2.160 um wider (188.784 um); the pins keep their edges and order,
   and the LEF gives their positions;
+* a written ``SF_BLOCKS`` applies on every beam from the same superframe
+  (``interface.rst``, the ``SF_BLOCKS`` row);
 * each partition's ``core_clk`` and ``lane_rclk`` pins drive a ``BUFx12f``
   beside the pin (``plan.rst``, 'Clock entry of the partition'), so the
   partition's timing views give those pins the buffer's input;
 * the figures of the sections above are release 1.1's or release 1.0's, as
   each section says; release 2.0's stand in the README and in the records
-  of beam-route-9 and top-route-9.
+  of beam-route-10, top-route-10 and clean-5.
 
 Layout figures
 --------------

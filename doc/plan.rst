@@ -458,36 +458,38 @@ the top's own cells and its eight SRAMs.
      - Figure
      - Derivation
    * - Partition core
-     - 184.896 x 22.68 um, 4,193 um2
-     - 2,429 um2 of synthesized cells at 58%, 84 rows of 0.27 um, width
+     - 186.192 x 22.68 um, 4,223 um2
+     - 2,446 um2 of synthesized cells at 58%, 84 rows of 0.27 um, width
        rounded up to 0.432 um
    * - Partition stripe
-     - 187.488 x 23.76 um
+     - 188.784 x 23.76 um
      - 88 rows, two margin rows at each end and 1.296 um at each side
    * - Stripe pitch
      - 24.96 um
      - the stripe and two 0.54 um keep-outs, rounded up to the 0.192 um
        origin step, which leaves 1.20 um channels
    * - Top's own core
-     - 12,959 um2
-     - (1,066 um2 of own cells + 5,618 um2 of SRAMs) at 52%
+     - 12,974 um2
+     - (1,066 um2 of own cells + 5,618 um2 of SRAMs) at 52%, which the
+       die's grid rounds to 51.5%
    * - Die
-     - 242.676 x 202.230 um, 49,076 um2
-     - the partitions' 35,638 um2 and the own core, with the 0.54 um core
+     - 243.324 x 202.770 um, 49,339 um2
+     - the partitions' 35,884 um2 and the own core, with the 0.54 um core
        margin, at 1.2 to 1 on the row and site grids
    * - East band
-     - 50.87 um
+     - 50.22 um
      - die width less the stripe, the 3.24 um lane strip and the margins
    * - SRAM columns
      - 2 x 16.72 um
      - four 16.72 x 42 um macros each, at R0, pins facing west
 
-The stack of eight stripes needs 198.48 um and the die's core is 201.15 um
+The stack of eight stripes needs 198.48 um and the die's core is 201.69 um
 high, so the starting utilization, not the stack, sets the die. The band
 holds the two SRAM columns (33.44 um), the fixed strips beside them
-(6.92 um of keep-outs, 2 um pin strips and end caps) and 10.51 um for cells,
+(6.92 um of keep-outs, 2 um pin strips and end caps) and 9.86 um for cells,
 shared 45, 25 and 30 percent by the first logic column, the second logic
-column and the output strip (7.88, 5.80 and 3.75 um with their strips).
+column and the output strip (7.62, 5.64 and 3.52 um with their strips). Each
+SRAM's east edge then moves west onto an M3 track.
 The output strip needs only about 150 um2 for the 256 output registers and
 their port buffers, but the core grid must fit an M5 strap between the
 second SRAM column and the core's edge. At 2.18 um it could not be closed

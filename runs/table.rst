@@ -662,3 +662,33 @@ estimates.
      - 1 (metal spacing, M2)
      - not read
      - ``top_route_9.rst``
+   * - beam-route-10
+     - psc_beam
+     - ``SF_BLOCKS`` copied at the SOSF vector; SIGNOFF PASS under the release bars, 856 hold buffers
+     - +3.3 (sign-off, slow)
+     - 0
+     - 8.6 (sign-off)
+     - 0
+     - 0
+     - 2,979.7
+     - ``beam_route_10.rst``
+   * - top-route-10
+     - psc_top
+     - SRAM east edges on M3 tracks, ``pclk`` root at the fast corner; routed clean in 7 iterations, four ECO rounds, sign-off under the release bars; 354 hold buffers
+     - +13.7 (sign-off, slow)
+     - 0
+     - 9.8 (sign-off, shift)
+     - 0
+     - 0
+     - 1,684.7
+     - ``top_route_10.rst``
+   * - clean-5
+     - both levels, release 2.0
+     - ``make signoff`` from a clean checkout: 13 of 16 steps passed; the two sign-off failures answered on the same layouts, views against flat timing open on ``scan_out`` and ``coef_armed``
+     - +28.7 (flat, slow)
+     - 0
+     - 4.8 (flat, shift fast)
+     - 0
+     - 0
+     - not applicable
+     - ``clean_5.rst``
