@@ -95,8 +95,12 @@ checkout on the clone's layouts (``build/beam_flow`` and
    figure left the partitions out (64.1 mW) and its ``levels`` check found
    no run of the partition; ``--record --only power`` then wrote the power
    figure again with the partition's run in place (140.0 mW).
-3. ``signoff run signoff/psc_top.toml --release``: see the README for its
-   verdict.
+3. ``signoff run signoff/psc_top.toml --release``::
+
+       SIGNOFF PASS psc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its mutants drew three survivors (28 of 30 and 19 of 20 caught), two of
+them in the new ``SF_BLOCKS`` copy (the README lists them).
 
 Flat timing
 -----------

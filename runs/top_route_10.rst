@@ -89,7 +89,9 @@ Sign-off
 
 Every check but the record passed. The record held release 1.1's top, so
 it was written again with ``--record`` and the release bars run once more
-(``runs/clean_5.rst``).
+(``runs/clean_5.rst``)::
+
+    SIGNOFF PASS psc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 .. list-table::
    :header-rows: 1
